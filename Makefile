@@ -1,0 +1,41 @@
+# ============================================================================
+# Makefile  Build, check and sign off Niccolite-UCN
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+BUILD        ?= build
+CORES        ?= 8
+SIGNOFF      ?= signoff
+
+.PHONY: all ci function early floorplan-check model cases signoff clean
+
+all: ci
+
+-include flow/flow.mk
+-include protocol/model.mk
+
+# ----------------------------------------------------------------------------
+# Function checks on the RTL
+# ----------------------------------------------------------------------------
+
+function:
+	$(SIGNOFF) run signoff/ucn_lane.toml --only lock,design,bench --out $(BUILD)/ci/lane_function -j $(CORES)
+	$(SIGNOFF) run signoff/ucn_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/top_function -j $(CORES)
+
+# ----------------------------------------------------------------------------
+# Test vectors from the reference model
+# ----------------------------------------------------------------------------
+
+cases:
+	python3 model/make_cases.py --out tests/cases
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: function early floorplan-check
+	@echo "ci: all steps passed"
+
+clean:
+	rm -rf $(BUILD)/ci

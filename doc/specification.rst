@@ -1,0 +1,328 @@
+.. ============================================================================
+.. specification.rst  Design specification of Niccolite-UCN
+.. ============================================================================
+
+====================================
+Niccolite-UCN design specification
+====================================
+
+1. Design
+=========
+
+Niccolite-UCN is the uplink combiner node of one chip in a daisy chain of up
+to eight radio chips. Each chip serves eight antennas. The block filters each
+antenna's samples with four layers of complex taps, sums the eight antennas,
+adds the partial sums of the chips upstream and forwards the result on a
+25 Gb/s chain link. Beside this datapath it accumulates the per-bin 4x4 Gram
+matrices of the channel estimates, adds the upstream Gram and forwards it on
+the same link. The block-Toeplitz solve that uses the Gram runs in the
+baseband unit at the head of the chain.
+
+The block is built in ASAP7 at 1.0 GHz. It has two levels. The lane partition
+``ucn_lane`` is hardened once and placed eight times (``u_lane0`` to
+``u_lane7``). The top ``ucn_top`` holds the lanes, six SRAM macros and the
+shared logic. What is seen at the ports and registers is given in the
+interface specification. This document gives the structure behind it.
+
+2. Units
+========
+
+The units are listed in the following table in the order of the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 16 58
+
+   * - Unit
+     - Level
+     - Clock
+     - Function
+   * - sample FIFO
+     - lane
+     - adc_clk to lane clock
+     - Asynchronous FIFO, 8 x 24 bits, Gray pointers
+   * - filter
+     - lane
+     - lane clock
+     - 4 layers x 8 complex taps on 4 complex multipliers, one accumulator per layer
+   * - tap bank
+     - lane
+     - lane clock
+     - Active and shadow taps, swapped in one cycle at a slot boundary
+   * - slot writer
+     - top
+     - adc_clk
+     - Sample input registers, window synchronizer, marker, sample count
+   * - schedule
+     - top
+     - core_clk
+     - Slot timer, lane enables, round starts, tap-load window, gate enables
+   * - tap loader
+     - top
+     - core_clk
+     - Copies the tap store into the lanes' shadow taps
+   * - lane-sum chain
+     - top
+     - chain clock
+     - Adds the eight lane outputs in four registered stages along the spine
+   * - chain path
+     - top
+     - chain clock
+     - Alignment buffer, partial-sum add, frame check, dispatch by kind
+   * - link buffers
+     - top
+     - link clocks and chain clock
+     - Receive buffer and transmit buffer with two rings, on 64x64 register files
+   * - Gram engine
+     - top
+     - Gram clock
+     - Estimate intake, 32 real products per beat, read-modify-write of the Gram memories
+   * - registers
+     - top
+     - cfg_clk
+     - AXI4-Lite slave, configuration, status, counters, tap-store window
+   * - root cluster
+     - top
+     - core_clk
+     - cfg_clk divider, ten regional clock gates and their enable registers
+
+The sizing parameter is ``TAPS`` (package ``ucn_pkg``), the taps per filter.
+It is 8. The accepted range is 6 to 8 (even), with ``TAPS/2`` complex
+multipliers, and a lane keeps one output per 8 core cycles at every setting.
+
+3. Lane filter
+==============
+
+3.1 Round
+---------
+
+A round is 8 core cycles and produces one output of each of the four layers.
+In cycle c of a round the filter serves layer c/2 and tap half c mod 2.
+Multiplier m multiplies tap m + (c mod 2)·TAPS/2 of that layer by the matching
+delayed sample. An adder tree sums the TAPS/2 products, and the layer
+accumulator adds the two halves. The accumulator feedback is one cycle and
+holds one carry-propagate adder. The arithmetic, rounding and saturation are
+given in the interface specification, section 3.3.
+
+Every enabled lane starts its rounds together. The schedule starts a round in
+every enabled lane when each of them holds a sample and at least 8 cycles have
+passed since the previous start. The first round of a slot clears the delay
+line before its sample is shifted in, so that samples of an earlier slot never
+reach an output.
+
+3.2 Taps
+--------
+
+A lane keeps an active and a shadow bank of 4 x TAPS complex taps. The tap
+loader writes the shadow bank. The swap copies the whole shadow bank into the
+active bank in one cycle, at a slot boundary with no round in flight.
+
+4. Lane sum and chain path
+==========================
+
+4.1 Lane-sum chain
+------------------
+
+The lanes stand in two rows of four on either side of the spine. Stage k of
+the chain (k = 0 to 3, west to east) adds lane k of the south row and lane
+k+4 of the north row to the sum arriving from the west. The fields are 19 bits
+wide, so eight 16-bit values cannot overflow, and the last stage saturates
+each field to 16 bits once. A disabled lane is forced to zero at the input of
+its stage. Saturating once avoids the error of design review case R10, where
+partial saturation turns a zero sum into -7233.
+
+4.2 Alignment buffer and pairing
+--------------------------------
+
+The alignment buffer (``u_align_ram``, 256 x 128) is a FIFO of local records
+in sample order. Its head entry is prefetched into a register, so an upstream
+record is added without an SRAM read on its path. Records pair by order. The
+pairing, frame check and discard rules are given in the interface
+specification, section 4.
+
+The buffer holds the local records until the upstream records arrive. With
+the chain's upstream latency well under a microsecond, it holds about a
+hundred records at most, and 256 entries leave room for the chip-to-chip skew
+of the markers.
+
+4.3 Link buffers
+----------------
+
+The receive buffer (``u_rx_buf``) is one ring of 64 words, written in
+chain_rx_clk and read in the chain clock. Its control bits sit in a flop array
+beside the register file. The transmit buffer (``u_tx_buf``) is split into two
+rings of 32 words, one for partial-sum words and one for Gram words, each
+with its own Gray-coded pointers. The transmit side chooses in chain_tx_clk
+and takes a partial-sum word whenever one is visible.
+
+5. Gram engine
+==============
+
+The engine accepts one 96-bit beat every 5 cycles, also while an upstream
+Gram frame arrives. It forms the 32 real products of a beat with eight real
+12x12 multipliers over four cycles and adds the 16 entries of the bin into
+32-bit accumulators. ``u_gram_ram0`` holds entries 0 to 7 of each bin and
+``u_gram_ram1`` entries 8 to 15. The 8 upstream words of a bin are collected
+into one 512-bit operand and added by the same read-modify-write pipeline. A
+local beat uses the memory ports in two of its five cycles and an upstream
+bin in two of its twenty, so both fit. An operation on a bin still in flight
+waits for it. A flag for each bin marks it empty, so that a cleared bin reads
+as zero without a write to the memory. The epoch rules are given in the
+interface specification, section 6.3.
+
+6. Slot timing and sample writing
+=================================
+
+The slot timer, window, marker and sample count are given in the interface
+specification, section 3.1. The window is synchronized into adc_clk once, in
+the top, together with the applied lane enables and ``SLOT_SAMPLES``, which
+are captured on the window's rising edge in adc_clk. All eight FIFO write
+sides therefore see them on the same edge.
+
+The writer's state is reported back to core_clk through a synchronizer. The
+schedule changes the applied lane enables only after that state has read idle
+for four cycles and the FIFOs have drained, so no sample can enter the FIFO of
+a lane after its enable changed (second review case 2).
+
+Every chip writes exactly ``SLOT_SAMPLES`` samples from the marker, which the
+radio raises on the same sample in every chip. Every chip of the chain
+therefore produces the same number of records in each slot (second review
+case 1).
+
+7. Clocks, gates and resets
+===========================
+
+7.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source in the block
+     - Period
+     - Regions
+   * - core_clk
+     - port on the south edge
+     - 1.000 ns
+     - lanes, top
+   * - cfg_clk
+     - divide-by-2 at the trunk root
+     - 2.000 ns
+     - registers
+   * - adc_clk
+     - port on the south edge, west of the keep-out
+     - 8.138 ns
+     - lane FIFO write sides, slot writer
+   * - chain_rx_clk
+     - port on the east edge
+     - 2.560 ns
+     - receive buffer write side
+   * - chain_tx_clk
+     - port on the east edge
+     - 2.560 ns
+     - transmit buffer read side
+
+7.2 Regional gates
+------------------
+
+core_clk runs on a planned trunk. Its root lies at the centre of the spine.
+The divider, ten regional gates (one for each lane, the Gram engine and the
+chain path) and their enable registers form one cluster at the root. Each
+enable register sits beside its gate on the balanced tree and drives the gate
+with no logic between, so the enable launches at full insertion delay and
+keeps about 380 ps against the gate's own clock at the slow corner. The
+schedule computes each enable one cycle ahead. The test enable of every gate
+is ``test_mode``.
+
+The schedule keeps a lane gate open while the lane is enabled and the window
+is open, the writer is busy, a FIFO holds samples or a round is in flight. It
+opens all eight lane gates, whatever their enables, for a tap load and for
+the swap (second review case 6). The chain gate is open for the uplink slot,
+while records are in flight, while the receive buffer is not empty and while
+a Gram frame is pending or forwarded. The Gram gate is open while
+``est_valid`` is high, the receive buffer is not empty, or the engine is busy
+or holds a pending frame. Every gate is open while a reset that reaches its
+region is asserted. The ungated core_clk domain holds only the schedule, the
+tap loader, the reset synchronizers and the two wake monitors (receive buffer
+not empty, ``est_valid``).
+
+A gated region's registered outputs hold while its clock is stopped. The Gram
+engine lowers ``est_ready`` before the schedule lets its gate close.
+
+7.3 Resets
+----------
+
+There are four resets, each asserted asynchronously and released through a
+two-stage synchronizer in every domain it reaches. Registers use synchronous
+reset, because the kit's scan flops have no asynchronous reset. Only the
+divider flop and the reset synchronizers are reset asynchronously.
+
+A reset of either side of an asynchronous FIFO clears both sides. Each reset
+is also synchronized into the other side's clock, the other side's gate is
+forced open while it is asserted, and valid and ready stay low on both sides
+until both synchronizers release. The divider starts two core cycles after
+``rst_core_n`` releases, and the cfg_clk reset synchronizer then holds the
+register unit for two more cfg_clk cycles. The AXI ready and valid outputs
+are qualified by a core_clk register that is low during core reset, so no
+transfer is accepted while cfg_clk is stopped.
+
+The minimum reset lengths are derived from the slowest path that each reset
+must clear, which is the synchronizer into the slower clock, the gate
+wake-up, and three cycles of the slower clock. For ``rst_adc_n`` that is
+about 3 x 8.1 ns for its own synchronizer, 3 ns for the core_clk side and its
+gates, and 3 x 8.1 ns to clear the write side, 52 ns in all, which the
+100 ns minimum covers with margin. For the link resets it is about 3 x 2.6 ns
+twice plus 3 ns, 19 ns against the 50 ns minimum. The core reset must also
+restart cfg_clk and clear the register unit, about 10 ns, against 64 ns.
+
+8. Modes and test
+=================
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns,
+``test_mode`` and ``scan_en`` are 1, the divider is bypassed so cfg_clk
+equals core_clk, and every gate is open through its test enable. Each chain
+holds at most 500 flops of one clock domain, all on the balanced tree, so no
+lockup latches are needed. The divider flop and the reset synchronizers'
+first stages stay out of the chains. A lane has eight chains, one of them in
+adc_clk, and the top has sixteen. The scan ports are declared in the RTL of
+both levels, with outputs tied low until the chains are stitched.
+
+9. Memories
+===========
+
+The six macros are the kit's fake SRAMs. Each has one Liberty view, which is
+typical only, so timing derates it by 10% and figures that rest on them are
+estimates. Every macro stands behind a wrapper with a hand-written model,
+because the kit's models of these macros are empty or have other ports. The
+macros are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Clocks
+     - Unit
+   * - ``u_align_ram``
+     - fakeram_256x128
+     - chain clock
+     - chain path
+   * - ``u_gram_ram0``, ``u_gram_ram1``
+     - fakeram7_64x256
+     - Gram clock
+     - Gram engine
+   * - ``u_tap_ram``
+     - fakeram7_256x32
+     - core_clk, ungated
+     - tap loader
+   * - ``u_rx_buf``
+     - fakeregfile_64x64
+     - write chain_rx_clk, read chain clock
+     - link buffers
+   * - ``u_tx_buf``
+     - fakeregfile_64x64
+     - write chain clock, read chain_tx_clk
+     - link buffers

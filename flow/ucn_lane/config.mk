@@ -1,0 +1,75 @@
+# ============================================================================
+# config.mk  Lane partition flow settings
+# ============================================================================
+
+UCN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+UCN_FLOW := $(UCN_ROOT)/flow
+
+export DESIGN_NAME     = ucn_lane
+export DESIGN_NICKNAME = ucn_lane
+export PLATFORM        = asap7
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export VERILOG_FILES = $(UCN_ROOT)/rtl/ucn_pkg.sv \
+                       $(UCN_ROOT)/rtl/ucn_lane.sv \
+                       $(UCN_ROOT)/rtl/ucn_sample_fifo.sv \
+                       $(UCN_ROOT)/rtl/ucn_tap_bank.sv \
+                       $(UCN_ROOT)/rtl/ucn_filter.sv \
+                       $(UCN_ROOT)/rtl/ucn_complex_mult.sv \
+                       $(UCN_ROOT)/rtl/ucn_csa_tree.sv \
+                       $(UCN_ROOT)/rtl/ucn_gray_pointer.sv \
+                       $(UCN_ROOT)/rtl/ucn_sync.sv
+export SDC_FILE      = $(UCN_ROOT)/constraints/ucn_lane/flow.sdc
+
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER                 = WC
+
+# Keep every module so that SDC and scan names follow the RTL hierarchy
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The stock adder map (FAx1, HAxp5) is slower than ABC's own adders at
+# 1 GHz, so adders are left to ABC.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS      = -noabc
+export ABC_AREA        = 0
+
+# RVT gives flops and clock buffers. SLVT is left to later repair only.
+export ASAP7_USE_VT = RVT LVT
+
+# ============================================================================
+# Corners
+# ============================================================================
+
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES)
+export HOLD_SLACK_MARGIN = 10
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Die size comes from the synthesized area in the PRE hook. The sizing rule
+# is kept beside it.
+export PRE_FLOORPLAN_TCL  = $(UCN_FLOW)/ucn_lane/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(UCN_FLOW)/common/scan_swap.tcl
+export LANE_UTILIZATION   = 58
+export LANE_ASPECT        = 1.724
+
+export PDN_TCL           = $(UCN_FLOW)/ucn_lane/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PRE_IO_PLACEMENT_TCL = $(UCN_FLOW)/ucn_lane/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+export PLACE_DENSITY        = 0.68

@@ -1,0 +1,411 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py  Stimulus and expected results for the testbench
+# ============================================================================
+
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import ucn_model as m
+
+COMMAND = "python3 model/make_cases.py"
+CASES = m.ROOT / "tests" / "cases"
+
+MAGIC = 0x55434E01
+UNCHECKED = 0xFFFFFFFF
+NONZERO = 0xFFFFFFFE
+
+# Slot flags
+SLOT_SKIP = 1
+SLOT_FAST_ADC = 2
+SLOT_EARLY_UPSTREAM = 4
+SLOT_IDLE = 8
+
+# Counter order, offsets 0x020 to 0x040
+COUNTERS = ["FRAME_ERRORS", "MARKER_ERRORS", "RX_DROPS", "LOCAL_DROPS",
+            "UPSTREAM_DROPS", "GRAM_DROPS", "GRAM_DISCARDS", "RECORDS_SENT",
+            "FRAMES_SENT"]
+
+
+# ----------------------------------------------------------------------------
+# Random stimulus
+# ----------------------------------------------------------------------------
+
+
+def pack_iq(i_part, q_part):
+    return ((i_part & 0xFFF) << 12) | (q_part & 0xFFF)
+
+
+def random_taps(rng, sets, changes, limit=600):
+    store = [pack_iq(rng.randint(-limit, limit), rng.randint(-limit, limit))
+             for _ in range(m.TAP_WORDS)]
+    result = [list(store)]
+    for _ in range(sets - 1):
+        store = list(store)
+        for index in rng.sample(range(m.TAP_WORDS), changes):
+            store[index] = pack_iq(rng.randint(-2047, 2047), rng.randint(-2047, 2047))
+        result.append(store)
+    return result
+
+
+def random_lines(rng, count, drop_rate=0.08):
+    """One slot of sample lines; the first is the marker on every lane."""
+    lines = []
+    for n in range(count):
+        valid = 0xFF
+        if n > 0:
+            for lane in range(m.LANES):
+                if rng.random() < drop_rate:
+                    valid &= ~(1 << lane)
+        data = 0
+        for lane in range(m.LANES):
+            data |= pack_iq(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) << (24 * lane)
+        lines.append((valid, data))
+    return lines
+
+
+def random_record(rng, limit=16000):
+    fields = [(rng.randint(-limit, limit), rng.randint(-limit, limit)) for _ in range(m.LAYERS)]
+    return m.pack_record(fields)
+
+
+def upstream_slot(rng, count, first_flag=True):
+    return [(random_record(rng), n == 0 and first_flag) for n in range(count)]
+
+
+def random_beats(rng, count):
+    beats = []
+    for _ in range(count):
+        data = 0
+        for k in range(4):
+            data |= pack_iq(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) << (24 * k)
+        beats.append(data)
+    return beats
+
+
+def upstream_frame(rng, epoch):
+    rows = [[rng.randint(-(1 << 29), 1 << 29) for _ in range(m.GRAM_ENTRIES)]
+            for _ in range(m.BINS)]
+    return m.frame_words(rows, epoch)
+
+
+# ----------------------------------------------------------------------------
+# Case writer
+# ----------------------------------------------------------------------------
+
+
+class Case:
+    def __init__(self, name, slot_cycles=1000, uplink_cycles=400, marker_offset=64,
+                 slot_samples=32, head=0):
+        self.name = name
+        self.config = {"slot_cycles": slot_cycles, "uplink_cycles": uplink_cycles,
+                       "marker_offset": marker_offset, "slot_samples": slot_samples,
+                       "head": head}
+        self.taps = []
+        self.lines = []
+        self.slots = []
+        self.upstream = []
+        self.expect_records = []
+        self.beats = []
+        self.gram_up = []
+        self.expect_gram = []
+        self.counters = {name: UNCHECKED for name in COUNTERS}
+
+    def add_slot(self, lines, lane_mask, tap_set, upstream=None, flags=0):
+        start = len(self.upstream)
+        if upstream:
+            self.upstream.extend(upstream)
+        count = len(upstream) if upstream else 0
+        self.lines.extend(lines)
+        self.slots.append((flags << 48) | (lane_mask << 40) | (tap_set << 32) | (count << 16) | start)
+        if flags & (SLOT_SKIP | SLOT_IDLE):
+            return []
+        return m.local_slot(lines, lane_mask, self.taps[tap_set])
+
+    def expect(self, records, loose=False):
+        for value, first in records:
+            self.expect_records.append((1 if loose else 0, first, value))
+
+    def add_beats(self, beats, last=True):
+        for n, data in enumerate(beats):
+            flag = 1 if last and n == len(beats) - 1 else 0
+            self.beats.append((flag << 96) | data)
+
+    def write(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        config = [MAGIC, self.config["slot_cycles"], self.config["uplink_cycles"],
+                  self.config["marker_offset"], self.config["slot_samples"], len(self.slots),
+                  self.config["head"], len(self.expect_records), len(self.expect_gram),
+                  len(self.beats), len(self.gram_up), len(self.upstream), len(self.taps)]
+        config += [self.counters[name] for name in COUNTERS]
+        write_hex(folder / "config.hex", config, 8)
+        write_hex(folder / "taps.hex", [word for store in self.taps for word in store], 6)
+        write_hex(folder / "samples.hex", [(valid << 192) | data for valid, data in self.lines], 50)
+        write_hex(folder / "slots.hex", self.slots, 16)
+        write_hex(folder / "upstream.hex", [(first << 128) | value for value, first in self.upstream], 33)
+        write_hex(folder / "expect_records.hex",
+                  [(loose << 129) | (first << 128) | value
+                   for loose, first, value in self.expect_records], 33)
+        write_hex(folder / "est.hex", self.beats, 25)
+        write_hex(folder / "gram_up.hex", [(ctl << 64) | data for ctl, data in self.gram_up], 18)
+        write_hex(folder / "expect_gram.hex", [(ctl << 64) | data for ctl, data in self.expect_gram], 18)
+
+
+def write_hex(path, values, digits):
+    if not values:
+        values = [0]
+    with open(path, "w") as handle:
+        handle.write(f"// generated by {COMMAND}\n")
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+
+def workload():
+    rng = random.Random(101)
+    case = Case("workload")
+    case.taps = random_taps(rng, 2, 64)
+    samples = case.config["slot_samples"]
+    plan = [(0, 0), (1, 0), (1, SLOT_FAST_ADC | SLOT_EARLY_UPSTREAM)]
+    for tap_set, flags in plan:
+        upstream = upstream_slot(rng, samples)
+        local = case.add_slot(random_lines(rng, samples), 0xFF, tap_set, upstream, flags)
+        out, _, _, _ = m.pair_records(local, upstream)
+        case.expect(out)
+
+    beats = random_beats(rng, m.BINS * 8)
+    case.add_beats(beats)
+    frame = upstream_frame(rng, 0)
+    case.gram_up = frame
+    gram = m.GramSet()
+    gram.add_beats(beats)
+    gram.add_frame(frame)
+    case.expect_gram = gram.frame(0)
+
+    case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=0, RX_DROPS=0, LOCAL_DROPS=0,
+                         UPSTREAM_DROPS=0, GRAM_DROPS=0, GRAM_DISCARDS=0,
+                         RECORDS_SENT=3 * samples, FRAMES_SENT=1)
+    return case
+
+
+def saturation_lines(count):
+    """Lanes 0 and 4 near +20000 on layer 0, lanes 1 and 5 near -20000."""
+    level = {0: 1250, 4: 1250, 1: -1250, 5: -1250}
+    lines = []
+    for _ in range(count):
+        data = 0
+        for lane, value in level.items():
+            data |= pack_iq(value, value) << (24 * lane)
+        lines.append((0xFF, data))
+    return lines
+
+
+def chain():
+    rng = random.Random(202)
+    case = Case("chain")
+    store = random_taps(rng, 1, 0)[0]
+    for lane in range(m.LANES):
+        for t in range(m.TAPS):
+            store[(lane * m.LAYERS) * m.TAPS + t] = pack_iq(2047, -2047)
+    case.taps = [store]
+    samples = case.config["slot_samples"]
+
+    # Normal slot
+    upstream = upstream_slot(rng, samples)
+    local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+    case.expect(m.pair_records(local, upstream)[0])
+
+    # Upstream first flag missing, then the next slot pairs again
+    missing = upstream_slot(rng, samples, first_flag=False)
+    local_missing = case.add_slot(random_lines(rng, samples), 0xFF, 0, missing)
+    upstream = upstream_slot(rng, samples)
+    local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+    out, errors, local_drops, upstream_drops = m.pair_records(local_missing + local, missing + upstream)
+    assert errors == 1 and local_drops == samples and upstream_drops == samples
+    case.expect(out)
+
+    # Receive reset in mid-slot
+    upstream = upstream_slot(rng, samples)
+    local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+    case.expect(m.pair_records(local, upstream)[0], loose=True)
+    upstream = upstream_slot(rng, samples)
+    local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+    case.expect(m.pair_records(local, upstream)[0])
+
+    # Lane-sum saturation against zero upstream
+    upstream = [(0, n == 0) for n in range(samples)]
+    local = case.add_slot(saturation_lines(samples), 0xFF, 0, upstream)
+    case.expect(m.pair_records(local, upstream)[0])
+
+    case.counters.update(FRAME_ERRORS=1, MARKER_ERRORS=0, RX_DROPS=0, LOCAL_DROPS=NONZERO,
+                         UPSTREAM_DROPS=NONZERO, GRAM_DROPS=0, GRAM_DISCARDS=0,
+                         FRAMES_SENT=0)
+    return case
+
+
+def lanes():
+    rng = random.Random(303)
+    case = Case("lanes", head=1)
+    case.taps = random_taps(rng, 2, 96)
+    samples = case.config["slot_samples"]
+    plan = [(0b11111101, 0), (0b11011110, 0), (0b11011010, 1), (0b11111111, 1)]
+    for mask, tap_set in plan:
+        upstream = upstream_slot(rng, 4)
+        case.expect(case.add_slot(random_lines(rng, samples), mask, tap_set, upstream))
+
+    epoch = 0
+    for _ in range(2):
+        beats = random_beats(rng, m.BINS * 2)
+        case.add_beats(beats)
+        gram = m.GramSet()
+        gram.add_beats(beats)
+        case.expect_gram.extend(gram.frame(epoch))
+        epoch ^= 1
+
+    case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=0, RX_DROPS=0, LOCAL_DROPS=0,
+                         UPSTREAM_DROPS=NONZERO, GRAM_DISCARDS=0,
+                         RECORDS_SENT=len(plan) * samples, FRAMES_SENT=2)
+    return case
+
+
+def window():
+    rng = random.Random(404)
+    case = Case("window", slot_cycles=400, uplink_cycles=200, marker_offset=56,
+                slot_samples=8, head=1)
+    case.taps = random_taps(rng, 1, 0)
+    samples = case.config["slot_samples"]
+    flags = [0, 0, 0, 0, SLOT_SKIP, 0, SLOT_IDLE, 0, 0, 0, 0]
+    for flag in flags:
+        lines = random_lines(rng, samples + 4 if flag & SLOT_SKIP else samples)
+        case.expect(case.add_slot(lines[:samples], 0xFF, 0, None, flag))
+    case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=1, RX_DROPS=0, LOCAL_DROPS=0,
+                         GRAM_DISCARDS=0, FRAMES_SENT=0,
+                         RECORDS_SENT=(len(flags) - 2) * samples)
+    return case
+
+
+def taps():
+    rng = random.Random(505)
+    case = Case("taps", head=1)
+    case.taps = random_taps(rng, 4, 16)
+    samples = case.config["slot_samples"]
+    for tap_set in [0, 1, 2, 2, 3]:
+        case.expect(case.add_slot(random_lines(rng, samples), 0xFF, tap_set))
+    case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=0, LOCAL_DROPS=0,
+                         RECORDS_SENT=5 * samples, FRAMES_SENT=0)
+    return case
+
+
+def gram():
+    rng = random.Random(606)
+    case = Case("gram")
+    case.taps = random_taps(rng, 1, 0)
+    set_beats = 2 * m.BINS
+
+    # Upstream frame first with est_valid low, outside any slot
+    frames = [upstream_frame(rng, 0)]
+    local = random_beats(rng, set_beats)
+    case.add_beats(local)
+    total = m.GramSet()
+    total.add_beats(local)
+    total.add_frame(frames[0])
+    case.expect_gram.extend(total.frame(0))
+
+    # Complete set left unsent, then a new set discards it
+    case.add_beats(random_beats(rng, m.BINS))
+    local = random_beats(rng, set_beats)
+    case.add_beats(local)
+    frames.append(upstream_frame(rng, 0))
+    total = m.GramSet()
+    total.add_beats(local)
+    total.add_frame(frames[1])
+    case.expect_gram.extend(total.frame(0))
+
+    # Early frame of the next epoch discards the current set
+    local = random_beats(rng, set_beats)
+    case.add_beats(local)
+    frames.append(upstream_frame(rng, 1))
+    frames.append(upstream_frame(rng, 0))
+    total = m.GramSet()
+    total.add_beats(local[m.BINS:], m.BINS)
+    total.add_frame(frames[3])
+    case.expect_gram.extend(total.frame(0))
+
+    # Core reset in mid-frame, then a frame of either epoch is adopted
+    frames.append(upstream_frame(rng, 1))
+    frames.append(upstream_frame(rng, 0))
+    local = random_beats(rng, set_beats)
+    case.add_beats(local)
+    total = m.GramSet()
+    total.add_beats(local)
+    total.add_frame(frames[5])
+    case.expect_gram.extend(total.frame(0))
+
+    # Receive reset in mid-frame
+    local = random_beats(rng, set_beats)
+    case.add_beats(local)
+    frames.append(upstream_frame(rng, 1))
+    frames.append(upstream_frame(rng, 1))
+    total = m.GramSet()
+    total.add_beats(local[m.BINS:], m.BINS)
+    total.add_frame(frames[7])
+    case.expect_gram.extend(total.frame(1))
+
+    for frame in frames:
+        case.gram_up.extend(frame)
+    case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=0, RECORDS_SENT=0,
+                         GRAM_DROPS=NONZERO, GRAM_DISCARDS=1, FRAMES_SENT=2)
+    return case
+
+
+def resets():
+    rng = random.Random(707)
+    case = Case("resets")
+    case.taps = random_taps(rng, 1, 0)
+    samples = case.config["slot_samples"]
+    for _ in range(5):
+        upstream = upstream_slot(rng, samples)
+        local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+        case.expect(m.pair_records(local, upstream)[0])
+    for epoch in [0, 1, 1, 0]:
+        local = random_beats(rng, m.BINS)
+        case.add_beats(local)
+        frame = upstream_frame(rng, epoch)
+        case.gram_up.extend(frame)
+        total = m.GramSet()
+        total.add_beats(local)
+        total.add_frame(frame)
+        case.expect_gram.extend(total.frame(epoch))
+    case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=0, RX_DROPS=0,
+                         RECORDS_SENT=2 * samples, FRAMES_SENT=2)
+    return case
+
+
+def reset_min():
+    rng = random.Random(808)
+    case = Case("reset_min")
+    case.taps = random_taps(rng, 1, 0)
+    samples = case.config["slot_samples"]
+    for slot in range(10):
+        upstream = upstream_slot(rng, samples)
+        local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+        case.expect(m.pair_records(local, upstream)[0], loose=slot % 2 == 0)
+    case.counters.update(FRAME_ERRORS=0)
+    return case
+
+
+def main():
+    for build in [workload, chain, lanes, window, taps, gram, resets, reset_min]:
+        build().write()
+
+
+if __name__ == "__main__":
+    main()

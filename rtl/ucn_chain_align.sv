@@ -1,0 +1,97 @@
+// ============================================================================
+// ucn_chain_align.sv  Alignment buffer FIFO with prefetched head
+// ============================================================================
+
+module ucn_chain_align (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         local_valid,
+  input  logic         local_first,
+  input  logic [127:0] local_sum,
+  output logic         local_overflow,
+  output logic         head_valid,
+  output logic         head_first,
+  output logic [127:0] head_sum,
+  input  logic         head_pop,
+  output logic         align_busy
+);
+
+  logic [8:0]   stored;
+  logic [7:0]   write_address;
+  logic [7:0]   read_address;
+  logic         full;
+  logic         local_write;
+  logic         read_issue;
+  logic         read_pending;
+  logic         pending_first;
+  logic [127:0] read_data;
+  logic         first_flag [0:255];
+
+  // ==========================================================================
+  // Port arbitration
+  // ==========================================================================
+
+  // A local record takes the single port in its own cycle, and the head
+  // refill waits one cycle behind it. Records come at most one per round.
+  assign full = stored[8];
+  assign local_write = local_valid & ~full;
+  assign local_overflow = local_valid & full;
+  assign read_issue = ~local_valid & (stored != '0) & ~head_valid & ~read_pending;
+
+  ucn_align_ram u_align_ram (
+    .clk        (clk),
+    .enable     (local_write | read_issue),
+    .write      (local_write),
+    .address    (local_write ? write_address : read_address),
+    .write_data (local_sum),
+    .read_data  (read_data)
+  );
+
+  // ==========================================================================
+  // Pointers and first flags
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stored        <= '0;
+      write_address <= '0;
+      read_address  <= '0;
+      read_pending  <= 1'b0;
+    end else begin
+      stored        <= stored + 9'(local_write) - 9'(read_issue);
+      write_address <= write_address + 8'(local_write);
+      read_address  <= read_address + 8'(read_issue);
+      read_pending  <= read_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (local_write) begin
+      first_flag[write_address] <= local_first;
+    end
+    if (read_issue) begin
+      pending_first <= first_flag[read_address];
+    end
+  end
+
+  // ==========================================================================
+  // Head register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else if (read_pending) begin
+      head_valid <= 1'b1;
+    end else if (head_pop) begin
+      head_valid <= 1'b0;
+    end
+    if (read_pending) begin
+      head_sum   <= read_data;
+      head_first <= pending_first;
+    end
+  end
+
+  assign align_busy = head_valid | read_pending | (stored != '0);
+
+endmodule

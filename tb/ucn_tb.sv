@@ -1,0 +1,1176 @@
+// ============================================================================
+// ucn_tb.sv  Self-checking testbench of ucn_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module ucn_tb;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         core_clk = 1'b0;
+  logic         adc_clk = 1'b0;
+  logic         chain_rx_clk = 1'b0;
+  logic         chain_tx_clk = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_adc_n = 1'b0;
+  logic         rst_chain_rx_n = 1'b0;
+  logic         rst_chain_tx_n = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [79:0]  scan_in = '0;
+  logic [79:0]  scan_out;
+  logic         cfg_phase;
+  logic [191:0] sample_data = '0;
+  logic [7:0]   sample_valid = '0;
+  logic [63:0]  link_rx_data = '0;
+  logic [4:0]   link_rx_ctl = '0;
+  logic [63:0]  link_tx_data;
+  logic [4:0]   link_tx_ctl;
+  logic [11:0]  axi_awaddr = '0;
+  logic         axi_awvalid = 1'b0;
+  logic         axi_awready;
+  logic [31:0]  axi_wdata = '0;
+  logic [3:0]   axi_wstrb = '0;
+  logic         axi_wvalid = 1'b0;
+  logic         axi_wready;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready = 1'b0;
+  logic [11:0]  axi_araddr = '0;
+  logic         axi_arvalid = 1'b0;
+  logic         axi_arready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rvalid;
+  logic         axi_rready = 1'b0;
+  logic [95:0]  est_data = '0;
+  logic         est_valid = 1'b0;
+  logic         est_last = 1'b0;
+  logic         est_ready;
+
+  ucn_top dut (
+    .core_clk       (core_clk),
+    .adc_clk        (adc_clk),
+    .chain_rx_clk   (chain_rx_clk),
+    .chain_tx_clk   (chain_tx_clk),
+    .rst_core_n     (rst_core_n),
+    .rst_adc_n      (rst_adc_n),
+    .rst_chain_rx_n (rst_chain_rx_n),
+    .rst_chain_tx_n (rst_chain_tx_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .cfg_phase      (cfg_phase),
+    .sample_data    (sample_data),
+    .sample_valid   (sample_valid),
+    .link_rx_data   (link_rx_data),
+    .link_rx_ctl    (link_rx_ctl),
+    .link_tx_data   (link_tx_data),
+    .link_tx_ctl    (link_tx_ctl),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_bresp      (axi_bresp),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_araddr     (axi_araddr),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .est_data       (est_data),
+    .est_valid      (est_valid),
+    .est_last       (est_last),
+    .est_ready      (est_ready)
+  );
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_CTRL          = 12'h004;
+  localparam logic [11:0] REG_STATUS        = 12'h008;
+  localparam logic [11:0] REG_SLOT_CYCLES   = 12'h00C;
+  localparam logic [11:0] REG_UPLINK_CYCLES = 12'h010;
+  localparam logic [11:0] REG_MARKER_OFFSET = 12'h014;
+  localparam logic [11:0] REG_SLOT_SAMPLES  = 12'h018;
+  localparam logic [11:0] REG_TAP_ARM       = 12'h01C;
+  localparam logic [11:0] REG_COUNTERS      = 12'h020;
+  localparam logic [11:0] REG_TAP_STORE     = 12'h800;
+
+  localparam logic [31:0] ID_VALUE  = 32'h55434E01;
+  localparam logic [31:0] UNCHECKED = 32'hFFFFFFFF;
+  localparam logic [31:0] NONZERO   = 32'hFFFFFFFE;
+
+  localparam int COUNTERS   = 9;
+  localparam int TAP_WORDS  = 256;
+  localparam int BINS       = 64;
+  localparam int GRAM_FRAME = 512;
+
+  // Slot flags
+  localparam int SLOT_SKIP            = 1;
+  localparam int SLOT_FAST_ADC        = 2;
+  localparam int SLOT_EARLY_UPSTREAM  = 4;
+  localparam int SLOT_IDLE            = 8;
+
+  // ==========================================================================
+  // Run selection and case files
+  // ==========================================================================
+
+  string test_name = "workload";
+  int    seed = 1;
+  real   core_period = 1.000;
+  real   adc_period = 8.138;
+  real   link_period = 2.560;
+
+  logic [31:0]  config_words [0:31];
+  logic [23:0]  tap_words [0:2047];
+  logic [199:0] sample_lines [0:1023];
+  logic [63:0]  slot_words [0:63];
+  logic [128:0] upstream_records [0:1023];
+  logic [129:0] expect_records [0:1023];
+  logic [96:0]  est_beats [0:4095];
+  logic [68:0]  gram_up_words [0:8191];
+  logic [68:0]  expect_gram_words [0:4095];
+
+  int slot_cycles;
+  int uplink_cycles;
+  int marker_offset;
+  int slot_samples;
+  int slot_count;
+  bit chain_head;
+  int record_count;
+  int gram_count;
+
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    config_words[0] = '0;
+    $readmemh({folder, "config.hex"}, config_words);
+    $readmemh({folder, "taps.hex"}, tap_words);
+    $readmemh({folder, "samples.hex"}, sample_lines);
+    $readmemh({folder, "slots.hex"}, slot_words);
+    $readmemh({folder, "upstream.hex"}, upstream_records);
+    $readmemh({folder, "expect_records.hex"}, expect_records);
+    $readmemh({folder, "est.hex"}, est_beats);
+    $readmemh({folder, "gram_up.hex"}, gram_up_words);
+    $readmemh({folder, "expect_gram.hex"}, expect_gram_words);
+    if (config_words[0] !== ID_VALUE) begin
+      $display("ERROR: case files of %s not found", name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    slot_cycles   = int'(config_words[1]);
+    uplink_cycles = int'(config_words[2]);
+    marker_offset = int'(config_words[3]);
+    slot_samples  = int'(config_words[4]);
+    slot_count    = int'(config_words[5]);
+    chain_head    = config_words[6][0];
+    record_count  = int'(config_words[7]);
+    gram_count    = int'(config_words[8]);
+  endtask
+
+  // ==========================================================================
+  // Error reporting
+  // ==========================================================================
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    errors++;
+    $display("ERROR at %0.1f ns: %s", $realtime, text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real adc_half = 4.069;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+  end
+
+  initial begin
+    #(0.11);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(0.37 + 0.5 * real'(seed % 16));
+    forever #(adc_half) adc_clk = ~adc_clk;
+  end
+
+  initial begin
+    #(0.23 + 0.13 * real'(seed % 11));
+    forever #(link_period / 2.0) chain_rx_clk = ~chain_rx_clk;
+  end
+
+  initial begin
+    #(0.61 + 0.07 * real'(seed % 13));
+    forever #(link_period / 2.0) chain_tx_clk = ~chain_tx_clk;
+  end
+
+  longint core_cycles = 0;
+
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  bit checks_on = 1'b0;
+
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    rst_adc_n = 1'b0;
+    rst_chain_rx_n = 1'b0;
+    rst_chain_tx_n = 1'b0;
+    #(200.0 + real'($urandom_range(0, 20)));
+    rst_adc_n = 1'b1;
+    #(real'($urandom_range(1, 9)));
+    rst_chain_tx_n = 1'b1;
+    #(real'($urandom_range(1, 9)));
+    rst_chain_rx_n = 1'b1;
+    #(real'($urandom_range(1, 9)));
+    rst_core_n = 1'b1;
+    repeat (20) @(negedge core_clk);
+    checks_on = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite master on cfg_clk
+  // ==========================================================================
+
+  // A cfg_clk rising edge is the core_clk edge that ends a cycle with
+  // cfg_phase high. The master acts at the falling core_clk edge inside that
+  // cycle, half a core period ahead of the cfg_clk edge.
+  task automatic cfg_tick();
+    do @(negedge core_clk); while (cfg_phase !== 1'b1);
+  endtask
+
+  bit  axi_busy = 1'b0;
+  real axi_write_time = 0.0;
+
+  task automatic axi_lock();
+    while (axi_busy) cfg_tick();
+    axi_busy = 1'b1;
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data);
+    bit aw_now;
+    bit w_now;
+    bit b_now;
+    bit done;
+    axi_lock();
+    cfg_tick();
+    axi_awaddr = addr;
+    axi_awvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_wvalid = 1'b1;
+    axi_bready = 1'b1;
+    done = 1'b0;
+    while (!done) begin
+      aw_now = axi_awvalid && axi_awready === 1'b1;
+      w_now = axi_wvalid && axi_wready === 1'b1;
+      b_now = !axi_awvalid && !axi_wvalid && axi_bvalid === 1'b1;
+      if (b_now && axi_bresp !== 2'b00) fail($sformatf("write response %b at %h", axi_bresp, addr));
+      if ((aw_now && !axi_wvalid) || (w_now && !axi_awvalid) || (aw_now && w_now)) begin
+        axi_write_time = $realtime + core_period / 2.0;
+      end
+      done = b_now;
+      cfg_tick();
+      if (aw_now) axi_awvalid = 1'b0;
+      if (w_now) axi_wvalid = 1'b0;
+    end
+    axi_bready = 1'b0;
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data);
+    bit ar_now;
+    bit r_now;
+    bit done;
+    axi_lock();
+    cfg_tick();
+    axi_araddr = addr;
+    axi_arvalid = 1'b1;
+    axi_rready = 1'b1;
+    done = 1'b0;
+    data = 'x;
+    while (!done) begin
+      ar_now = axi_arvalid && axi_arready === 1'b1;
+      r_now = !axi_arvalid && axi_rvalid === 1'b1;
+      if (r_now) begin
+        data = axi_rdata;
+        if (axi_rresp !== 2'b00) fail($sformatf("read response %b at %h", axi_rresp, addr));
+      end
+      done = r_now;
+      cfg_tick();
+      if (ar_now) axi_arvalid = 1'b0;
+    end
+    axi_rready = 1'b0;
+    axi_busy = 1'b0;
+  endtask
+
+  task automatic axi_expect(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    axi_read(addr, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", addr, data, value, mask));
+    end
+  endtask
+
+  task automatic wait_status(input logic [31:0] value, input logic [31:0] mask, input real limit_ns);
+    logic [31:0] data;
+    real start;
+    start = $realtime;
+    do begin
+      axi_read(REG_STATUS, data);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("STATUS %h never reached %h under mask %h", data, value, mask));
+        return;
+      end
+    end while ((data & mask) !== (value & mask));
+  endtask
+
+  // Counters are read once and then cleared by a write.
+  task automatic check_counters(input logic [31:0] expected [0:COUNTERS-1]);
+    logic [31:0] data;
+    for (int k = 0; k < COUNTERS; k++) begin
+      axi_read(REG_COUNTERS + 12'(4 * k), data);
+      if (expected[k] == NONZERO) begin
+        if (data == 0) fail($sformatf("counter %h is zero", REG_COUNTERS + 12'(4 * k)));
+      end else if (expected[k] != UNCHECKED && data !== expected[k]) begin
+        fail($sformatf("counter %h is %0d, expected %0d", REG_COUNTERS + 12'(4 * k), data, expected[k]));
+      end
+      axi_write(REG_COUNTERS + 12'(4 * k), 32'h0);
+    end
+  endtask
+
+  task automatic check_case_counters();
+    logic [31:0] expected [0:COUNTERS-1];
+    for (int k = 0; k < COUNTERS; k++) expected[k] = config_words[13 + k];
+    check_counters(expected);
+  endtask
+
+  // ==========================================================================
+  // Tap store
+  // ==========================================================================
+
+  task automatic write_taps(input int tap_set);
+    for (int k = 0; k < TAP_WORDS; k++) begin
+      axi_write(REG_TAP_STORE + 12'(4 * k), {8'h00, tap_words[TAP_WORDS * tap_set + k]});
+    end
+  endtask
+
+  task automatic write_tap_changes(input int from_set, input int to_set, input int skip);
+    for (int k = 0; k < TAP_WORDS; k++) begin
+      if (k != skip && tap_words[TAP_WORDS * from_set + k] !== tap_words[TAP_WORDS * to_set + k]) begin
+        axi_write(REG_TAP_STORE + 12'(4 * k), {8'h00, tap_words[TAP_WORDS * to_set + k]});
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Estimate stream
+  // ==========================================================================
+
+  longint beat_cycle [0:4095];
+  int     beats_taken = 0;
+  longint last_beat_cycle = -100;
+
+  task automatic send_beats(input int first, input int count);
+    int n;
+    n = first;
+    while (n < first + count) begin
+      @(negedge core_clk);
+      est_valid = 1'b1;
+      est_data = est_beats[n][95:0];
+      est_last = est_beats[n][96];
+      if (est_ready === 1'b1) begin
+        beat_cycle[n] = core_cycles;
+        if (core_cycles - last_beat_cycle < 5) fail("estimate beats closer than 5 cycles");
+        last_beat_cycle = core_cycles;
+        beats_taken++;
+        n++;
+      end
+    end
+    @(negedge core_clk);
+    est_valid = 1'b0;
+    est_last = 1'b0;
+    est_data = {3{$urandom()}};
+  endtask
+
+  // ==========================================================================
+  // Upstream link driver
+  // ==========================================================================
+
+  logic [68:0] record_queue [$];
+  logic [68:0] gram_queue [$];
+  real         upstream_time [0:1023];
+  int          upstream_sent = 0;
+
+  always @(negedge chain_rx_clk) begin
+    logic [68:0] word;
+    if (record_queue.size() > 0) begin
+      word = record_queue.pop_front();
+      if (word[66]) begin
+        upstream_time[upstream_sent] = $realtime + link_period / 2.0;
+        upstream_sent++;
+      end
+      link_rx_ctl <= word[68:64];
+      link_rx_data <= word[63:0];
+    end else if (gram_queue.size() > 0) begin
+      word = gram_queue.pop_front();
+      link_rx_ctl <= word[68:64];
+      link_rx_data <= word[63:0];
+    end else begin
+      link_rx_ctl <= {$urandom()} & 5'b11110;
+      link_rx_data <= {$urandom(), $urandom()};
+    end
+  end
+
+  task automatic push_record(input int index);
+    logic [128:0] record;
+    record = upstream_records[index];
+    record_queue.push_back({1'b0, record[128], 3'b101, record[63:0]});
+    record_queue.push_back({5'b00001, record[127:64]});
+  endtask
+
+  task automatic push_frame(input int frame, input int first_word, input int count);
+    for (int w = first_word; w < first_word + count; w++) begin
+      gram_queue.push_back(gram_up_words[GRAM_FRAME * frame + w]);
+    end
+  endtask
+
+  task automatic wait_gram_queue_empty();
+    while (gram_queue.size() > 0) @(negedge chain_rx_clk);
+  endtask
+
+  // ==========================================================================
+  // Link transmit monitor
+  // ==========================================================================
+
+  int     record_pointer = 0;
+  int     gram_pointer = 0;
+  bit     have_word0 = 1'b0;
+  logic [63:0] word0;
+  bit     word0_frame;
+  real    word0_time;
+  real    record_time [0:1023];
+  real    passthrough_max = 0.0;
+  int     passthrough_records = 0;
+
+  function automatic bit loose_now();
+    return record_pointer < record_count && expect_records[record_pointer][129];
+  endfunction
+
+  task automatic take_record(input logic [127:0] value, input bit frame_start);
+    int found;
+    if (record_pointer >= record_count) begin
+      fail($sformatf("unexpected record %h", value));
+      return;
+    end
+    found = -1;
+    if (expect_records[record_pointer][127:0] === value && expect_records[record_pointer][128] == frame_start) begin
+      found = record_pointer;
+    end else if (expect_records[record_pointer][129]) begin
+      for (int k = record_pointer; k < record_count; k++) begin
+        if (expect_records[k][127:0] === value && expect_records[k][128] == frame_start) begin
+          found = k;
+          break;
+        end
+        if (!expect_records[k][129]) break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("record %0d is %h frame %0d, expected %h frame %0d", record_pointer, value, frame_start,
+                     expect_records[record_pointer][127:0], expect_records[record_pointer][128]));
+      record_pointer++;
+      return;
+    end
+    record_time[found] = word0_time;
+    if (found < passthrough_records && found < upstream_sent) begin
+      if (word0_time - upstream_time[found] > passthrough_max) begin
+        passthrough_max = word0_time - upstream_time[found];
+      end
+    end
+    record_pointer = found + 1;
+  endtask
+
+  always @(negedge chain_tx_clk) begin
+    if (checks_on) begin
+      if (link_tx_ctl[0] !== 1'b1) begin
+        if (link_tx_ctl[0] !== 1'b0 || link_tx_data !== 64'b0) begin
+          fail($sformatf("idle link word ctl %b data %h", link_tx_ctl, link_tx_data));
+        end
+      end else if (link_tx_ctl[1] == 1'b0) begin
+        if (link_tx_ctl[4]) fail("epoch bit on a partial-sum word");
+        if (link_tx_ctl[2]) begin
+          if (have_word0 && !loose_now()) fail("partial-sum record without its second word");
+          have_word0 = 1'b1;
+          word0 = link_tx_data;
+          word0_frame = link_tx_ctl[3];
+          word0_time = $realtime - link_period / 2.0;
+        end else if (!have_word0) begin
+          if (!loose_now()) fail("partial-sum word without start of record");
+        end else begin
+          if (link_tx_ctl[3]) fail("start of frame on a second record word");
+          have_word0 = 1'b0;
+          take_record({link_tx_data, word0}, word0_frame);
+        end
+      end else begin
+        if (gram_pointer >= gram_count) begin
+          fail($sformatf("unexpected Gram word ctl %b data %h", link_tx_ctl, link_tx_data));
+        end else if ({link_tx_ctl, link_tx_data} !== expect_gram_words[gram_pointer]) begin
+          fail($sformatf("Gram word %0d is ctl %b data %h, expected ctl %b data %h", gram_pointer,
+                         link_tx_ctl, link_tx_data, expect_gram_words[gram_pointer][68:64],
+                         expect_gram_words[gram_pointer][63:0]));
+        end
+        gram_pointer++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Protocol checks
+  // ==========================================================================
+
+  // cfg_phase is judged from 40 core cycles after the core reset ends
+  int   core_awake = 0;
+  logic previous_phase;
+
+  always @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_awake <= 0;
+    end else if (core_awake < 40) begin
+      core_awake <= core_awake + 1;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (checks_on && rst_core_n && core_awake >= 40) begin
+      if (cfg_phase === previous_phase) fail("cfg_phase does not alternate");
+    end
+    previous_phase <= cfg_phase;
+  end
+
+  // ==========================================================================
+  // Radio: samples and upstream records of one slot
+  // ==========================================================================
+
+  bit  samples_busy = 1'b0;
+  real marker_at = 0.0;
+  real marker_time = 0.0;
+  int  upstream_delay = 150;
+
+  always @(negedge adc_clk) begin
+    if (!samples_busy) begin
+      sample_valid <= 8'h00;
+      sample_data <= {6{$urandom()}};
+    end
+  end
+
+  task automatic drive_line(input int index);
+    sample_valid = sample_lines[index][199:192];
+    sample_data = sample_lines[index][191:0];
+  endtask
+
+  task automatic send_upstream(input int slot, input real start);
+    int first;
+    int count;
+    bit early;
+    first = int'(slot_words[slot][15:0]);
+    count = int'(slot_words[slot][31:16]);
+    early = slot_words[slot][48 + 2];
+    if (start > $realtime) #(start - $realtime);
+    for (int k = 0; k < count; k++) begin
+      push_record(first + k);
+      if (!early && k % 2 == 1) #(2.0 * adc_period);
+    end
+  endtask
+
+  // A slot whose window is already too near starts one slot period later
+  task automatic align_marker();
+    while (marker_at - real'(marker_offset) * core_period - 60.0 < $realtime) begin
+      marker_at += real'(slot_cycles) * core_period;
+    end
+  endtask
+
+  // Reset pulse inside the next slot, counted from its marker
+  int  slot_reset_kind = -1;
+  real slot_reset_delay = 0.0;
+
+  task automatic run_slot(input int slot);
+    int flags;
+    int first_line;
+    int reset_kind;
+    real reset_at;
+    flags = int'(slot_words[slot][63:48]);
+    first_line = slot * slot_samples;
+    align_marker();
+
+    if (flags & SLOT_IDLE) begin
+      marker_at += real'(slot_cycles) * core_period;
+      return;
+    end
+
+    if (flags & SLOT_SKIP) begin
+      // Valid is already high when the window opens: the slot is skipped.
+      while ($realtime < marker_at - real'(marker_offset) * core_period - 40.0) @(negedge adc_clk);
+      samples_busy = 1'b1;
+      for (int n = 0; $realtime < marker_at + 40.0; n++) begin
+        drive_line(first_line + n % slot_samples);
+        sample_valid = 8'hFF;
+        @(negedge adc_clk);
+      end
+      samples_busy = 1'b0;
+      marker_at += real'(slot_cycles) * core_period;
+      return;
+    end
+
+    while ($realtime + adc_half < marker_at) @(negedge adc_clk);
+    if (flags & SLOT_FAST_ADC) adc_half = 3.5;
+    samples_busy = 1'b1;
+    marker_time = $realtime + adc_half;
+    fork
+      send_upstream(slot, marker_time + ((flags & SLOT_EARLY_UPSTREAM) ? 0.0 : real'(upstream_delay)));
+    join_none
+    if (slot_reset_kind >= 0) begin
+      reset_kind = slot_reset_kind;
+      reset_at = marker_time + slot_reset_delay;
+      fork
+        begin
+          #(reset_at - $realtime);
+          pulse_resets(reset_kind);
+        end
+      join_none
+      slot_reset_kind = -1;
+    end
+    for (int n = 0; n < slot_samples; n++) begin
+      drive_line(first_line + n);
+      @(negedge adc_clk);
+    end
+    sample_valid = 8'h00;
+    samples_busy = 1'b0;
+    adc_half = adc_period / 2.0;
+    marker_at = marker_time + real'(slot_cycles) * core_period;
+  endtask
+
+  // Waits until the window of the last slot has closed and its rounds ended.
+  task automatic wait_downlink(input real extra);
+    real target;
+    target = marker_time + real'(uplink_cycles - marker_offset) * core_period + 60.0 + extra;
+    if ($realtime < target) #(target - $realtime);
+  endtask
+
+  task automatic wait_records(input int count, input real limit_ns);
+    real start;
+    start = $realtime;
+    while (record_pointer < count) begin
+      @(negedge chain_tx_clk);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("only %0d of %0d records arrived", record_pointer, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_gram(input int count, input real limit_ns);
+    real start;
+    start = $realtime;
+    while (gram_pointer < count) begin
+      @(negedge chain_tx_clk);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("only %0d of %0d Gram words arrived", gram_pointer, count));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Uplink start
+  // ==========================================================================
+
+  // Slot timing is written first and CTRL last. The first window after
+  // UPLINK_EN is left without samples, so that the tap swap at its boundary
+  // precedes the first slot.
+  task automatic start_uplink(input int tap_set, input bit write_store, input logic [7:0] lanes);
+    logic [31:0] ctrl;
+    if (write_store) write_taps(tap_set);
+    axi_write(REG_SLOT_CYCLES, slot_cycles);
+    axi_write(REG_UPLINK_CYCLES, uplink_cycles);
+    axi_write(REG_MARKER_OFFSET, marker_offset);
+    axi_write(REG_SLOT_SAMPLES, slot_samples);
+    ctrl = {16'h0, lanes, 6'h0, chain_head, 1'b0};
+    axi_write(REG_CTRL, ctrl);
+    axi_write(REG_TAP_ARM, 32'h1);
+    wait_status({16'h0, lanes, 8'h10}, 32'h0000FF1F, 2000.0);
+    axi_write(REG_CTRL, ctrl | 32'h1);
+    marker_at = axi_write_time + real'(slot_cycles + 60) * core_period;
+    marker_time = axi_write_time - real'(marker_offset) * core_period;
+  endtask
+
+  bit taps_written = 1'b0;
+
+  task automatic set_lanes(input logic [7:0] lanes);
+    axi_write(REG_CTRL, {16'h0, lanes, 6'h0, chain_head, 1'b1});
+    wait_status({16'h0, lanes, 8'h00}, 32'h0000FF00, 400.0);
+  endtask
+
+  // ==========================================================================
+  // Closing
+  // ==========================================================================
+
+  task automatic finish_run(input real limit_ns);
+    wait_records(record_count, limit_ns);
+    while (record_pointer < record_count && expect_records[record_pointer][129]) record_pointer++;
+    if (record_pointer != record_count) fail($sformatf("%0d of %0d records checked", record_pointer, record_count));
+    wait_gram(gram_count, limit_ns);
+    repeat (200) @(negedge core_clk);
+    if (have_word0) fail("partial-sum record left without its second word");
+    check_case_counters();
+    if (errors == 0) begin
+      $display("records %0d, Gram words %0d, beats %0d", record_pointer, gram_pointer, beats_taken);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Run (a): sustained workload and figures
+  // ==========================================================================
+
+  task automatic run_workload();
+    real round_ns;
+    real gram_mean;
+    int  fast_first;
+    start_uplink(0, 1'b1, 8'hFF);
+    taps_written = 1'b0;
+    fork
+      begin
+        write_tap_changes(0, 1, -1);
+        taps_written = 1'b1;
+      end
+    join_none
+
+    // In slots 0 and 1 every upstream record finds its local record
+    // waiting, so they give the pass-through time.
+    passthrough_records = 2 * slot_samples;
+
+    // Estimates and the upstream frame flow through all three slots
+    align_marker();
+    fork
+      begin
+        #(marker_at - $realtime);
+        send_beats(0, 8 * BINS);
+      end
+      begin
+        #(marker_at - $realtime + 200.0);
+        push_frame(0, 0, GRAM_FRAME);
+      end
+    join_none
+    run_slot(0);
+    wait (taps_written);
+    wait_downlink(0.0);
+    axi_write(REG_TAP_ARM, 32'h1);
+    run_slot(1);
+    run_slot(2);
+    wait_records(record_count, 4000.0);
+
+    // Rounds are not visible at the ports. In slot 2 the sample clock runs
+    // faster than one sample per round and the upstream records arrive
+    // ahead of the local ones, so after the first few rounds every round
+    // finds its sample waiting and the records leave at the round rate. The
+    // span over many records hides the link clock's quantization.
+    fast_first = 2 * slot_samples;
+    round_ns = (record_time[fast_first + slot_samples - 1] - record_time[fast_first + 8]) /
+               real'(slot_samples - 9);
+    $display("FIGURE round_cycles %0.2f", round_ns / core_period);
+    wait_gram(gram_count, 6000.0);
+    gram_mean = real'(beat_cycle[8 * BINS - 1] - beat_cycle[0]) / real'(8 * BINS - 1);
+    $display("FIGURE gram_cycles %0.2f", gram_mean);
+    $display("FIGURE passthrough_ns %0.2f", passthrough_max);
+    finish_run(2000.0);
+  endtask
+
+  // ==========================================================================
+  // Run (h): pairing, resync, receive reset and saturation
+  // ==========================================================================
+
+  task automatic run_chain();
+    start_uplink(0, 1'b1, 8'hFF);
+    for (int slot = 0; slot < slot_count; slot++) begin
+      if (slot == 3) begin
+        slot_reset_kind = 1;
+        slot_reset_delay = 250.0;
+      end
+      run_slot(slot);
+    end
+    finish_run(3000.0);
+  endtask
+
+  // ==========================================================================
+  // Run (d): lane enables, disabled lane through a tap load, head chip
+  // ==========================================================================
+
+  task automatic run_lanes();
+    logic [7:0] lanes [0:3];
+    for (int slot = 0; slot < 4; slot++) lanes[slot] = slot_words[slot][47:40];
+    start_uplink(0, 1'b1, lanes[0]);
+    fork
+      begin
+        send_beats(0, 2 * BINS);
+        send_beats(2 * BINS, 2 * BINS);
+      end
+    join_none
+    run_slot(0);
+    wait_downlink(0.0);
+    set_lanes(lanes[1]);
+    taps_written = 1'b0;
+    fork
+      begin
+        write_tap_changes(0, 1, -1);
+        taps_written = 1'b1;
+      end
+    join_none
+    run_slot(1);
+    wait (taps_written);
+    wait_downlink(0.0);
+    set_lanes(lanes[2]);
+    axi_write(REG_TAP_ARM, 32'h1);
+    run_slot(2);
+    wait_downlink(0.0);
+    set_lanes(lanes[3]);
+    run_slot(3);
+    finish_run(6000.0);
+  endtask
+
+  // ==========================================================================
+  // Run (e): window phases and the marker rule
+  // ==========================================================================
+
+  task automatic run_window();
+    start_uplink(0, 1'b1, 8'hFF);
+    for (int slot = 0; slot < slot_count; slot++) begin
+      run_slot(slot);
+      // Moves the next window edge by 1 ns against the sample clock
+      if (!slot_words[slot][48] && !slot_words[slot][51]) begin
+        axi_write(REG_MARKER_OFFSET, marker_offset + slot % 9);
+      end
+    end
+    finish_run(2000.0);
+  endtask
+
+  // ==========================================================================
+  // Run (f): tap loads and swaps
+  // ==========================================================================
+
+  task automatic run_taps();
+    int          late_word;
+    logic [31:0] data;
+    start_uplink(0, 1'b1, 8'hFF);
+
+    // Load armed while every lane is idle
+    run_slot(0);
+    write_tap_changes(0, 1, -1);
+    wait_downlink(0.0);
+    axi_write(REG_TAP_ARM, 32'h1);
+
+    // Store write and read during a load wait for its end
+    run_slot(1);
+    write_tap_changes(1, 2, -1);
+    late_word = 0;
+    for (int k = 0; k < TAP_WORDS; k++) begin
+      if (tap_words[2 * TAP_WORDS + k] !== tap_words[3 * TAP_WORDS + k]) late_word = k;
+    end
+    wait_downlink(0.0);
+    axi_write(REG_TAP_ARM, 32'h1);
+    axi_write(REG_TAP_STORE + 12'(4 * late_word), {8'h00, tap_words[3 * TAP_WORDS + late_word]});
+    axi_read(REG_TAP_STORE + 12'(4 * late_word), data);
+    if (data !== {8'h00, tap_words[3 * TAP_WORDS + late_word]}) fail("tap store read after a load");
+    axi_read(REG_STATUS, data);
+    if (data[4] !== 1'b1) fail("tap set not loaded after a store access waited");
+
+    // Armed too late for the next boundary: that slot keeps its taps
+    run_slot(2);
+    write_tap_changes(2, 3, late_word);
+    #(marker_time + real'(slot_cycles - marker_offset - 120) * core_period - $realtime);
+    axi_write(REG_TAP_ARM, 32'h1);
+    run_slot(3);
+    run_slot(4);
+    finish_run(2000.0);
+  endtask
+
+  // ==========================================================================
+  // Run (g): Gram epochs and discards
+  // ==========================================================================
+
+  task automatic run_gram();
+    logic [31:0] expected [0:COUNTERS-1];
+    logic [31:0] data;
+    axi_write(REG_CTRL, 32'h0);
+
+    // Upstream frame with est_valid low, outside any slot
+    push_frame(0, 0, GRAM_FRAME);
+    wait_gram_queue_empty();
+    #(200.0);
+    send_beats(0, 2 * BINS);
+    wait_gram(GRAM_FRAME, 4000.0);
+
+    // Complete set left unsent, then a new set
+    send_beats(2 * BINS, BINS);
+    #(200.0);
+    fork
+      send_beats(3 * BINS, 2 * BINS);
+      begin
+        #(100.0);
+        push_frame(1, 0, GRAM_FRAME);
+      end
+    join
+    wait_gram(2 * GRAM_FRAME, 4000.0);
+
+    // Early frame of the next epoch
+    send_beats(5 * BINS, BINS);
+    push_frame(2, 0, GRAM_FRAME);
+    wait_gram_queue_empty();
+    #(200.0);
+    push_frame(3, 0, GRAM_FRAME);
+    wait_gram_queue_empty();
+    #(200.0);
+    send_beats(6 * BINS, BINS);
+    wait_gram(3 * GRAM_FRAME, 4000.0);
+    for (int k = 0; k < COUNTERS; k++) expected[k] = UNCHECKED;
+    expected[6] = 2;
+    expected[8] = 3;
+    check_counters(expected);
+
+    // Core reset in mid-frame with a beat waiting for the first ready
+    push_frame(4, 0, GRAM_FRAME);
+    #(500.0);
+    rst_core_n = 1'b0;
+    fork
+      send_beats(7 * BINS, 2 * BINS);
+    join_none
+    #(70.0);
+    rst_core_n = 1'b1;
+    wait_gram_queue_empty();
+    #(200.0);
+    push_frame(5, 0, GRAM_FRAME);
+    wait_gram(4 * GRAM_FRAME, 6000.0);
+
+    // Receive reset in mid-frame
+    send_beats(9 * BINS, BINS);
+    push_frame(6, 0, GRAM_FRAME / 2);
+    #(400.0);
+    rst_chain_rx_n = 1'b0;
+    gram_queue.delete();
+    #(60.0);
+    rst_chain_rx_n = 1'b1;
+    #(100.0);
+    push_frame(7, 0, GRAM_FRAME);
+    wait_gram_queue_empty();
+    send_beats(10 * BINS, BINS);
+    axi_read(REG_ID, data);
+    if (data !== ID_VALUE) fail($sformatf("ID reads %h", data));
+    finish_run(6000.0);
+  endtask
+
+  // ==========================================================================
+  // Run (b): each reset alone in mid-traffic, first access after it
+  // ==========================================================================
+
+  task automatic run_resets();
+    logic [31:0] data;
+    start_uplink(0, 1'b1, 8'hFF);
+
+    // Slot 0 with Gram set 0
+    fork
+      send_beats(0, BINS);
+      begin
+        #(marker_at - $realtime + 300.0);
+        push_frame(0, 0, GRAM_FRAME);
+      end
+    join_none
+    run_slot(0);
+    wait_records(slot_samples, 2000.0);
+
+    // Sample reset with the lanes gated, released shortly before the window
+    #(marker_at - real'(marker_offset) * core_period - 150.0 - $realtime);
+    rst_adc_n = 1'b0;
+    #(120.0);
+    rst_adc_n = 1'b1;
+    run_slot(1);
+
+    // Transmit reset while the next upstream frame arrives
+    wait_gram(GRAM_FRAME, 4000.0);
+    push_frame(1, 0, GRAM_FRAME);
+    wait_records(2 * slot_samples, 2000.0);
+    #(200.0);
+    rst_chain_tx_n = 1'b0;
+    #(60.0);
+    rst_chain_tx_n = 1'b1;
+    send_beats(BINS, BINS);
+    run_slot(2);
+    wait_records(3 * slot_samples, 2000.0);
+    wait_gram(2 * GRAM_FRAME, 4000.0);
+
+    // Core reset with an estimate beat and AXI accesses waiting
+    wait_downlink(0.0);
+    rst_core_n = 1'b0;
+    fork
+      send_beats(2 * BINS, BINS);
+      begin
+        axi_read(REG_ID, data);
+        if (data !== ID_VALUE) fail($sformatf("first read after core reset gives %h", data));
+      end
+    join_none
+    #(80.0);
+    rst_core_n = 1'b1;
+    #(300.0);
+    push_frame(2, 0, GRAM_FRAME);
+    start_uplink(0, 1'b0, 8'hFF);
+    run_slot(3);
+    wait_records(4 * slot_samples, 2000.0);
+    wait_gram(3 * GRAM_FRAME, 6000.0);
+
+    // Receive reset, then a frame from the first word after the release
+    wait_downlink(0.0);
+    rst_chain_rx_n = 1'b0;
+    #(60.0);
+    @(negedge chain_rx_clk);
+    rst_chain_rx_n = 1'b1;
+    repeat (2) @(negedge chain_rx_clk);
+    push_frame(3, 0, GRAM_FRAME);
+    fork
+      send_beats(3 * BINS, BINS);
+    join_none
+    run_slot(4);
+    finish_run(6000.0);
+  endtask
+
+  // ==========================================================================
+  // Run (c): resets at their minimum length across a transfer
+  // ==========================================================================
+
+  task automatic pulse_resets(input int kind);
+    case (kind)
+      0: begin
+        rst_adc_n = 1'b0;
+        #(100.0);
+        rst_adc_n = 1'b1;
+      end
+      1: begin
+        rst_chain_rx_n = 1'b0;
+        #(50.0);
+        rst_chain_rx_n = 1'b1;
+      end
+      2: begin
+        rst_chain_tx_n = 1'b0;
+        #(50.0);
+        rst_chain_tx_n = 1'b1;
+      end
+      3: begin
+        rst_core_n = 1'b0;
+        #(64.0);
+        rst_core_n = 1'b1;
+      end
+      default: begin
+        rst_core_n = 1'b0;
+        rst_adc_n = 1'b0;
+        rst_chain_rx_n = 1'b0;
+        rst_chain_tx_n = 1'b0;
+        #(50.0);
+        rst_chain_rx_n = 1'b1;
+        rst_chain_tx_n = 1'b1;
+        #(14.0);
+        rst_core_n = 1'b1;
+        #(36.0);
+        rst_adc_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  task automatic run_reset_min();
+    int offset;
+    start_uplink(0, 1'b1, 8'hFF);
+    offset = $urandom_range(0, 7);
+    for (int step = 0; step < 5; step++) begin
+      // The reset starts a number of core cycles after a sample write, so
+      // the runs step it through the sample FIFO's crossing. It falls after
+      // the slot's first upstream record, because a resync that starts
+      // earlier would pair this slot's upstream records with the next
+      // slot's local ones.
+      slot_reset_kind = step;
+      slot_reset_delay = 31.0 * adc_period + real'((offset + step) % 8) * core_period;
+      run_slot(2 * step);
+      #(600.0);
+      if (step >= 3) start_uplink(0, 1'b0, 8'hFF);
+      run_slot(2 * step + 1);
+      wait_records(2 * step * slot_samples + 2 * slot_samples, 3000.0);
+    end
+    finish_run(3000.0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    real watchdog_ns;
+    #(0.0);
+    load_case(test_name);
+    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    watchdog_ns = 60000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        fail("watchdog expired");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+    reset_all();
+    axi_expect(REG_ID, ID_VALUE, 32'hFFFFFFFF);
+    case (test_name)
+      "workload":  run_workload();
+      "chain":     run_chain();
+      "lanes":     run_lanes();
+      "window":    run_window();
+      "taps":      run_taps();
+      "gram":      run_gram();
+      "resets":    run_resets();
+      "reset_min": run_reset_min();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
