@@ -13,6 +13,7 @@ SIGNOFF      ?= signoff
 all: ci
 
 -include flow/flow.mk
+-include flow/top.mk
 -include protocol/model.mk
 
 # ----------------------------------------------------------------------------

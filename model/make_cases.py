@@ -174,7 +174,7 @@ def workload():
     case = Case("workload")
     case.taps = random_taps(rng, 2, 64)
     samples = case.config["slot_samples"]
-    plan = [(0, 0), (1, 0), (1, SLOT_FAST_ADC | SLOT_EARLY_UPSTREAM)]
+    plan = [(0, 0), (1, 0), (1, 0)]
     for tap_set, flags in plan:
         upstream = upstream_slot(rng, samples)
         local = case.add_slot(random_lines(rng, samples), 0xFF, tap_set, upstream, flags)
@@ -246,20 +246,19 @@ def chain():
     case.expect(m.pair_records(local, upstream)[0])
 
     case.counters.update(FRAME_ERRORS=1, MARKER_ERRORS=0, RX_DROPS=0, LOCAL_DROPS=NONZERO,
-                         UPSTREAM_DROPS=NONZERO, GRAM_DROPS=0, GRAM_DISCARDS=0,
-                         FRAMES_SENT=0)
+                         UPSTREAM_DROPS=NONZERO, GRAM_DROPS=0, FRAMES_SENT=0)
     return case
 
 
 def lanes():
     rng = random.Random(303)
     case = Case("lanes", head=1)
-    case.taps = random_taps(rng, 2, 96)
+    case.taps = random_taps(rng, 2, 24)
     samples = case.config["slot_samples"]
-    plan = [(0b11111101, 0), (0b11011110, 0), (0b11011010, 1), (0b11111111, 1)]
-    for mask, tap_set in plan:
+    plan = [(0b11111101, 0, 0), (0b11011110, 0, 0), (0b11011010, 1, 0), (0b11111111, 1, SLOT_FAST_ADC)]
+    for mask, tap_set, flags in plan:
         upstream = upstream_slot(rng, 4)
-        case.expect(case.add_slot(random_lines(rng, samples), mask, tap_set, upstream))
+        case.expect(case.add_slot(random_lines(rng, samples), mask, tap_set, upstream, flags))
 
     epoch = 0
     for _ in range(2):

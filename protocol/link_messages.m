@@ -12,7 +12,7 @@ const
   SLOT_TAGS    : 2;
   BINS         : 2;
   SET_TAGS     : 2;
-  ALIGN_DEPTH  : 2;
+  ALIGN_DEPTH  : 3;
   RX_DEPTH     : 2;
   TX_SUM_DEPTH : 2;
   TX_GRAM_DEPTH: 1;
@@ -65,8 +65,7 @@ type
   Collect : enum { UP_WAIT, UP_TAKE, UP_DONE };
 
   ChipState : record
-    -- configuration and radio
-    enabled       : boolean;
+    -- radio
     in_slot       : boolean;
 
     -- partial-sum path
@@ -179,9 +178,14 @@ begin
   chip[c].upstream_sync := c > 0;
 end;
 
+-- The last chip's words go straight to the baseband unit, which always
+-- accepts them.
 procedure send_record(c: Chip; s: SlotTag; i: Index; first: boolean);
 var w: Word;
 begin
+  if c = CHIPS - 1 then
+    return;
+  end;
   undefine w;
   w.kind := SUM;
   w.slot := s;
@@ -341,9 +345,10 @@ end;
 -- Resets and start state
 -- ----------------------------------------------------------------------------
 
+-- Software enables the uplink again before the next marker, so a chip
+-- rejoins at the next slot.
 procedure chip_reset(c: Chip);
 begin
-  chip[c].enabled := false;
   chip[c].in_slot := false;
 
   -- The chain path leaves reset resynchronizing, because words of a record
@@ -389,7 +394,6 @@ begin
   for c: Chip do
     chip[c].est_bin := BINS;
     chip_reset(c);
-    chip[c].enabled := true;
     chip[c].clearing := false;
   end;
 end;
@@ -407,10 +411,8 @@ begin
   slot := (slot + 1) % SLOT_TAGS;
   slot_next := 1;
   for c: Chip do
-    chip[c].in_slot := chip[c].enabled;
-    if chip[c].in_slot then
-      local_record(c, slot, 0);
-    end;
+    chip[c].in_slot := true;
+    local_record(c, slot, 0);
   end;
 end;
 
@@ -621,8 +623,10 @@ ruleset c: Chip do
     w.epoch := chip[c].epoch;
     w.set := chip[c].rows[b].set;
     w.bin := b;
-    chip[c].tx_gram[chip[c].tx_gram_fill] := w;
-    chip[c].tx_gram_fill := chip[c].tx_gram_fill + 1;
+    if c < CHIPS - 1 then
+      chip[c].tx_gram[chip[c].tx_gram_fill] := w;
+      chip[c].tx_gram_fill := chip[c].tx_gram_fill + 1;
+    end;
 
     chip[c].rows[b].own := 0;
     chip[c].rows[b].upstream := 0;
@@ -642,16 +646,15 @@ ruleset c: Chip do
     end;
   end;
 
-  -- link or sink
+  -- link to the next chip
   rule "link sends sum word"
-    chip[c].tx_sum_fill > 0
+    c < CHIPS - 1 & chip[c].tx_sum_fill > 0
   ==>
   var w: Word;
   begin
     w := chip[c].tx_sum[0];
     tx_sum_pop(c);
-    if c = CHIPS - 1 then
-    elsif chip[c+1].rx_fill = RX_DEPTH then
+    if chip[c+1].rx_fill = RX_DEPTH then
       resync(c+1);
     else
       chip[c+1].rx[chip[c+1].rx_fill] := w;
@@ -662,14 +665,13 @@ ruleset c: Chip do
   -- A frame reaches the next chip only after that chip's own set has begun,
   -- which the stated estimator skew guarantees.
   rule "link sends Gram word"
-    chip[c].tx_gram_fill > 0 & (c = CHIPS - 1 | chip[c+1].est_bin > 0)
+    c < CHIPS - 1 & chip[c].tx_gram_fill > 0 & chip[c+1].est_bin > 0
   ==>
   var w: Word;
   begin
     w := chip[c].tx_gram[0];
     tx_gram_pop(c);
-    if c = CHIPS - 1 then
-    elsif chip[c+1].rx_fill = RX_DEPTH then
+    if chip[c+1].rx_fill = RX_DEPTH then
       resync(c+1);
     else
       chip[c+1].rx[chip[c+1].rx_fill] := w;
@@ -677,20 +679,13 @@ ruleset c: Chip do
     end;
   end;
 
-  -- resets of one domain and software restart
+  -- resets of one domain
   rule "core reset"
     faults < FAULTS
   ==>
   begin
     faults := faults + 1;
     chip_reset(c);
-  end;
-
-  rule "uplink enable"
-    !chip[c].enabled
-  ==>
-  begin
-    chip[c].enabled := true;
   end;
 
   rule "chain_rx reset"

@@ -13,6 +13,9 @@ module ucn_chain_align (
   output logic         head_first,
   output logic [127:0] head_sum,
   input  logic         head_pop,
+  output logic         align_empty,
+  output logic         flush,
+  output logic [9:0]   flush_count,
   output logic         align_busy
 );
 
@@ -20,6 +23,7 @@ module ucn_chain_align (
   logic [7:0]   write_address;
   logic [7:0]   read_address;
   logic         full;
+  logic         holding;
   logic         local_write;
   logic         read_issue;
   logic         read_pending;
@@ -34,8 +38,8 @@ module ucn_chain_align (
   // A local record takes the single port in its own cycle, and the head
   // refill waits one cycle behind it. Records come at most one per round.
   assign full = stored[8];
-  assign local_write = local_valid & ~full;
-  assign local_overflow = local_valid & full;
+  assign local_write = local_valid & (~full | flush);
+  assign local_overflow = local_valid & full & ~flush;
   assign read_issue = ~local_valid & (stored != '0) & ~head_valid & ~read_pending;
 
   ucn_align_ram u_align_ram (
@@ -48,6 +52,19 @@ module ucn_chain_align (
   );
 
   // ==========================================================================
+  // Stale record flush
+  // ==========================================================================
+
+  // A slot's first local record drops every record still held, because their
+  // upstream partners can no longer arrive. Left in place, they would pair
+  // with the new slot's upstream records. A head popped in this cycle was
+  // used, so it is not counted.
+  assign holding = (stored != '0) | read_pending | head_valid;
+  assign flush = local_valid & local_first & holding;
+  assign flush_count = 10'(stored) + 10'(read_pending) + 10'(head_valid & ~head_pop);
+  assign align_empty = ~holding & ~local_valid;
+
+  // ==========================================================================
   // Pointers and first flags
   // ==========================================================================
 
@@ -56,6 +73,11 @@ module ucn_chain_align (
       stored        <= '0;
       write_address <= '0;
       read_address  <= '0;
+      read_pending  <= 1'b0;
+    end else if (flush) begin
+      stored        <= 9'd1;
+      write_address <= write_address + 8'd1;
+      read_address  <= write_address;
       read_pending  <= 1'b0;
     end else begin
       stored        <= stored + 9'(local_write) - 9'(read_issue);
@@ -79,7 +101,7 @@ module ucn_chain_align (
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || flush) begin
       head_valid <= 1'b0;
     end else if (read_pending) begin
       head_valid <= 1'b1;

@@ -101,6 +101,9 @@ module ucn_chain_path (
   logic         head_first;
   logic [127:0] head_sum;
   logic         head_pop;
+  logic         align_empty;
+  logic         flush;
+  logic [9:0]   flush_count;
   logic         align_busy;
 
   ucn_chain_align u_align (
@@ -114,6 +117,9 @@ module ucn_chain_path (
     .head_first     (head_first),
     .head_sum       (head_sum),
     .head_pop       (head_pop),
+    .align_empty    (align_empty),
+    .flush          (flush),
+    .flush_count    (flush_count),
     .align_busy     (align_busy)
   );
 
@@ -207,6 +213,8 @@ module ucn_chain_path (
   logic        upstream_keep;
   logic        head_drop;
   logic        abandon;
+  logic        flush_cut;
+  logic        orphan;
   logic        frame_mismatch;
   logic        malformed;
   logic        upstream_dropped;
@@ -226,6 +234,7 @@ module ucn_chain_path (
     frame_mismatch   = 1'b0;
     malformed        = 1'b0;
     upstream_dropped = 1'b0;
+    orphan           = 1'b0;
 
     // Local side resync
     if (local_discard && head_valid) begin
@@ -242,7 +251,7 @@ module ucn_chain_path (
         ps_consume       = 1'b1;
         upstream_dropped = rx_sor;
       end
-      if (head_valid && !local_discard && out_free && !resync_request) begin
+      if (head_valid && !local_discard && out_free && !resync_request && (in_record || !flush)) begin
         emit     = 1'b1;
         emit_sof = head_first & ~in_record;
       end
@@ -264,7 +273,12 @@ module ucn_chain_path (
       end else if (!rx_sor) begin
         malformed  = 1'b1;
         ps_consume = 1'b1;
-      end else if (head_valid && !local_discard) begin
+      end else if (align_empty) begin
+        // Local records always lead, so this one has lost its partner
+        orphan           = 1'b1;
+        ps_consume       = 1'b1;
+        upstream_dropped = 1'b1;
+      end else if (head_valid && !local_discard && !flush) begin
         if (rx_sof != head_first) begin
           frame_mismatch = 1'b1;
         end else if (out_free) begin
@@ -276,11 +290,12 @@ module ucn_chain_path (
     end
   end
 
-  // A record cut off by a resync is dropped on the local side. Its first
-  // word may already be on its way, and the next chip discards it as
-  // malformed.
+  // A record cut off by a resync or a stale flush is dropped on the local
+  // side. Its first word stays unpublished in the transmit ring, and the
+  // upstream half still to come is discarded.
   assign resync = resync_request | frame_mismatch | malformed;
   assign abandon = resync & in_record;
+  assign flush_cut = flush & in_record & ~emit & ~resync;
   assign head_pop = head_drop | abandon | (emit & in_record);
 
   always_ff @(posedge chain_clk) begin
@@ -299,7 +314,12 @@ module ucn_chain_path (
       if (upstream_keep) begin
         upstream_discard <= 1'b0;
       end
-      if (emit) begin
+      if (orphan || flush_cut) begin
+        upstream_discard <= 1'b1;
+      end
+      if (flush_cut) begin
+        in_record <= 1'b0;
+      end else if (emit) begin
         in_record <= ~in_record;
       end
     end
@@ -361,24 +381,25 @@ module ucn_chain_path (
   // Counter pulses and busy
   // ==========================================================================
 
-  logic local_drop_pending;
-  logic local_event;
+  logic [9:0] local_drop_total;
+  logic [9:0] local_drop_backlog;
 
-  // An overflow and a head drop can meet in one cycle, so one of them is
-  // counted a cycle later.
-  assign local_event = head_drop | abandon;
+  // A flush drops many records in one cycle, and an overflow can meet a head
+  // drop, so the drops wait in a backlog and leave as one pulse a cycle.
+  assign local_drop_total = local_drop_backlog + 10'(head_drop | abandon) + 10'(local_overflow)
+                          + (flush ? flush_count : 10'd0);
 
   always_ff @(posedge chain_clk) begin
     if (core_rst) begin
       frame_error        <= 1'b0;
       local_drop         <= 1'b0;
-      local_drop_pending <= 1'b0;
+      local_drop_backlog <= '0;
       upstream_drop      <= 1'b0;
       record_sent        <= 1'b0;
     end else begin
       frame_error        <= frame_mismatch;
-      local_drop         <= local_event | local_overflow | local_drop_pending;
-      local_drop_pending <= (local_event & local_overflow) | (local_drop_pending & (local_event | local_overflow));
+      local_drop         <= (local_drop_total != '0);
+      local_drop_backlog <= local_drop_total - 10'(local_drop_total != '0);
       upstream_drop      <= upstream_dropped;
       record_sent        <= emit & in_record;
     end
@@ -387,6 +408,7 @@ module ucn_chain_path (
   // Waiting for upstream words is not busy, because they wake the gate
   // through the receive monitor.
   assign busy = rx_read_busy | out_valid | tx_write_busy | (align_busy & (chain_head | local_discard))
-              | frame_error | local_drop | local_drop_pending | upstream_drop | record_sent;
+              | (discard_hold & ~discard_taken)
+              | frame_error | local_drop | (local_drop_backlog != '0) | upstream_drop | record_sent;
 
 endmodule

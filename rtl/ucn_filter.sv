@@ -20,7 +20,7 @@ module ucn_filter (
   localparam int LAYERS = ucn_pkg::LAYERS;
 
   // Pipeline stages after the round counter
-  localparam int HALF_SUM = 3;
+  localparam int PAIR = 3;
   localparam int ACCUMULATE = 4;
   localparam int STAGES = 5;
 
@@ -133,7 +133,7 @@ module ucn_filter (
   end
 
   // ==========================================================================
-  // Adder tree and half sum
+  // Adder tree, two registered levels
   // ==========================================================================
 
   logic [TREE_ROWS*WIDTH-1:0] tree_real_next;
@@ -164,10 +164,10 @@ module ucn_filter (
     tree_imag <= tree_imag_next;
   end
 
+  logic [2*WIDTH-1:0] pair_real_next;
+  logic [2*WIDTH-1:0] pair_imag_next;
   logic [2*WIDTH-1:0] pair_real;
   logic [2*WIDTH-1:0] pair_imag;
-  logic [WIDTH-1:0]   half_sum_i;
-  logic [WIDTH-1:0]   half_sum_q;
 
   ucn_csa_tree #(
     .ROWS_IN  (TREE_ROWS),
@@ -175,7 +175,7 @@ module ucn_filter (
     .WIDTH    (WIDTH)
   ) u_pair_real (
     .rows_in  (tree_real),
-    .rows_out (pair_real)
+    .rows_out (pair_real_next)
   );
 
   ucn_csa_tree #(
@@ -184,20 +184,21 @@ module ucn_filter (
     .WIDTH    (WIDTH)
   ) u_pair_imag (
     .rows_in  (tree_imag),
-    .rows_out (pair_imag)
+    .rows_out (pair_imag_next)
   );
 
   always_ff @(posedge clk) begin
-    half_sum_i <= pair_real[0 +: WIDTH] + pair_real[WIDTH +: WIDTH];
-    half_sum_q <= pair_imag[0 +: WIDTH] + pair_imag[WIDTH +: WIDTH];
+    pair_real <= pair_real_next;
+    pair_imag <= pair_imag_next;
   end
 
   // ==========================================================================
   // Layer accumulator
   // ==========================================================================
 
-  // The first half starts from the rounding constant, so the feedback path
-  // is one mux and one adder and no separate rounding add is needed.
+  // The first half starts from the rounding constant, so no separate
+  // rounding add is needed. The feedback path is one mux, one 3:2 level and
+  // one carry-propagate adder.
   localparam logic [WIDTH-1:0] ROUNDING = WIDTH'(1024);
 
   logic [WIDTH-1:0] accumulator_i;
@@ -205,12 +206,12 @@ module ucn_filter (
   logic [WIDTH-1:0] start_i;
   logic [WIDTH-1:0] start_q;
 
-  assign start_i = stage_phase[HALF_SUM][0] ? accumulator_i : ROUNDING;
-  assign start_q = stage_phase[HALF_SUM][0] ? accumulator_q : ROUNDING;
+  assign start_i = stage_phase[PAIR][0] ? accumulator_i : ROUNDING;
+  assign start_q = stage_phase[PAIR][0] ? accumulator_q : ROUNDING;
 
   always_ff @(posedge clk) begin
-    accumulator_i <= start_i + half_sum_i;
-    accumulator_q <= start_q + half_sum_q;
+    accumulator_i <= start_i + pair_real[0 +: WIDTH] + pair_real[WIDTH +: WIDTH];
+    accumulator_q <= start_q + pair_imag[0 +: WIDTH] + pair_imag[WIDTH +: WIDTH];
   end
 
   // ==========================================================================

@@ -46,7 +46,9 @@ module ucn_gram_engine (
 
   // A local beat starts in phase 0, reads its row in phase 3 and writes it in
   // phase 1 of the next beat. An upstream bin reads in phase 4 and writes in
-  // phase 2, so the two sources never meet on the memory ports.
+  // phase 2, so the two sources never meet on the memory ports, and the
+  // addend register is loaded by the products in phases 2, 3, 4 and 0 and by
+  // the upstream operand in phase 1 only.
   localparam logic [2:0] PHASE_START         = 3'd0;
   localparam logic [2:0] PHASE_READY         = 3'd3;
   localparam logic [2:0] PHASE_LOCAL_READ    = 3'd3;
@@ -180,14 +182,18 @@ module ucn_gram_engine (
     end
   end
 
-  logic [15:0][24:0] local_entries;
+  logic            group_valid;
+  logic [1:0]      group_index;
+  logic [3:0][24:0] group_entries;
 
   ucn_gram_products u_products (
-    .clk       (clk),
-    .rst       (rst),
-    .start     (beat_kept),
-    .beat_data (est_data_q),
-    .entries   (local_entries)
+    .clk           (clk),
+    .rst           (rst),
+    .start         (beat_kept),
+    .beat_data     (est_data_q),
+    .group_valid   (group_valid),
+    .group_index   (group_index),
+    .group_entries (group_entries)
   );
 
   // ==========================================================================
@@ -209,11 +215,11 @@ module ucn_gram_engine (
   logic             word_accept;
   logic             word_open;
   logic             word_in_place;
+  logic             own_started;
   logic             frame_opens;
   logic             word_keep;
   logic             word_take;
   logic             word_drop;
-  logic             discard_epoch;
   logic             discard_misplaced;
   logic             discard_lost;
   logic             upstream_issue;
@@ -236,16 +242,22 @@ module ucn_gram_engine (
   assign word_in_place = !gram_word_sof
                       && (gram_word_sor == (upstream_word == 3'd0))
                       && (gram_word_epoch == epoch);
-  assign frame_opens   = gram_word_sof && gram_word_sor
-                      && (!known_q || (gram_word_epoch != epoch) || !upstream_taken);
+  // A frame is taken only into an own set that has begun, and its epoch is
+  // adopted whatever it was. A frame that finds the own set not begun, or an
+  // upstream frame already held, is dropped whole, because its own partner
+  // set was lost to a discard or reset here.
+  assign own_started   = local_open || local_done || beat_held;
+  assign frame_opens   = gram_word_sof && gram_word_sor && own_started && !upstream_taken;
 
-  assign word_take         = word_open && !upstream_in_frame && frame_opens;
+  assign word_take         = word_open && frame_opens;
   assign word_keep         = word_take || (word_open && upstream_in_frame && word_in_place);
   assign word_drop         = word_accept && !word_keep;
-  assign discard_epoch     = word_take && known_q && (gram_word_epoch != epoch);
   assign discard_misplaced = word_open && upstream_in_frame && !word_in_place;
-  assign discard_lost      = rx_lost && !chain_head && !sending;
-  assign discard_upstream  = discard_epoch || discard_misplaced || discard_lost;
+
+  // A receive reset loses words only of a frame partly taken. A complete
+  // frame, or none, stays with the rows and the epoch.
+  assign discard_lost      = rx_lost && upstream_in_frame;
+  assign discard_upstream  = discard_misplaced || discard_lost;
   assign discard           = discard_new_set || discard_upstream;
 
   always_ff @(posedge clk) begin
@@ -335,7 +347,7 @@ module ucn_gram_engine (
         epoch   <= gram_word_epoch;
         known_q <= 1'b1;
       end
-      if ((rx_lost && !chain_head) || discard_misplaced) begin
+      if (discard_upstream) begin
         known_q <= 1'b0;
       end
     end
@@ -359,9 +371,11 @@ module ucn_gram_engine (
   logic [2:0]       stage_valid;
   logic [2:0][1:0]  stage_kind;
   logic [2:0][5:0]  stage_bin;
-  logic [2:0]       stage_empty;
   logic [63:0]      row_empty;
+  logic             read_zero;
   logic             bin_in_flight;
+  logic             upstream_load;
+  logic [15:0][31:0] addend;
   logic [511:0]     row_data;
   logic [15:0][31:0] row_sum;
 
@@ -374,8 +388,10 @@ module ucn_gram_engine (
                           && (phase == PHASE_UPSTREAM_READ) && !bin_in_flight;
   assign forward_read      = forward_active && forward_need_read;
   assign read_request      = local_read || upstream_issue || forward_read;
-  assign upstream_consumed = stage_valid[2] && (stage_kind[2] == KIND_UPSTREAM);
+  assign upstream_load     = stage_valid[1] && (stage_kind[1] == KIND_UPSTREAM);
+  assign upstream_consumed = upstream_load;
   assign write_request     = stage_valid[2] && (stage_kind[2] != KIND_FORWARD);
+  assign read_zero         = row_empty[read_bin];
 
   always_comb begin
     if (local_read) begin
@@ -400,9 +416,8 @@ module ucn_gram_engine (
   end
 
   always_ff @(posedge clk) begin
-    stage_kind  <= {stage_kind[1:0], read_kind};
-    stage_bin   <= {stage_bin[1:0], read_bin};
-    stage_empty <= {stage_empty[1:0], row_empty[read_bin]};
+    stage_kind <= {stage_kind[1:0], read_kind};
+    stage_bin  <= {stage_bin[1:0], read_bin};
   end
 
   // Row empty flags
@@ -424,16 +439,22 @@ module ucn_gram_engine (
     end
   end
 
+  // Addend register
+  // Selected a cycle ahead of the adders, so the source select and its
+  // fanout stay off the add path.
+  for (genvar k = 0; k < 16; k++) begin : g_addend
+    always_ff @(posedge clk) begin
+      if (upstream_load) begin
+        addend[k] <= upstream_buffer[k/2][32*(k%2)+31 -: 32];
+      end else if (group_valid && (group_index == 2'(k/4))) begin
+        addend[k] <= {{7{group_entries[k%4][24]}}, group_entries[k%4]};
+      end
+    end
+  end
+
   // Entry adders
   for (genvar k = 0; k < 16; k++) begin : g_adder
-    logic [31:0] base;
-    logic [31:0] addend;
-
-    assign base   = stage_empty[2] ? 32'd0 : row_data[32*k+31 -: 32];
-    assign addend = (stage_kind[2] == KIND_LOCAL)
-                  ? {{7{local_entries[k][24]}}, local_entries[k]}
-                  : upstream_buffer[k/2][32*(k%2)+31 -: 32];
-    assign row_sum[k] = base + addend;
+    assign row_sum[k] = row_data[32*k+31 -: 32] + addend[k];
   end
 
   // ==========================================================================
@@ -452,6 +473,7 @@ module ucn_gram_engine (
     .request    (ram_request),
     .write      (write_request),
     .address    (ram_address),
+    .read_zero  (read_zero),
     .write_data (row_sum[7:0]),
     .read_data  (row_data[255:0])
   );
@@ -462,6 +484,7 @@ module ucn_gram_engine (
     .request    (ram_request),
     .write      (write_request),
     .address    (ram_address),
+    .read_zero  (read_zero),
     .write_data (row_sum[15:8]),
     .read_data  (row_data[511:256])
   );
@@ -474,7 +497,6 @@ module ucn_gram_engine (
   logic       pipeline_idle;
   logic       forward_begin;
   logic       row_valid;
-  logic       row_zero;
   logic [2:0] forward_word;
   logic       tx_load;
   logic       tx_last;
@@ -526,12 +548,6 @@ module ucn_gram_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[2] && (stage_kind[2] == KIND_FORWARD)) begin
-      row_zero <= stage_empty[2];
-    end
-  end
-
   // Transmit register
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -545,7 +561,7 @@ module ucn_gram_engine (
 
   always_ff @(posedge clk) begin
     if (tx_load) begin
-      gram_tx_data  <= row_zero ? 64'd0 : row_data[64*forward_word +: 64];
+      gram_tx_data  <= row_data[64*forward_word +: 64];
       gram_tx_sor   <= (forward_word == 3'd0);
       gram_tx_sof   <= (forward_word == 3'd0) && (forward_bin == 6'd0);
       gram_tx_epoch <= epoch;

@@ -7,7 +7,9 @@ module ucn_gram_products (
   input  logic             rst,
   input  logic             start,
   input  logic [95:0]      beat_data,
-  output logic [15:0][24:0] entries
+  output logic             group_valid,
+  output logic [1:0]       group_index,
+  output logic [3:0][24:0] group_entries
 );
 
   // ==========================================================================
@@ -76,14 +78,13 @@ module ucn_gram_products (
   // Multipliers
   // ==========================================================================
 
-  // Operand and product registers load on every edge without an enable.
-  // Their inputs hold while no beat is in progress, so they do not toggle.
+  // Operand registers load on every edge without an enable. Their inputs
+  // hold while no beat is in progress, so they do not toggle.
 
   logic [7:0][11:0] x;
   logic [7:0][11:0] y;
   logic             operand_valid;
   logic [1:0]       operand_step;
-  logic [7:0][23:0] product;
   logic             product_valid;
   logic [1:0]       product_step;
 
@@ -104,35 +105,26 @@ module ucn_gram_products (
     product_step <= operand_step;
   end
 
-  for (genvar m = 0; m < 8; m++) begin : g_multiplier
-    always_ff @(posedge clk) begin
-      product[m] <= 24'($signed(x[m]) * $signed(y[m]));
-    end
-  end
-
-  // ==========================================================================
-  // Entry sums
-  // ==========================================================================
-
-  logic [3:0][24:0] entry_sum;
-
   for (genvar e = 0; e < 4; e++) begin : g_entry
-    logic [24:0] first;
-    logic [24:0] second;
     logic        subtract;
+    logic [24:0] result;
 
-    assign first        = {product[2*e][23], product[2*e]};
-    assign second       = {product[2*e+1][23], product[2*e+1]};
-    assign subtract     = (product_step != 2'd0) && (e % 2 == 1);
-    assign entry_sum[e] = subtract ? first - second : first + second;
+    assign subtract = (operand_step != 2'd0) && (e % 2 == 1);
+
+    ucn_gram_multiplier u_multiplier (
+      .clk      (clk),
+      .x0       (x[2*e]),
+      .y0       (y[2*e]),
+      .x1       (x[2*e+1]),
+      .y1       (y[2*e+1]),
+      .subtract (subtract),
+      .result   (result)
+    );
+
+    assign group_entries[e] = result;
   end
 
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < 4; group++) begin
-      if (product_valid && (product_step == 2'(group))) begin
-        entries[4*group +: 4] <= entry_sum;
-      end
-    end
-  end
+  assign group_valid = product_valid;
+  assign group_index = product_step;
 
 endmodule

@@ -8,6 +8,7 @@ module ucn_gram_ram (
   input  logic         request,
   input  logic         write,
   input  logic [5:0]   address,
+  input  logic         read_zero,
   input  logic [255:0] write_data,
   output logic [255:0] read_data
 );
@@ -16,6 +17,8 @@ module ucn_gram_ram (
   logic         write_q;
   logic [5:0]   address_q;
   logic [255:0] write_data_q;
+  logic         zero_q;
+  logic         zero_done;
   logic         read_done;
   logic [255:0] macro_data;
 
@@ -35,6 +38,8 @@ module ucn_gram_ram (
   always_ff @(posedge clk) begin
     address_q    <= address;
     write_data_q <= write_data;
+    zero_q       <= read_zero;
+    zero_done    <= zero_q;
   end
 
   fakeram7_64x256 u_sram (
@@ -48,10 +53,12 @@ module ucn_gram_ram (
 
   // Output register
   // Loaded only on the cycle after a read, because rd_out is not held while
-  // the macro is idle. The row then stays here until the next read.
+  // the macro is idle. The row then stays here until the next read. A row
+  // flagged empty is loaded as zero here, a cycle ahead of the adders, so the
+  // flag does not drive the add path.
   always_ff @(posedge clk) begin
     if (read_done) begin
-      read_data <= macro_data;
+      read_data <= zero_done ? '0 : macro_data;
     end
   end
 

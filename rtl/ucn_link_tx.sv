@@ -24,38 +24,45 @@ module ucn_link_tx (
 );
 
   localparam int POINTER_BITS = 6;
+  localparam int RECORD_BITS  = 5;
 
   // ==========================================================================
   // Write side, chain_clk
   // ==========================================================================
 
-  logic [POINTER_BITS-1:0] ps_write_binary;
-  logic [POINTER_BITS-1:0] ps_write_gray;
-  logic [POINTER_BITS-1:0] ps_read_gray;
-  logic [POINTER_BITS-1:0] ps_read_gray_core;
+  logic [RECORD_BITS-1:0]  ps_write_binary;
+  logic [RECORD_BITS-1:0]  ps_write_gray;
+  logic [RECORD_BITS-1:0]  ps_read_gray;
+  logic [RECORD_BITS-1:0]  ps_read_gray_core;
   logic [POINTER_BITS-1:0] gram_write_binary;
   logic [POINTER_BITS-1:0] gram_write_gray;
   logic [POINTER_BITS-1:0] gram_read_gray;
   logic [POINTER_BITS-1:0] gram_read_gray_core;
   logic                    ps_accept;
+  logic                    ps_publish;
   logic                    gram_ring_full;
   logic                    gram_drain;
   logic                    stage_valid;
   logic [63:0]             stage_data;
   logic [2:0]              stage_tag;
-  logic [1:0]              ps_tag [0:31];
+  logic                    ps_first [0:15];
   logic [2:0]              gram_tag [0:31];
 
   ucn_sync #(
-    .WIDTH (2*POINTER_BITS)
+    .WIDTH (RECORD_BITS + POINTER_BITS)
   ) u_read_pointer_sync (
     .clk      (chain_clk),
     .data_in  ({ps_read_gray, gram_read_gray}),
     .data_out ({ps_read_gray_core, gram_read_gray_core})
   );
 
-  assign ps_full = tx_write_rst | (ps_write_gray == {~ps_read_gray_core[5:4], ps_read_gray_core[3:0]});
+  // The partial-sum ring counts whole records. Word 0 is written at the
+  // record's even entry but the pointer moves only with word 1, so a record
+  // cut by a resync is never visible to the read side and its word 0 is
+  // overwritten by the next record.
+  assign ps_full = tx_write_rst | (ps_write_gray == {~ps_read_gray_core[4:3], ps_read_gray_core[2:0]});
   assign ps_accept = ps_write & ~ps_full;
+  assign ps_publish = ps_accept & ~ps_sor;
 
   // A Gram word waits one cycle in the stage register, because partial-sum
   // words take the single write port first.
@@ -79,11 +86,11 @@ module ucn_link_tx (
   end
 
   ucn_gray_pointer #(
-    .WIDTH (POINTER_BITS)
+    .WIDTH (RECORD_BITS)
   ) u_ps_write_pointer (
     .clk       (chain_clk),
     .rst       (tx_write_rst),
-    .increment (ps_accept),
+    .increment (ps_publish),
     .binary    (ps_write_binary),
     .gray      (ps_write_gray),
     .gray_next ()
@@ -100,10 +107,10 @@ module ucn_link_tx (
     .gray_next ()
   );
 
-  // Framing tags, {sof, sor} and {epoch, sof, sor}
+  // Framing tags, start of frame per record and {epoch, sof, sor} per word
   always_ff @(posedge chain_clk) begin
-    if (ps_accept) begin
-      ps_tag[ps_write_binary[4:0]] <= {ps_sof, ps_sor};
+    if (ps_accept && ps_sor) begin
+      ps_first[ps_write_binary[3:0]] <= ps_sof;
     end
     if (gram_drain) begin
       gram_tag[gram_write_binary[4:0]] <= stage_tag;
@@ -114,10 +121,12 @@ module ucn_link_tx (
   // Read side, chain_tx_clk
   // ==========================================================================
 
-  logic [POINTER_BITS-1:0] ps_read_binary;
+  logic [RECORD_BITS-1:0]  ps_read_binary;
   logic [POINTER_BITS-1:0] gram_read_binary;
-  logic [POINTER_BITS-1:0] ps_write_gray_tx;
+  logic [RECORD_BITS-1:0]  ps_write_gray_tx;
   logic [POINTER_BITS-1:0] gram_write_gray_tx;
+  logic                    ps_second;
+  logic                    reset_seen;
   logic                    ps_send;
   logic                    gram_send;
   logic                    send_valid;
@@ -127,23 +136,35 @@ module ucn_link_tx (
   logic [63:0]             read_data;
 
   ucn_sync #(
-    .WIDTH (2*POINTER_BITS)
+    .WIDTH (RECORD_BITS + POINTER_BITS)
   ) u_write_pointer_sync (
     .clk      (chain_tx_clk),
     .data_in  ({ps_write_gray, gram_write_gray}),
     .data_out ({ps_write_gray_tx, gram_write_gray_tx})
   );
 
-  // Partial sums go first
-  assign ps_send = (ps_write_gray_tx != ps_read_gray) & ~tx_read_rst;
+  // Partial sums go first. Word 1 follows word 0 in the next cycle even when
+  // a reset has just risen, so the link never carries half a record. The
+  // send pipeline behind the read is not reset for the same reason, and it
+  // clears itself within two cycles of a reset.
+  assign ps_send = ps_second | ((ps_write_gray_tx != ps_read_gray) & ~tx_read_rst);
   assign gram_send = (gram_write_gray_tx != gram_read_gray) & ~ps_send & ~tx_read_rst;
 
+  always_ff @(posedge chain_tx_clk) begin
+    reset_seen <= tx_read_rst;
+    if (tx_read_rst && reset_seen) begin
+      ps_second <= 1'b0;
+    end else begin
+      ps_second <= ps_send & ~ps_second;
+    end
+  end
+
   ucn_gray_pointer #(
-    .WIDTH (POINTER_BITS)
+    .WIDTH (RECORD_BITS)
   ) u_ps_read_pointer (
     .clk       (chain_tx_clk),
-    .rst       (tx_read_rst),
-    .increment (ps_send),
+    .rst       (tx_read_rst & ~ps_second),
+    .increment (ps_second),
     .binary    (ps_read_binary),
     .gray      (ps_read_gray),
     .gray_next ()
@@ -161,8 +182,8 @@ module ucn_link_tx (
   );
 
   // Entries 0 to 31 hold partial sums, 32 to 63 Gram words
-  assign write_address = ps_accept ? {1'b0, ps_write_binary[4:0]} : {1'b1, gram_write_binary[4:0]};
-  assign read_address = ps_send ? {1'b0, ps_read_binary[4:0]} : {1'b1, gram_read_binary[4:0]};
+  assign write_address = ps_accept ? {1'b0, ps_write_binary[3:0], ~ps_sor} : {1'b1, gram_write_binary[4:0]};
+  assign read_address = ps_send ? {1'b0, ps_read_binary[3:0], ps_second} : {1'b1, gram_read_binary[4:0]};
 
   ucn_link_regfile u_tx_buf (
     .write_clk     (chain_clk),
@@ -177,21 +198,15 @@ module ucn_link_tx (
 
   // Control {epoch, sof, sor, kind, valid} follows the read by one cycle
   always_ff @(posedge chain_tx_clk) begin
-    if (tx_read_rst) begin
-      send_valid  <= 1'b0;
-      send_ctl    <= '0;
-      link_tx_ctl <= '0;
+    send_valid <= ps_send | gram_send;
+    if (ps_send) begin
+      send_ctl <= {1'b0, ps_first[ps_read_binary[3:0]] & ~ps_second, ~ps_second, 2'b01};
+    end else if (gram_send) begin
+      send_ctl <= {gram_tag[gram_read_binary[4:0]], 2'b11};
     end else begin
-      send_valid <= ps_send | gram_send;
-      if (ps_send) begin
-        send_ctl <= {1'b0, ps_tag[ps_read_binary[4:0]], 2'b01};
-      end else if (gram_send) begin
-        send_ctl <= {gram_tag[gram_read_binary[4:0]], 2'b11};
-      end else begin
-        send_ctl <= '0;
-      end
-      link_tx_ctl <= send_ctl;
+      send_ctl <= '0;
     end
+    link_tx_ctl <= send_ctl;
   end
 
   // Link output register, zero while idle

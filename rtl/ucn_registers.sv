@@ -86,10 +86,11 @@ module ucn_registers (
   // Core reset qualifier, core_clk
   // ==========================================================================
 
-  // The qualifier rises only on a core edge that is also a cfg_clk edge, and
-  // only once the cfg_clk logic has been through its reset. Until then the
-  // cfg_clk registers may hold values from before the reset, because cfg_clk
-  // stops while rst_core_n is low.
+  // cfg_clk stops while rst_core_n is low, so the cfg_clk registers keep their
+  // old values until the first cfg_clk edge after the release. That edge comes
+  // no later than the core_rst release, which keeps the core_clk side safe, but
+  // the handshake outputs must be masked. The qualifier rises only on a core
+  // edge that is also a cfg_clk edge, once cfg_rst has released.
   logic qualifier;
 
   always_ff @(posedge core_clk) begin
@@ -291,11 +292,9 @@ module ucn_registers (
     end
   end
 
-  // Stale CTRL bits must not reach the core between a core reset and the
-  // first cfg_clk edge, so they are gated with the qualifier.
-  assign uplink_enable       = ctrl_uplink & qualifier;
-  assign chain_head          = ctrl_head & qualifier;
-  assign lane_enable_request = ctrl_lanes & {8{qualifier}};
+  assign uplink_enable       = ctrl_uplink;
+  assign chain_head          = ctrl_head;
+  assign lane_enable_request = ctrl_lanes;
 
   // ==========================================================================
   // Read data, cfg_clk
@@ -361,29 +360,26 @@ module ucn_registers (
   // Events seen on a cfg_clk edge are held for one cycle and added on the
   // next edge. A clear keeps the events of its own two core cycles, so an
   // event is counted either before or after a clear, never lost.
-  logic [COUNTERS-1:0][16:0] count_sum;
-
-  always_comb begin
-    for (int i = 0; i < COUNTERS; i++) begin
-      if (clear_request[i] & qualifier) begin
-        count_sum[i] = 17'(event_held[i]) + 17'(event_pulse[i]);
-      end else begin
-        count_sum[i] = {1'b0, count[i]} + 17'(event_held[i]) + 17'(event_pulse[i]);
-      end
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      event_held <= '0;
+    end else begin
+      event_held <= midpoint ? '0 : event_pulse;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      count      <= '0;
-      event_held <= '0;
-    end else if (midpoint) begin
-      event_held <= '0;
-      for (int i = 0; i < COUNTERS; i++) begin
-        count[i] <= count_sum[i][16] ? 16'hFFFF : count_sum[i][15:0];
+  for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter
+    logic [16:0] sum;
+
+    assign sum = (clear_request[counter] ? 17'd0 : {1'b0, count[counter]})
+               + 17'(event_held[counter]) + 17'(event_pulse[counter]);
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        count[counter] <= '0;
+      end else if (midpoint) begin
+        count[counter] <= sum[16] ? 16'hFFFF : sum[15:0];
       end
-    end else begin
-      event_held <= event_pulse;
     end
   end
 
@@ -392,7 +388,7 @@ module ucn_registers (
     if (core_rst) begin
       tap_arm <= 1'b0;
     end else begin
-      tap_arm <= midpoint & arm_recent[0] & qualifier;
+      tap_arm <= midpoint & arm_recent[0];
     end
   end
 
@@ -415,7 +411,7 @@ module ucn_registers (
     end else begin
       if (store_request & store_grant) begin
         store_request <= 1'b0;
-      end else if (midpoint & store_start & qualifier) begin
+      end else if (midpoint & store_start) begin
         store_request <= 1'b1;
       end
 

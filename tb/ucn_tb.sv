@@ -598,15 +598,19 @@ module ucn_tb;
     sample_data = sample_lines[index][191:0];
   endtask
 
+  int upstream_cut = 0;
+
   task automatic send_upstream(input int slot, input real start);
     int first;
     int count;
     bit early;
+    int cut;
     first = int'(slot_words[slot][15:0]);
     count = int'(slot_words[slot][31:16]);
     early = slot_words[slot][48 + 2];
     if (start > $realtime) #(start - $realtime);
-    for (int k = 0; k < count; k++) begin
+    cut = upstream_cut;
+    for (int k = 0; k < count && cut == upstream_cut; k++) begin
       push_record(first + k);
       if (!early && k % 2 == 1) #(2.0 * adc_period);
     end
@@ -735,6 +739,15 @@ module ucn_tb;
 
   bit taps_written = 1'b0;
 
+  // Arms a load and checks that it ends before the next slot boundary
+  task automatic arm_taps();
+    real boundary;
+    boundary = marker_time + real'(slot_cycles - marker_offset) * core_period;
+    axi_write(REG_TAP_ARM, 32'h1);
+    wait_status(32'h10, 32'h10, 1000.0);
+    if ($realtime > boundary - 10.0) fail("tap load ended after the slot boundary");
+  endtask
+
   task automatic set_lanes(input logic [7:0] lanes);
     axi_write(REG_CTRL, {16'h0, lanes, 6'h0, chain_head, 1'b1});
     wait_status({16'h0, lanes, 8'h00}, 32'h0000FF00, 400.0);
@@ -766,9 +779,7 @@ module ucn_tb;
   // ==========================================================================
 
   task automatic run_workload();
-    real round_ns;
     real gram_mean;
-    int  fast_first;
     start_uplink(0, 1'b1, 8'hFF);
     taps_written = 1'b0;
     fork
@@ -797,20 +808,10 @@ module ucn_tb;
     run_slot(0);
     wait (taps_written);
     wait_downlink(0.0);
-    axi_write(REG_TAP_ARM, 32'h1);
+    arm_taps();
     run_slot(1);
     run_slot(2);
     wait_records(record_count, 4000.0);
-
-    // Rounds are not visible at the ports. In slot 2 the sample clock runs
-    // faster than one sample per round and the upstream records arrive
-    // ahead of the local ones, so after the first few rounds every round
-    // finds its sample waiting and the records leave at the round rate. The
-    // span over many records hides the link clock's quantization.
-    fast_first = 2 * slot_samples;
-    round_ns = (record_time[fast_first + slot_samples - 1] - record_time[fast_first + 8]) /
-               real'(slot_samples - 9);
-    $display("FIGURE round_cycles %0.2f", round_ns / core_period);
     wait_gram(gram_count, 6000.0);
     gram_mean = real'(beat_cycle[8 * BINS - 1] - beat_cycle[0]) / real'(8 * BINS - 1);
     $display("FIGURE gram_cycles %0.2f", gram_mean);
@@ -840,6 +841,8 @@ module ucn_tb;
 
   task automatic run_lanes();
     logic [7:0] lanes [0:3];
+    real        round_ns;
+    int         fast_first;
     for (int slot = 0; slot < 4; slot++) lanes[slot] = slot_words[slot][47:40];
     start_uplink(0, 1'b1, lanes[0]);
     fork
@@ -848,9 +851,6 @@ module ucn_tb;
         send_beats(2 * BINS, 2 * BINS);
       end
     join_none
-    run_slot(0);
-    wait_downlink(0.0);
-    set_lanes(lanes[1]);
     taps_written = 1'b0;
     fork
       begin
@@ -858,15 +858,30 @@ module ucn_tb;
         taps_written = 1'b1;
       end
     join_none
-    run_slot(1);
+    run_slot(0);
     wait (taps_written);
     wait_downlink(0.0);
+    set_lanes(lanes[1]);
+    run_slot(1);
+    wait_downlink(0.0);
     set_lanes(lanes[2]);
-    axi_write(REG_TAP_ARM, 32'h1);
+    arm_taps();
     run_slot(2);
     wait_downlink(0.0);
     set_lanes(lanes[3]);
     run_slot(3);
+    wait_records(record_count, 2000.0);
+
+    // Rounds are not visible at the ports, so round_cycles comes from the
+    // spacing of records at link_tx. A head chip sends each local record as
+    // it comes, and in slot 3 the sample clock runs faster than one sample
+    // a round, so after the first rounds every round finds its sample
+    // waiting. Rounds start on core cycles, so the mean spacing over many
+    // records is rounded to whole cycles to drop the link clock's steps.
+    fast_first = 3 * slot_samples;
+    round_ns = (record_time[fast_first + slot_samples - 1] - record_time[fast_first + 8]) /
+               real'(slot_samples - 9);
+    $display("FIGURE round_cycles %0d", $rtoi(round_ns / core_period + 0.5));
     finish_run(6000.0);
   endtask
 
@@ -899,7 +914,7 @@ module ucn_tb;
     run_slot(0);
     write_tap_changes(0, 1, -1);
     wait_downlink(0.0);
-    axi_write(REG_TAP_ARM, 32'h1);
+    arm_taps();
 
     // Store write and read during a load wait for its end
     run_slot(1);
@@ -936,10 +951,11 @@ module ucn_tb;
     axi_write(REG_CTRL, 32'h0);
 
     // Upstream frame with est_valid low, outside any slot
+    send_beats(0, BINS);
     push_frame(0, 0, GRAM_FRAME);
     wait_gram_queue_empty();
     #(200.0);
-    send_beats(0, 2 * BINS);
+    send_beats(BINS, BINS);
     wait_gram(GRAM_FRAME, 4000.0);
 
     // Complete set left unsent, then a new set
@@ -973,6 +989,7 @@ module ucn_tb;
     push_frame(4, 0, GRAM_FRAME);
     #(500.0);
     rst_core_n = 1'b0;
+    repeat (2) @(negedge core_clk);
     fork
       send_beats(7 * BINS, 2 * BINS);
     join_none
@@ -1019,22 +1036,26 @@ module ucn_tb;
     run_slot(0);
     wait_records(slot_samples, 2000.0);
 
-    // Sample reset with the lanes gated, released shortly before the window
-    #(marker_at - real'(marker_offset) * core_period - 150.0 - $realtime);
+    // Sample reset with the lanes gated. The lane core side shares the
+    // sample reset and clears both tap banks, so the set is loaded again.
+    wait_downlink(0.0);
     rst_adc_n = 1'b0;
     #(120.0);
     rst_adc_n = 1'b1;
+    #(50.0);
+    arm_taps();
     run_slot(1);
 
     // Transmit reset while the next upstream frame arrives
     wait_gram(GRAM_FRAME, 4000.0);
+    send_beats(BINS, BINS / 2);
     push_frame(1, 0, GRAM_FRAME);
     wait_records(2 * slot_samples, 2000.0);
     #(200.0);
     rst_chain_tx_n = 1'b0;
     #(60.0);
     rst_chain_tx_n = 1'b1;
-    send_beats(BINS, BINS);
+    send_beats(BINS + BINS / 2, BINS / 2);
     run_slot(2);
     wait_records(3 * slot_samples, 2000.0);
     wait_gram(2 * GRAM_FRAME, 4000.0);
@@ -1042,6 +1063,10 @@ module ucn_tb;
     // Core reset with an estimate beat and AXI accesses waiting
     wait_downlink(0.0);
     rst_core_n = 1'b0;
+
+    // Handshakes start two cycles into the reset, since a registered ready
+    // may still show high at the first edge after the reset asserts.
+    repeat (2) @(negedge core_clk);
     fork
       send_beats(2 * BINS, BINS);
       begin
@@ -1058,16 +1083,16 @@ module ucn_tb;
     wait_records(4 * slot_samples, 2000.0);
     wait_gram(3 * GRAM_FRAME, 6000.0);
 
-    // Receive reset, then a frame from the first word after the release
+    // Receive reset with the Gram engine idle, then a new set
     wait_downlink(0.0);
     rst_chain_rx_n = 1'b0;
     #(60.0);
     @(negedge chain_rx_clk);
     rst_chain_rx_n = 1'b1;
-    repeat (2) @(negedge chain_rx_clk);
+    send_beats(3 * BINS, BINS / 2);
     push_frame(3, 0, GRAM_FRAME);
     fork
-      send_beats(3 * BINS, BINS);
+      send_beats(3 * BINS + BINS / 2, BINS / 2);
     join_none
     run_slot(4);
     finish_run(6000.0);
@@ -1077,6 +1102,9 @@ module ucn_tb;
   // Run (c): resets at their minimum length across a transfer
   // ==========================================================================
 
+  // A core reset also ends the upstream records of the slot, because the
+  // pairing keeps no resync state across a core reset and the remnant would
+  // pair with the next slot.
   task automatic pulse_resets(input int kind);
     case (kind)
       0: begin
@@ -1096,11 +1124,15 @@ module ucn_tb;
       end
       3: begin
         rst_core_n = 1'b0;
+        record_queue.delete();
+        upstream_cut++;
         #(64.0);
         rst_core_n = 1'b1;
       end
       default: begin
         rst_core_n = 1'b0;
+        record_queue.delete();
+        upstream_cut++;
         rst_adc_n = 1'b0;
         rst_chain_rx_n = 1'b0;
         rst_chain_tx_n = 1'b0;
@@ -1128,6 +1160,10 @@ module ucn_tb;
       slot_reset_kind = step;
       slot_reset_delay = 31.0 * adc_period + real'((offset + step) % 8) * core_period;
       run_slot(2 * step);
+      if (step == 0) begin
+        #(marker_time + slot_reset_delay + 150.0 - $realtime);
+        arm_taps();
+      end
       #(600.0);
       if (step >= 3) start_uplink(0, 1'b0, 8'hFF);
       run_slot(2 * step + 1);

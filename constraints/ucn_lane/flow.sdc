@@ -25,10 +25,19 @@ if {$shift} {
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name adc_clk  -period $adc_period  [get_ports adc_clk]
 
-# Uncertainty is 3% of each period for setup and 8 ps for hold
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks core_clk]
-set_clock_uncertainty -setup [expr {0.03 * $adc_period}]  [get_clocks adc_clk]
+# Uncertainty is 3% of each period for setup, rounded up to 0.1 ps, and
+# 8 ps for hold
+set_clock_uncertainty -setup [expr {ceil(0.3 * $core_period) / 10.0}] [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $adc_period) / 10.0}]  [get_clocks adc_clk]
 set_clock_uncertainty -hold  8 [get_clocks {core_clk adc_clk}]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+# On-chip variation of 5% on cells and nets, clock and data alike
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
 
 # ============================================================================
 # Test mode
@@ -50,12 +59,10 @@ if {$shift} {
 # Drivers and loads
 # ============================================================================
 
-# Every lane input is driven by a spine repeater or register of the top,
-# modelled as BUFx4, and each clock pin by the last trunk buffer (BUFx8).
-# Every output sees one spine cell input and about 20 um of wire, 4 fF
-# together.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk adc_clk}]
+# Every lane input, the clock pins too, is driven by a spine repeater or
+# register of the top, modelled as BUFx4. Every output sees one spine cell
+# input and about 20 um of wire, 4 fF together.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # ============================================================================
@@ -88,8 +95,7 @@ set_input_delay {*}$adc_reference -max 3000 $adc_inputs
 set_input_delay {*}$adc_reference -min 0    $adc_inputs
 
 # Test interface
-# Chains 0 to 6 shift on core_clk and chain 7 on adc_clk. scan_en and
-# test_mode are timed as core_clk inputs while they are free.
+# Chains 0 to 6 shift on core_clk and chain 7 on adc_clk
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set scan_budget [expr {0.4 * $core_period}]
@@ -103,9 +109,18 @@ set_input_delay  {*}$adc_reference  -min 0            [get_ports {scan_in[7]}]
 set_output_delay {*}$adc_reference  -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$adc_reference  -min 0            [get_ports {scan_out[7]}]
 
+# Free test pins reach flops of both clocks, so they are timed in each
 if {$::sdc_mode eq "flow"} {
-  set_input_delay {*}$core_reference -max 400 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core_reference -min 0   [get_ports {scan_en test_mode}]
+  set test_inputs [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_reference -max 400 $test_inputs
+  set_input_delay {*}$core_reference -min 0   $test_inputs
+  set_input_delay {*}$adc_reference  -max 400 $test_inputs -add_delay
+  set_input_delay {*}$adc_reference  -min 0   $test_inputs -add_delay
+  # Each flop takes the test pins in its own clock, so the copy timed
+  # against the other clock is cut
+  set_false_path -from [get_clocks core_clk] -through $test_inputs -to [get_clocks adc_clk]
+  # As above, for the adc_clk copy into core_clk flops
+  set_false_path -from [get_clocks adc_clk] -through $test_inputs -to [get_clocks core_clk]
 }
 
 # ============================================================================

@@ -69,7 +69,8 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 # ============================================================================
 
-export PRE_IO_PLACEMENT_TCL = $(UCN_FLOW)/ucn_lane/pins.tcl
-export IO_PLACER_H          = M4
-export IO_PLACER_V          = M5
-export PLACE_DENSITY        = 0.68
+export PRE_IO_PLACEMENT_TCL  = $(UCN_FLOW)/ucn_lane/pins.tcl
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export PLACE_DENSITY         = 0.68
+export POST_GLOBAL_PLACE_TCL = $(UCN_FLOW)/common/supplies.tcl

@@ -1,0 +1,238 @@
+# ============================================================================
+# flow.sdc  Block top constraints, ps and fF
+# ============================================================================
+
+# The mode files set sdc_mode to func or shift before sourcing this file.
+# Read alone, as the flow does, scan_en and test_mode stay free so that
+# repair sees functional and shift paths together.
+if {![info exists ::sdc_mode]} {
+  set ::sdc_mode flow
+}
+set shift [expr {$::sdc_mode eq "shift"}]
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+if {$shift} {
+  set core_period  10000
+  set adc_period   10000
+  set chain_period 10000
+} else {
+  set core_period  1000
+  set adc_period   8138
+  set chain_period 2560
+}
+
+create_clock -name core_clk     -period $core_period  [get_ports core_clk]
+create_clock -name adc_clk      -period $adc_period   [get_ports adc_clk]
+create_clock -name chain_rx_clk -period $chain_period [get_ports chain_rx_clk]
+create_clock -name chain_tx_clk -period $chain_period [get_ports chain_tx_clk]
+
+# cfg_clk is defined on the bypass mux after the divider flop, because a
+# generated clock on the flop's own output stops the tree builder. In shift
+# the mux passes core_clk, so the clock is combinational there.
+set cfg_root [get_pins u_root_cluster/u_cfg_mux/u_mux/Y]
+if {$shift} {
+  create_generated_clock -name cfg_clk -source [get_ports core_clk] -combinational $cfg_root
+} else {
+  create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 $cfg_root
+}
+
+# Uncertainty is 3% of each period for setup, rounded up to 0.1 ps, and
+# 8 ps for hold
+set cfg_period [expr {$shift ? $core_period : 2 * $core_period}]
+foreach {clock period} [list core_clk $core_period cfg_clk $cfg_period adc_clk $adc_period \
+                             chain_rx_clk $chain_period chain_tx_clk $chain_period] {
+  set_clock_uncertainty -setup [expr {ceil(0.3 * $period) / 10.0}] [get_clocks $clock]
+  set_clock_uncertainty -hold  8 [get_clocks $clock]
+}
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+# On-chip variation of 5% on cells and nets, clock and data alike
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The kit's memories have a typical view only, so they take 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# ============================================================================
+# Test mode
+# ============================================================================
+
+# func: divider in use, gates follow their enables, scan shift off
+if {$::sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# shift: divider bypassed, every gate open, every flop takes its scan input
+if {$shift} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+# Every input, the clock pins too, is driven by a neighbouring block's
+# output buffer, modelled as BUFx4. Outputs see a neighbour's input register
+# and about 50 um of wire, 10 fF together.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set core_reference [at_mean_arrival core_clk]
+set cfg_reference  [at_mean_arrival cfg_clk]
+set adc_reference  [at_mean_arrival adc_clk]
+set rx_reference   [at_mean_arrival chain_rx_clk]
+set tx_reference   [at_mean_arrival chain_tx_clk]
+
+# Samples, west edge
+set_input_delay {*}$adc_reference -max 3600 [get_ports {sample_data* sample_valid*}]
+set_input_delay {*}$adc_reference -min 0    [get_ports {sample_data* sample_valid*}]
+
+# Link, east edge
+set_input_delay  {*}$rx_reference -max 1000 [get_ports link_rx_*]
+set_input_delay  {*}$rx_reference -min 0    [get_ports link_rx_*]
+set_output_delay {*}$tx_reference -max 1000 [get_ports link_tx_*]
+set_output_delay {*}$tx_reference -min 0    [get_ports link_tx_*]
+
+# Registers, north edge
+set axi_inputs  [get_ports -filter "direction == input" axi_*]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+
+set_input_delay  {*}$cfg_reference -max 1100 $axi_inputs
+set_input_delay  {*}$cfg_reference -min 0    $axi_inputs
+set_output_delay {*}$cfg_reference -max 1000 $axi_outputs
+set_output_delay {*}$cfg_reference -min 0    $axi_outputs
+
+# Estimates, north edge
+set_input_delay  {*}$core_reference -max 450 [get_ports {est_data* est_valid est_last}]
+set_input_delay  {*}$core_reference -min 0   [get_ports {est_data* est_valid est_last}]
+set_output_delay {*}$core_reference -max 450 [get_ports est_ready]
+set_output_delay {*}$core_reference -min 0   [get_ports est_ready]
+
+# Divider phase, south edge
+set_output_delay {*}$core_reference -max 500 [get_ports cfg_phase]
+set_output_delay {*}$core_reference -min 0   [get_ports cfg_phase]
+
+# Scan, south edge
+# Chain 8i+7 of each lane shifts on adc_clk, every other chain on core_clk
+set adc_chains {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  lappend adc_chains [expr {8 * $lane + 7}]
+}
+set scan_budget [expr {0.4 * $core_period}]
+for {set chain 0} {$chain < 80} {incr chain} {
+  set reference [expr {$chain in $adc_chains ? $adc_reference : $core_reference}]
+  set_input_delay  {*}$reference -max $scan_budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}$reference -min 0            [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$reference -max $scan_budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$reference -min 0            [get_ports "scan_out\[$chain\]"]
+}
+
+# Free test pins reach flops of every clock, so they are timed in each
+if {$::sdc_mode eq "flow"} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  set primary_clocks {core_clk adc_clk chain_rx_clk chain_tx_clk}
+  foreach launch $primary_clocks {
+    set_input_delay -clock $launch -max 400 $test_inputs -add_delay
+    set_input_delay -clock $launch -min 0   $test_inputs -add_delay
+  }
+  foreach launch $primary_clocks {
+    foreach capture $primary_clocks {
+      if {$launch ne $capture} {
+        # Each flop takes the test pins in its own clock, so the copies
+        # timed against the other clocks are cut
+        set_false_path -from [get_clocks $launch] -through $test_inputs -to [get_clocks $capture]
+      }
+    }
+  }
+}
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# Raw resets are asynchronous and reach only the reset synchronizers and the
+# divider flop. Their release is bounded to 2 ns, the longest repeated wire
+# across the die, far inside the shortest reset pulse of 50 ns.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n rst_chain_rx_n rst_chain_tx_n}]
+# The synchronizers take the release a cycle late at worst
+set_false_path -hold -from [get_ports {rst_core_n rst_adc_n rst_chain_rx_n rst_chain_tx_n}]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+# Synchronizer inputs are bounded to one core period without clock latency,
+# so a Gray pointer changes at most one bit inside the capture window. The
+# hold side is resolved by the synchronizer and is cut for each.
+
+# Uplink window into the slot writer
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_slot_writer/u_window_sync/meta*]
+# Synchronized, no hold check
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_slot_writer/u_window_sync/meta*]
+
+# Writer busy, marker and error toggles into the schedule
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_cells u_schedule/u_writer_sync/meta*]
+# Synchronized, no hold check
+set_false_path -hold -from [get_clocks adc_clk] -to [get_cells u_schedule/u_writer_sync/meta*]
+
+# Receive buffer write pointer and drop toggle into core_clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks chain_rx_clk] \
+  -to [get_cells {u_chain_path/u_link_rx/u_write_pointer_sync/meta* u_chain_path/u_link_rx/u_drop_sync/meta*}]
+# Synchronized, no hold check
+set_false_path -hold -from [get_clocks chain_rx_clk] \
+  -to [get_cells {u_chain_path/u_link_rx/u_write_pointer_sync/meta* u_chain_path/u_link_rx/u_drop_sync/meta*}]
+
+# Receive buffer retire pointer into chain_rx_clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_chain_path/u_link_rx/u_retire_pointer_sync/meta*]
+# Synchronized, no hold check
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_chain_path/u_link_rx/u_retire_pointer_sync/meta*]
+
+# Transmit ring write pointers into chain_tx_clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_chain_path/u_link_tx/u_write_pointer_sync/meta*]
+# Synchronized, no hold check
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_chain_path/u_link_tx/u_write_pointer_sync/meta*]
+
+# Transmit ring read pointers into core_clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks chain_tx_clk] -to [get_cells u_chain_path/u_link_tx/u_read_pointer_sync/meta*]
+# Synchronized, no hold check
+set_false_path -hold -from [get_clocks chain_tx_clk] -to [get_cells u_chain_path/u_link_tx/u_read_pointer_sync/meta*]
+
+# Framing tags are written a full pointer crossing before they are read, so
+# one core period bounds them as it bounds the pointers.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells u_chain_path/u_link_rx/tag*] -to [get_clocks core_clk]
+# Held while the pointer crosses
+set_false_path -hold -from [get_cells u_chain_path/u_link_rx/tag*] -to [get_clocks core_clk]
+
+# Transmit tags, bounded as the receive tags
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_chain_path/u_link_tx/ps_tag* u_chain_path/u_link_tx/gram_tag*}] \
+  -to [get_clocks chain_tx_clk]
+# Held while the pointer crosses
+set_false_path -hold -from [get_cells {u_chain_path/u_link_tx/ps_tag* u_chain_path/u_link_tx/gram_tag*}] \
+  -to [get_clocks chain_tx_clk]
+
+# Lane enables and slot length are quasi-static. They change only with the
+# window closed and are taken in adc_clk when the synchronized window rises,
+# so they are bounded as the window itself.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {core_clk cfg_clk}] \
+  -to [get_cells {u_slot_writer/slot_lanes* u_slot_writer/slot_length*}]
+# Stable at the capturing edge
+set_false_path -hold -from [get_clocks {core_clk cfg_clk}] \
+  -to [get_cells {u_slot_writer/slot_lanes* u_slot_writer/slot_length*}]
+
+# A later read of this file alone is the flow's again
+unset ::sdc_mode

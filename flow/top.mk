@@ -1,0 +1,82 @@
+# ============================================================================
+# top.mk  Flow targets for the top level
+# ============================================================================
+
+UCN_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+
+ifndef LANE_ORFS
+include $(UCN_ROOT)/flow/flow.mk
+endif
+
+# ============================================================================
+# Hardened lane views
+# ============================================================================
+
+# The top places against an abstract of the lane database. An earlier
+# stage serves until the lane is routed, and each corner's Liberty is
+# written in a session of its own so that the fast view keeps its own
+# clock-to-output.
+LANE_ABSTRACT_SOURCE ?= 3_3_place_gp
+LANE_VIEW_WORK       := $(UCN_ROOT)/build/flow_top/lane_view
+LANE_VIEW            := $(LANE_VIEW_WORK)/results/asap7/ucn_lane/base
+LANE_VIEWS           := $(LANE_VIEW)/ucn_lane.lef $(LANE_VIEW)/ucn_lane_slow.lib $(LANE_VIEW)/ucn_lane_fast.lib
+
+# The top runs on four pinned cores beside the lane run
+TOP_CORES ?= 4
+TOP_CPUS  ?= 8-11
+
+LANE_VIEW_ORFS = nice taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory \
+                 -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_VIEW_WORK) \
+                 NUM_CORES=$(TOP_CORES) ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
+
+$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb:
+	TMPDIR=/tmp $(LANE_ORFS) $@
+
+$(LANE_VIEWS) &: $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb
+	rm -rf $(LANE_VIEW)
+	mkdir -p $(LANE_VIEW)
+	cp $< $(LANE_RESULTS)/*.sdc $(LANE_VIEW)/
+	$(LANE_VIEW_ORFS) CORNERS=slow do-generate_abstract
+	$(LANE_VIEW_ORFS) CORNERS=fast do-generate_abstract
+
+.PHONY: lane-views
+lane-views: $(LANE_VIEWS)
+
+# ============================================================================
+# Top level
+# ============================================================================
+
+TOP_CONFIG  := $(UCN_ROOT)/flow/ucn_top/config.mk
+TOP_WORK    := $(UCN_ROOT)/build/flow_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/ucn_top/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/ucn_top/base
+TOP_LOGS    := $(TOP_WORK)/logs/asap7/ucn_top/base
+
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_ORFS = nice taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory \
+           -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_VIEW=$(LANE_VIEW) \
+           NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+.PHONY: top-synth
+top-synth: $(LANE_VIEWS)
+	TMPDIR=/tmp $(TOP_ORFS) synth
+
+.PHONY: top-floorplan
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+# Global placement is the last stage that CI runs
+.PHONY: top-place
+top-place: top-floorplan
+	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
+
+# Placement picture
+.PHONY: top-image
+top-image: top-place
+	cd $(TOP_WORK) && ODB=$(TOP_RESULTS)/3_3_place_gp.odb IMAGE=$(TOP_REPORTS)/placement.png \
+	  QT_QPA_PLATFORM=offscreen nice taskset -c $(TOP_CPUS) \
+	  openroad -gui -no_splash -exit $(UCN_ROOT)/flow/ucn_top/image.tcl

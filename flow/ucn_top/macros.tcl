@@ -1,0 +1,142 @@
+# ============================================================================
+# macros.tcl  Lane array, strip memories and keep-out
+# ============================================================================
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {um} {
+  return [ord::microns_to_dbu $um]
+}
+
+# Instances of one master, in name order
+proc top_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  if {$found eq {}} {
+    utl::error FLW 2 "No instance of $master_name in the netlist."
+  }
+  return [lsort -dictionary $found]
+}
+
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+proc place_fixed {name x y orientation} {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  puts [format "  %-36s %-20s %8.2f %8.2f  %s" $name \
+    [[[[ord::get_db_block] findInst $name] getMaster] getName] $x $y $orientation]
+}
+
+set core_left   [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right  [um [$core xMax]]
+set core_top    [um [$core yMax]]
+set die_width   [um [$die dx]]
+set die_height  [um [$die dy]]
+set channel     $::env(TOP_CHANNEL)
+set halo        $::env(MACRO_ROWS_HALO_X)
+
+puts "Macro placement"
+
+# ============================================================================
+# Lane array
+# ============================================================================
+
+# Column k holds lane k in the south row and lane k+4 in the north row. The
+# north row is mirrored about x, so every lane's pin edge faces the spine.
+lassign [master_size ucn_lane] lane_width lane_height
+set spine [expr {$core_top - $core_bottom - 2 * $lane_height}]
+set north_row [expr {$core_bottom + $lane_height + $spine}]
+
+foreach name [top_instances ucn_lane] {
+  regexp {(\d+)$} $name -> index
+  set column [expr {$index % 4}]
+  set x [expr {$core_left + $column * ($lane_width + $channel)}]
+  if {$index < 4} {
+    place_fixed $name $x $core_bottom R0
+  } else {
+    place_fixed $name $x $north_row MX
+  }
+}
+
+set spine_bottom [expr {$core_bottom + $lane_height}]
+set spine_middle [expr {$spine_bottom + $spine / 2}]
+
+# ============================================================================
+# Keep-out
+# ============================================================================
+
+# The strip starts one channel east of the lane array. The keep-out fills
+# its south end from the die edge, with no cells and no wires on M1 to M7.
+set strip_left [expr {$core_left + 4 * $lane_width + 4 * $channel}]
+set keepout_width [expr {$die_width - $strip_left}]
+set keepout_area [expr {$::env(TOP_KEEPOUT_PERCENT) / 100.0 * $die_width * $die_height}]
+set keepout_height [expr {0.27 * ceil($keepout_area / $keepout_width / 0.27)}]
+
+set keepout [list [dbu $strip_left] 0 [dbu $die_width] [dbu $keepout_height]]
+odb::dbBlockage_create $block {*}$keepout
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout
+}
+
+puts [format "  keep-out %.2f x %.2f um at %.2f 0, %.1f%% of the die" $keepout_width $keepout_height \
+  $strip_left [expr {100.0 * $keepout_width * $keepout_height / ($die_width * $die_height)}]]
+if {$keepout_height > $spine_bottom} {
+  utl::warn FLW 3 "Keep-out reaches the spine, so the trunk cannot pass above it."
+}
+
+# ============================================================================
+# East strip
+# ============================================================================
+
+# Every kit memory has its signal pins on its west edge (R0), or on its
+# east edge when mirrored (MY). Both keep M4 pins and supply bars
+# horizontal.
+
+# Gram memories at the north edge, pins facing each other across the Gram
+# engine
+lassign [master_size fakeram7_64x256] gram_width gram_height
+lassign [top_instances fakeram7_64x256] gram_west gram_east
+set gram_bottom [expr {$core_top - $gram_height}]
+place_fixed $gram_west $strip_left $gram_bottom MY
+place_fixed $gram_east [expr {$core_right - $gram_width}] $gram_bottom R0
+puts [format "  Gram pin edges %.2f um apart" [expr {$core_right - $strip_left - 2 * $gram_width}]]
+
+# Tap store at the spine's east end, pins west to the tap loader, which
+# drives the tap bus along the spine
+lassign [master_size fakeram7_256x32] tap_width tap_height
+set tap_store [top_instances fakeram7_256x32]
+place_fixed $tap_store $strip_left [expr {$spine_middle - $tap_height / 2}] R0
+
+# Alignment buffer back to back with the tap store, standing on the
+# keep-out, pins east to the chain path
+lassign [master_size fakeram_256x128] align_width align_height
+set align_buffer [top_instances fakeram_256x128]
+set align_left [expr {$strip_left + $tap_width + 2 * $halo}]
+place_fixed $align_buffer $align_left $keepout_height MY
+
+# Link register files against the east edge, receive buffer below
+lassign [master_size fakeregfile_64x64] regfile_width regfile_height
+set regfile_left [expr {$core_right - $regfile_width}]
+set receive_bottom [expr {$keepout_height + 2 * $halo}]
+set transmit_bottom [expr {$receive_bottom + $regfile_height + 20 * 0.54}]
+foreach name [top_instances fakeregfile_64x64] {
+  if {[string match *rx* $name]} {
+    place_fixed $name $regfile_left $receive_bottom R0
+  } else {
+    place_fixed $name $regfile_left $transmit_bottom R0
+  }
+}

@@ -1,0 +1,43 @@
+# ============================================================================
+# ucn_lane.toml  Sign-off configuration of the lane partition
+# ============================================================================
+
+include = "signoff/ucn_lane.limits.toml"
+design  = "designs/ucn_lane.json"
+
+[files]
+synth = "build/flow_lane/results/asap7/ucn_lane/base/1_2_yosys.v"
+odb   = "build/flow_lane/results/asap7/ucn_lane/base/6_final.odb"
+gds   = "build/flow_lane/results/asap7/ucn_lane/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ucn_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ucn_lane/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros simulated in the top's bench
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]

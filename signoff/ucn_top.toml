@@ -1,0 +1,50 @@
+# ============================================================================
+# ucn_top.toml  Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/ucn_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow_top/results/asap7/ucn_top/base/1_2_yosys.v"
+odb   = "build/flow_top/results/asap7/ucn_top/base/6_final.odb"
+gds   = "build/flow_top/results/asap7/ucn_top/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ucn_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ucn_top/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "ucn_lane"
+lef  = "build/flow_lane/results/asap7/ucn_lane/base/ucn_lane.lef"
+gds  = "build/flow_lane/results/asap7/ucn_lane/base/6_final.gds"
+lib  = { slow = "build/flow_lane/views/ucn_lane_slow.lib", fast = "build/flow_lane/views/ucn_lane_fast.lib", typical = "build/flow_lane/views/ucn_lane_typical.lib" }
