@@ -8,7 +8,7 @@ BUILD        ?= build
 CORES        ?= 8
 SIGNOFF      ?= signoff
 
-.PHONY: all ci function early floorplan-check model cases signoff clean
+.PHONY: all ci function model cases signoff clean
 
 all: ci
 
@@ -35,8 +35,8 @@ cases:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: function early floorplan-check
-	@echo "ci: all steps passed"
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/ci

@@ -10,26 +10,27 @@
     "rtl/ucn_csa_tree.sv",
     "rtl/ucn_gray_pointer.sv",
     "rtl/ucn_sync.sv",
-    "rtl/ucn_top.sv",
-    "rtl/ucn_reset_sync.sv",
+    "rtl/ucn_align_ram.sv",
+    "rtl/ucn_chain_align.sv",
+    "rtl/ucn_chain_path.sv",
     "rtl/ucn_clock_gate.sv",
     "rtl/ucn_clock_mux.sv",
+    "rtl/ucn_gram_engine.sv",
+    "rtl/ucn_gram_multiplier.sv",
+    "rtl/ucn_gram_products.sv",
+    "rtl/ucn_gram_ram.sv",
+    "rtl/ucn_lane_sum.sv",
+    "rtl/ucn_link_regfile.sv",
+    "rtl/ucn_link_rx.sv",
+    "rtl/ucn_link_tx.sv",
+    "rtl/ucn_registers.sv",
+    "rtl/ucn_reset_sync.sv",
     "rtl/ucn_root_cluster.sv",
     "rtl/ucn_schedule.sv",
     "rtl/ucn_slot_writer.sv",
     "rtl/ucn_tap_loader.sv",
     "rtl/ucn_tap_ram.sv",
-    "rtl/ucn_registers.sv",
-    "rtl/ucn_lane_sum.sv",
-    "rtl/ucn_chain_path.sv",
-    "rtl/ucn_chain_align.sv",
-    "rtl/ucn_align_ram.sv",
-    "rtl/ucn_link_rx.sv",
-    "rtl/ucn_link_tx.sv",
-    "rtl/ucn_link_regfile.sv",
-    "rtl/ucn_gram_engine.sv",
-    "rtl/ucn_gram_products.sv",
-    "rtl/ucn_gram_ram.sv"
+    "rtl/ucn_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -87,8 +88,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=chain",
+      "+test=lanes",
+      "+test=window +seed=1",
+      "+test=window +seed=2",
+      "+test=taps",
+      "+test=gram",
+      "+test=resets",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=reset_min +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ucn_model.py",

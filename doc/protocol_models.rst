@@ -185,9 +185,13 @@ P5    A head core reset cuts frame n after bin 0 and sets    An upstream start o
       set n+1 and then discards its complete own set n+1     its epoch adopted, keeping the own beats. The
       because the head's frame n+1 carries epoch 0. Frame    epoch bit stays on the link as a check only.
       n+1 is then forwarded with set n+2.
-P6    A core reset of the head after one beat of a set.      After core reset, and after a discard that cuts
-      The next beat lands in row 0 and the head forwards     the own set in progress, own beats are dropped up
-      a frame with the wrong bins.                           to and including the next ``est_last``.
+P6    A core reset of the head after one beat of a set.      After a discard that cuts the own set in progress,
+      The next beat lands in row 0 and the head forwards     own beats are dropped up to and including the next
+      a frame with the wrong bins.                           ``est_last``. For a core reset the design instead
+                                                             requires that the reset is not released inside a
+                                                             set (integration notes), so the first beat after
+                                                             it starts at bin 0. The model keeps the stricter
+                                                             rule for core reset and does not check this one.
 P7    Chip 1 starts forwarding and a chain_rx reset          A chain_rx reset discards the set only when an
       discards the set. The rest of the frame leaves with    upstream frame is partly taken, so never while
       empty rows.                                            forwarding, when it touches neither rows nor

@@ -31,8 +31,12 @@ LANE_VIEW_ORFS = nice taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory \
                  DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_VIEW_WORK) \
                  NUM_CORES=$(TOP_CORES) ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
 
-$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb:
+# The lane flow decides whether its database is out of date
+$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb: FORCE
 	TMPDIR=/tmp $(LANE_ORFS) $@
+
+.PHONY: FORCE
+FORCE:
 
 $(LANE_VIEWS) &: $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb
 	rm -rf $(LANE_VIEW)

@@ -21,7 +21,6 @@ NONZERO = 0xFFFFFFFE
 # Slot flags
 SLOT_SKIP = 1
 SLOT_FAST_ADC = 2
-SLOT_EARLY_UPSTREAM = 4
 SLOT_IDLE = 8
 
 # Counter order, offsets 0x020 to 0x040

@@ -11,7 +11,8 @@ module ucn_chain_align (
   output logic         local_overflow,
   output logic         head_valid,
   output logic         head_first,
-  output logic [127:0] head_sum,
+  output logic [63:0]  head_word,
+  input  logic         head_shift,
   input  logic         head_pop,
   output logic         align_empty,
   output logic         flush,
@@ -29,6 +30,7 @@ module ucn_chain_align (
   logic         read_pending;
   logic         pending_first;
   logic [127:0] read_data;
+  logic [127:0] head_sum;
   logic         first_flag [0:255];
 
   // ==========================================================================
@@ -57,11 +59,11 @@ module ucn_chain_align (
 
   // A slot's first local record drops every record still held, because their
   // upstream partners can no longer arrive. Left in place, they would pair
-  // with the new slot's upstream records. A head popped in this cycle was
-  // used, so it is not counted.
+  // with the new slot's upstream records. The count leaves out the head
+  // register, which the pairing logic counts unless it used the head.
   assign holding = (stored != '0) | read_pending | head_valid;
   assign flush = local_valid & local_first & holding;
-  assign flush_count = 10'(stored) + 10'(read_pending) + 10'(head_valid & ~head_pop);
+  assign flush_count = 10'(stored) + 10'(read_pending);
   assign align_empty = ~holding & ~local_valid;
 
   // ==========================================================================
@@ -111,8 +113,14 @@ module ucn_chain_align (
     if (read_pending) begin
       head_sum   <= read_data;
       head_first <= pending_first;
+    end else if (head_shift) begin
+      head_sum[63:0] <= head_sum[127:64];
     end
   end
+
+  // Word 1 moves into the low half once word 0 has gone, so the adder
+  // behind the head register sees no select.
+  assign head_word = head_sum[63:0];
 
   assign align_busy = head_valid | read_pending | (stored != '0);
 

@@ -44,15 +44,22 @@ module ucn_chain_path (
   output logic         record_sent
 );
 
-  // Per-field sum of two words of four 16-bit fields, saturated
-  function automatic logic [63:0] add_saturate(input logic [63:0] left, input logic [63:0] right);
+  // Per-field 17-bit sums of two words of four 16-bit fields
+  function automatic logic [67:0] add_fields(input logic [63:0] left, input logic [63:0] right);
+    for (int f = 0; f < 4; f++) begin
+      add_fields[17*f +: 17] = {left[16*f+15], left[16*f +: 16]} + {right[16*f+15], right[16*f +: 16]};
+    end
+  endfunction
+
+  // Saturation of each 17-bit field to 16 bits
+  function automatic logic [63:0] saturate(input logic [67:0] sums);
     logic [16:0] field;
     for (int f = 0; f < 4; f++) begin
-      field = {left[16*f+15], left[16*f +: 16]} + {right[16*f+15], right[16*f +: 16]};
+      field = sums[17*f +: 17];
       if (field[16] != field[15]) begin
-        add_saturate[16*f +: 16] = field[16] ? 16'h8000 : 16'h7fff;
+        saturate[16*f +: 16] = field[16] ? 16'h8000 : 16'h7fff;
       end else begin
-        add_saturate[16*f +: 16] = field[15:0];
+        saturate[16*f +: 16] = field[15:0];
       end
     end
   endfunction
@@ -99,7 +106,8 @@ module ucn_chain_path (
   logic         local_overflow;
   logic         head_valid;
   logic         head_first;
-  logic [127:0] head_sum;
+  logic [63:0]  head_word;
+  logic         head_shift;
   logic         head_pop;
   logic         align_empty;
   logic         flush;
@@ -115,7 +123,8 @@ module ucn_chain_path (
     .local_overflow (local_overflow),
     .head_valid     (head_valid),
     .head_first     (head_first),
-    .head_sum       (head_sum),
+    .head_word      (head_word),
+    .head_shift     (head_shift),
     .head_pop       (head_pop),
     .align_empty    (align_empty),
     .flush          (flush),
@@ -202,6 +211,7 @@ module ucn_chain_path (
   logic        resync_request;
   logic        resync;
   logic        out_valid;
+  logic [67:0] out_sum;
   logic [63:0] out_data;
   logic        out_sor;
   logic        out_sof;
@@ -218,7 +228,6 @@ module ucn_chain_path (
   logic        frame_mismatch;
   logic        malformed;
   logic        upstream_dropped;
-  logic [63:0] local_half;
   logic [63:0] upstream_half;
 
   assign resync_request = (discard_hold & ~discard_taken) | tx_write_rst | local_overflow | gap_event;
@@ -297,7 +306,10 @@ module ucn_chain_path (
   assign abandon = resync & in_record;
   assign flush_cut = flush & in_record & ~emit & ~resync;
   assign head_pop = head_drop | abandon | (emit & in_record);
+  assign head_shift = emit & ~in_record;
 
+  // Core reset leaves both sides discarding to the next first record,
+  // because the rest of a record cut by the reset can still arrive.
   always_ff @(posedge chain_clk) begin
     if (core_rst) begin
       local_discard    <= 1'b1;
@@ -329,7 +341,10 @@ module ucn_chain_path (
   // Saturating add and output register
   // ==========================================================================
 
-  assign local_half = in_record ? head_sum[127:64] : head_sum[63:0];
+  // The register holds the raw field sums and saturation follows it on the
+  // way into the transmit register file, which keeps the add inside one
+  // cycle behind the dispatch.
+
   assign upstream_half = chain_head ? 64'd0 : rx_data;
 
   always_ff @(posedge chain_clk) begin
@@ -341,11 +356,13 @@ module ucn_chain_path (
       out_valid <= 1'b0;
     end
     if (emit) begin
-      out_data <= add_saturate(local_half, upstream_half);
+      out_sum  <= add_fields(head_word, upstream_half);
       out_sor  <= ~in_record;
       out_sof  <= emit_sof;
     end
   end
+
+  assign out_data = saturate(out_sum);
 
   // ==========================================================================
   // Transmit buffer
@@ -381,25 +398,27 @@ module ucn_chain_path (
   // Counter pulses and busy
   // ==========================================================================
 
-  logic [9:0] local_drop_total;
+  logic [9:0] flush_dropped;
+  logic [1:0] single_dropped;
   logic [9:0] local_drop_backlog;
 
   // A flush drops many records in one cycle, and an overflow can meet a head
-  // drop, so the drops wait in a backlog and leave as one pulse a cycle.
-  assign local_drop_total = local_drop_backlog + 10'(head_drop | abandon) + 10'(local_overflow)
-                          + (flush ? flush_count : 10'd0);
-
+  // drop, so the drops collect in a backlog that leaves as one pulse a cycle.
   always_ff @(posedge chain_clk) begin
     if (core_rst) begin
       frame_error        <= 1'b0;
-      local_drop         <= 1'b0;
+      flush_dropped      <= '0;
+      single_dropped     <= '0;
       local_drop_backlog <= '0;
+      local_drop         <= 1'b0;
       upstream_drop      <= 1'b0;
       record_sent        <= 1'b0;
     end else begin
       frame_error        <= frame_mismatch;
-      local_drop         <= (local_drop_total != '0);
-      local_drop_backlog <= local_drop_total - 10'(local_drop_total != '0);
+      flush_dropped      <= flush ? flush_count : 10'd0;
+      single_dropped     <= {1'b0, head_drop | abandon | (flush & head_valid & ~head_pop)} + {1'b0, local_overflow};
+      local_drop_backlog <= local_drop_backlog + flush_dropped + 10'(single_dropped) - 10'(local_drop_backlog != '0);
+      local_drop         <= (local_drop_backlog != '0);
       upstream_drop      <= upstream_dropped;
       record_sent        <= emit & in_record;
     end
@@ -409,6 +428,7 @@ module ucn_chain_path (
   // through the receive monitor.
   assign busy = rx_read_busy | out_valid | tx_write_busy | (align_busy & (chain_head | local_discard))
               | (discard_hold & ~discard_taken)
-              | frame_error | local_drop | (local_drop_backlog != '0) | upstream_drop | record_sent;
+              | frame_error | local_drop | (flush_dropped != '0) | (single_dropped != '0)
+              | (local_drop_backlog != '0) | upstream_drop | record_sent;
 
 endmodule

@@ -21,8 +21,10 @@ module ucn_gram_products (
   logic       issue_valid;
   logic [1:0] issue_step;
 
+  // Step 0 is the idle choice, so the operand select comes from a register
+  // and start drives only the valid flag.
   assign issue_valid = start || step_active;
-  assign issue_step  = start ? 2'd0 : step;
+  assign issue_step  = step_active ? step : 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -7,6 +7,7 @@ module ucn_lane (
   input  logic                               adc_clk,
   input  logic                               core_rst,
   input  logic                               adc_rst,
+  input  logic                               tap_rst,
   input  logic                               test_mode,
   input  logic                               scan_en,
   input  logic [ucn_pkg::LANE_CHAINS-1:0]    scan_in,
@@ -46,7 +47,7 @@ module ucn_lane (
 
   ucn_tap_bank u_taps (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (tap_rst),
     .tap_write     (tap_write),
     .tap_addr      (tap_addr),
     .tap_data      (tap_data),

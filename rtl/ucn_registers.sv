@@ -397,8 +397,8 @@ module ucn_registers (
   // ==========================================================================
 
   // The store is accessed in the first cycle with both request and grant
-  // high, and read data is valid in the next one. The result is then handed to cfg_clk as a pulse that lasts
-  // exactly one cfg_clk cycle.
+  // high, and read data is valid in the next one. The result goes back to
+  // cfg_clk as a pulse that lasts exactly one cfg_clk cycle.
   logic store_reading;
   logic result_ready;
 

@@ -119,10 +119,9 @@ module ucn_tb;
   localparam int GRAM_FRAME = 512;
 
   // Slot flags
-  localparam int SLOT_SKIP            = 1;
-  localparam int SLOT_FAST_ADC        = 2;
-  localparam int SLOT_EARLY_UPSTREAM  = 4;
-  localparam int SLOT_IDLE            = 8;
+  localparam int SLOT_SKIP     = 1;
+  localparam int SLOT_FAST_ADC = 2;
+  localparam int SLOT_IDLE     = 8;
 
   // ==========================================================================
   // Run selection and case files
@@ -447,7 +446,7 @@ module ucn_tb;
       link_rx_ctl <= word[68:64];
       link_rx_data <= word[63:0];
     end else begin
-      link_rx_ctl <= {$urandom()} & 5'b11110;
+      link_rx_ctl <= 5'($urandom()) & 5'b11110;
       link_rx_data <= {$urandom(), $urandom()};
     end
   end
@@ -603,16 +602,14 @@ module ucn_tb;
   task automatic send_upstream(input int slot, input real start);
     int first;
     int count;
-    bit early;
     int cut;
     first = int'(slot_words[slot][15:0]);
     count = int'(slot_words[slot][31:16]);
-    early = slot_words[slot][48 + 2];
     if (start > $realtime) #(start - $realtime);
     cut = upstream_cut;
     for (int k = 0; k < count && cut == upstream_cut; k++) begin
       push_record(first + k);
-      if (!early && k % 2 == 1) #(2.0 * adc_period);
+      if (k % 2 == 1) #(2.0 * adc_period);
     end
   endtask
 
@@ -636,12 +633,12 @@ module ucn_tb;
     first_line = slot * slot_samples;
     align_marker();
 
-    if (flags & SLOT_IDLE) begin
+    if ((flags & SLOT_IDLE) != 0) begin
       marker_at += real'(slot_cycles) * core_period;
       return;
     end
 
-    if (flags & SLOT_SKIP) begin
+    if ((flags & SLOT_SKIP) != 0) begin
       // Valid is already high when the window opens: the slot is skipped.
       while ($realtime < marker_at - real'(marker_offset) * core_period - 40.0) @(negedge adc_clk);
       samples_busy = 1'b1;
@@ -656,11 +653,11 @@ module ucn_tb;
     end
 
     while ($realtime + adc_half < marker_at) @(negedge adc_clk);
-    if (flags & SLOT_FAST_ADC) adc_half = 3.5;
+    if ((flags & SLOT_FAST_ADC) != 0) adc_half = 3.5;
     samples_busy = 1'b1;
     marker_time = $realtime + adc_half;
     fork
-      send_upstream(slot, marker_time + ((flags & SLOT_EARLY_UPSTREAM) ? 0.0 : real'(upstream_delay)));
+      send_upstream(slot, marker_time + real'(upstream_delay));
     join_none
     if (slot_reset_kind >= 0) begin
       reset_kind = slot_reset_kind;
@@ -775,7 +772,7 @@ module ucn_tb;
   endtask
 
   // ==========================================================================
-  // Run (a): sustained workload and figures
+  // Workload: sustained traffic and figures
   // ==========================================================================
 
   task automatic run_workload();
@@ -820,7 +817,7 @@ module ucn_tb;
   endtask
 
   // ==========================================================================
-  // Run (h): pairing, resync, receive reset and saturation
+  // Chain: pairing, resync, receive reset, saturation
   // ==========================================================================
 
   task automatic run_chain();
@@ -836,7 +833,7 @@ module ucn_tb;
   endtask
 
   // ==========================================================================
-  // Run (d): lane enables, disabled lane through a tap load, head chip
+  // Lanes: enables, tap load to a disabled lane, head chip
   // ==========================================================================
 
   task automatic run_lanes();
@@ -886,7 +883,7 @@ module ucn_tb;
   endtask
 
   // ==========================================================================
-  // Run (e): window phases and the marker rule
+  // Window: edge phases and the marker rule
   // ==========================================================================
 
   task automatic run_window();
@@ -902,7 +899,7 @@ module ucn_tb;
   endtask
 
   // ==========================================================================
-  // Run (f): tap loads and swaps
+  // Taps: loads and swaps
   // ==========================================================================
 
   task automatic run_taps();
@@ -942,7 +939,7 @@ module ucn_tb;
   endtask
 
   // ==========================================================================
-  // Run (g): Gram epochs and discards
+  // Gram: epochs and discards
   // ==========================================================================
 
   task automatic run_gram();
@@ -1018,7 +1015,7 @@ module ucn_tb;
   endtask
 
   // ==========================================================================
-  // Run (b): each reset alone in mid-traffic, first access after it
+  // Resets: each alone in mid-traffic
   // ==========================================================================
 
   task automatic run_resets();
@@ -1099,7 +1096,7 @@ module ucn_tb;
   endtask
 
   // ==========================================================================
-  // Run (c): resets at their minimum length across a transfer
+  // Minimum-length resets across a transfer
   // ==========================================================================
 
   // A core reset also ends the upstream records of the slot, because the

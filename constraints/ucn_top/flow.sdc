@@ -166,8 +166,11 @@ if {$::sdc_mode eq "flow"} {
 # ============================================================================
 
 # Raw resets are asynchronous and reach only the reset synchronizers and the
-# divider flop. Their release is bounded to 2 ns, the longest repeated wire
-# across the die, far inside the shortest reset pulse of 50 ns.
+# divider flop. The input delay only gives them a start. Their release is
+# bounded to 2 ns, the longest repeated wire across the die, far inside the
+# shortest reset pulse of 50 ns.
+set raw_resets [get_ports {rst_core_n rst_adc_n rst_chain_rx_n rst_chain_tx_n}]
+set_input_delay -clock core_clk 0 $raw_resets
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n rst_chain_rx_n rst_chain_tx_n}]
 # The synchronizers take the release a cycle late at worst
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n rst_chain_rx_n rst_chain_tx_n}]
@@ -219,10 +222,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_cells u_chain_path/u_link_rx
 set_false_path -hold -from [get_cells u_chain_path/u_link_rx/tag*] -to [get_clocks core_clk]
 
 # Transmit tags, bounded as the receive tags
-set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_chain_path/u_link_tx/ps_tag* u_chain_path/u_link_tx/gram_tag*}] \
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_chain_path/u_link_tx/ps_first* u_chain_path/u_link_tx/gram_tag*}] \
   -to [get_clocks chain_tx_clk]
 # Held while the pointer crosses
-set_false_path -hold -from [get_cells {u_chain_path/u_link_tx/ps_tag* u_chain_path/u_link_tx/gram_tag*}] \
+set_false_path -hold -from [get_cells {u_chain_path/u_link_tx/ps_first* u_chain_path/u_link_tx/gram_tag*}] \
   -to [get_clocks chain_tx_clk]
 
 # Lane enables and slot length are quasi-static. They change only with the
@@ -233,6 +236,17 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks {core_clk cfg_clk}] \
 # Stable at the capturing edge
 set_false_path -hold -from [get_clocks {core_clk cfg_clk}] \
   -to [get_cells {u_slot_writer/slot_lanes* u_slot_writer/slot_length*}]
+
+# ============================================================================
+# Register interface
+# ============================================================================
+
+# The AXI reset qualifier is a core_clk flop that changes only on a core
+# edge that is also a cfg_clk edge (enabled by cfg_phase), so its paths into
+# cfg_clk and the AXI handshake outputs have a whole cfg_clk period.
+set_multicycle_path 2 -setup -start -from [get_cells u_registers/qualifier*] -to [get_clocks cfg_clk]
+# Hold stays on the launch edge before, as for a single-cycle path
+set_multicycle_path 1 -hold -start -from [get_cells u_registers/qualifier*] -to [get_clocks cfg_clk]
 
 # A later read of this file alone is the flow's again
 unset ::sdc_mode

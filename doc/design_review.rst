@@ -1,0 +1,179 @@
+.. ============================================================================
+.. design_review.rst  Faults found in the plan and their fixes
+.. ============================================================================
+
+==============================
+Niccolite-UCN design review
+==============================
+
+1. Scope
+========
+
+The architecture plan was reviewed before design work by reviewers who had
+only the requirements and the plan. Each finding below is a failing case that
+they worked through the plan, with the fix now in the design and the test or
+run that covers it. A second review of the plan added the cases of section 3.
+The protocol models added the cases of section 4. Bench runs are named by
+their ``+test`` value.
+
+2. First review
+===============
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Enable registers on a short root branch see 380 ps of skew against the schedule flops and miss scan hold by 190 ps
+     - serious
+     - Enable registers sit beside their gates on the balanced tree and launch at full insertion delay
+     - Enable-slack and skew reports at both corners and modes (clock tree run); scan shift simulation
+   * - R2
+     - A disabled lane fills its FIFO and later pops old samples, and its last output is added to every later sum
+     - serious
+     - Enables are synchronized with the window, a disabled lane writes nothing, enables change only when drained, disabled lanes add zero
+     - Bench run ``lanes``
+   * - R3
+     - Window edges 1 ns apart in two chips start their slots one sample apart
+     - serious
+     - The slot starts at the first sample with ``sample_valid`` high on every enabled lane inside the window
+     - Bench run ``window``
+   * - R4
+     - A next-epoch Gram frame is added into the current set, and sums survive a core reset
+     - serious
+     - Epoch bit on every Gram word, bins marked empty after reset, upstream words dropped until a start of frame, frame handling of section 4
+     - Message model; bench run ``gram``
+   * - R5
+     - The transmit fill rule starves Gram words while partial sums flow (87 us a frame)
+     - serious
+     - Two 32-word rings in the transmit register file, partial sums first
+     - Bench run ``workload`` (``gram_cycles``, ``passthrough_ns``)
+   * - R6
+     - Tap loads during downlink slots are lost in gated lanes
+     - serious
+     - All lane gates open for a load window, swap only after a complete load, tap-store accesses wait during a load
+     - Bench run ``taps``
+   * - R7
+     - One read-modify-write per upstream word cannot keep one beat per 5 cycles
+     - serious
+     - 512-bit upstream operand per bin, overlapped pipeline with an interlock
+     - Cycle model; bench run ``workload`` (``gram_cycles``)
+   * - R8
+     - A reset of one FIFO side leaves the gated other side with stale pointers
+     - serious
+     - Each reset reaches both sides, the far gate is forced open, valid and ready stay low until both release
+     - Bench runs ``resets`` and ``reset_min``
+   * - R9
+     - Gram work waits for closed gates, and upstream Gram words overflow the receive buffer
+     - serious
+     - Chain gate open while a frame is pending, Gram gate open while the receive buffer is not empty
+     - Bench run ``gram``
+   * - R10
+     - Saturation inside the lane-sum chain turns +20000, +20000, -20000, -20000 into -7233
+     - minor
+     - 19-bit fields along the spine, saturated once
+     - Bench run ``chain``
+   * - R11
+     - A synchronously reset divider stops cfg_clk, so the register unit is never reset
+     - minor
+     - Divider flop reset asynchronously, AXI handshakes qualified by a core_clk register
+     - Bench run ``resets``; four-state reset simulation
+   * - R12
+     - OCV takes about 20 ps of the 30 ps trunk arrival spread
+     - minor
+     - Spread measured as latest late less earliest early, branches matched
+     - Trunk-arrival report at both corners and modes (clock tree run)
+   * - R13
+     - 10 um halos leave 9.5 um between the Gram memories, and every macro input has 50 ps of hold
+     - minor
+     - Halos of at most 5 um in the east strip, planned hold buffers at macro inputs
+     - Top placement run; floorplan check
+   * - R14
+     - The top's units add up to about 22,000 cells against 16,000
+     - minor
+     - None before the first synthesis, which sets the figure
+     - First synthesis of the top (runs record)
+
+3. Second review
+================
+
+The cases of the second review are listed in the following table. Each held
+for the plan and is fixed in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - Chips close their windows on different samples, so one chip sends an extra record that blocks its neighbour's receive buffer
+     - Every chip writes exactly ``SLOT_SAMPLES`` samples from the common marker
+     - Bench run ``window``
+   * - S2
+     - A lane is disabled while the adc_clk side still writes two samples into its FIFO
+     - The writer's idle state returns to core_clk, and enables change only after it reads idle and the FIFOs drain
+     - Bench run ``lanes``
+   * - S3
+     - A lost part of an upstream Gram frame makes several estimate sets merge and go out as one
+     - Frames and sets are matched by arrival, a new set while one is unsent discards it, and a cut frame discards the set
+     - Message model; bench run ``gram``
+   * - S4
+     - The slot timer drifts against the radio, so chips mark different first samples
+     - The timer is realigned at each marker, and a marker needs ``sample_valid`` seen low inside the window
+     - Bench run ``window``
+   * - S5
+     - A link or sample reset inside a slot mispairs every later record without an error
+     - After either reset, records are discarded until the next slot's first record
+     - Message model; bench runs ``chain`` and ``resets``
+   * - S6
+     - A lane disabled during a tap load keeps old taps
+     - Tap loads and swaps open all eight lane gates
+     - Bench run ``taps``
+
+4. Protocol models
+==================
+
+The message model and the cycle model found the cases below in the rules as
+first written. Each rule now stands in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Case
+     - Failing case
+     - Rule
+   * - P1
+     - A core reset between the two words of a record leaves a lone second word
+     - The chain path leaves core reset discarding until a slot's first record
+   * - P2
+     - A record cut by an upstream reset leaves a first word where a second is due
+     - A misplaced record word is dropped and forces a resync
+   * - P3
+     - After a sample reset, the next slot's first record pairs with the last slot's
+     - An upstream record with no local record waiting is dropped, and a local first record flushes older local records
+   * - P4
+     - An upstream frame arriving after its own set was discarded is combined with the next set
+     - A frame that arrives before the own set has started is dropped
+   * - P5
+     - Discarding on an epoch mismatch loses beats and mixes the rest of the set with the next frame
+     - A frame is taken and its epoch adopted while the own set is in progress or complete
+   * - P6
+     - A set cut in the middle continues at the wrong bins
+     - After a discard that cuts a set, own beats are dropped up to the next ``est_last``
+   * - P7
+     - A link reset with no frame in progress throws away complete sums
+     - A link reset discards the set only when an upstream frame is partly taken
+   * - C1
+     - An upstream read on a bin covers the read of an accepted beat on that bin, which then slips a slot
+     - Upstream and forward reads use fixed phases that never meet a beat's read or write
