@@ -21,7 +21,12 @@ NONZERO = 0xFFFFFFFE
 # Slot flags
 SLOT_SKIP = 1
 SLOT_FAST_ADC = 2
+SLOT_UPSTREAM_ONLY = 4
 SLOT_IDLE = 8
+
+# Upstream record flags above the first-record bit
+RECORD_CUT = 1
+RECORD_HOLD = 2
 
 # Counter order, offsets 0x020 to 0x040
 COUNTERS = ["FRAME_ERRORS", "MARKER_ERRORS", "RX_DROPS", "LOCAL_DROPS",
@@ -112,21 +117,27 @@ class Case:
         self.gram_up = []
         self.expect_gram = []
         self.counters = {name: UNCHECKED for name in COUNTERS}
+        self.checkpoints = []
 
     def add_slot(self, lines, lane_mask, tap_set, upstream=None, flags=0):
         start = len(self.upstream)
         if upstream:
-            self.upstream.extend(upstream)
+            self.upstream.extend(record if len(record) == 3 else (*record, 0) for record in upstream)
         count = len(upstream) if upstream else 0
         self.lines.extend(lines)
         self.slots.append((flags << 48) | (lane_mask << 40) | (tap_set << 32) | (count << 16) | start)
-        if flags & (SLOT_SKIP | SLOT_IDLE):
+        if flags & (SLOT_SKIP | SLOT_IDLE | SLOT_UPSTREAM_ONLY):
             return []
         return m.local_slot(lines, lane_mask, self.taps[tap_set])
 
     def expect(self, records, loose=False):
         for value, first in records:
             self.expect_records.append((1 if loose else 0, first, value))
+
+    def checkpoint(self, **values):
+        counters = {name: UNCHECKED for name in COUNTERS}
+        counters.update(values)
+        self.checkpoints.append([counters[name] for name in COUNTERS])
 
     def add_beats(self, beats, last=True):
         for n, data in enumerate(beats):
@@ -145,13 +156,15 @@ class Case:
         write_hex(folder / "taps.hex", [word for store in self.taps for word in store], 6)
         write_hex(folder / "samples.hex", [(valid << 192) | data for valid, data in self.lines], 50)
         write_hex(folder / "slots.hex", self.slots, 16)
-        write_hex(folder / "upstream.hex", [(first << 128) | value for value, first in self.upstream], 33)
+        write_hex(folder / "upstream.hex",
+                  [(flags << 129) | (first << 128) | value for value, first, flags in self.upstream], 33)
         write_hex(folder / "expect_records.hex",
                   [(loose << 129) | (first << 128) | value
                    for loose, first, value in self.expect_records], 33)
         write_hex(folder / "est.hex", self.beats, 25)
         write_hex(folder / "gram_up.hex", [(ctl << 64) | data for ctl, data in self.gram_up], 18)
         write_hex(folder / "expect_gram.hex", [(ctl << 64) | data for ctl, data in self.expect_gram], 18)
+        write_hex(folder / "counters.hex", [value for row in self.checkpoints for value in row], 8)
 
 
 def write_hex(path, values, digits):
@@ -243,9 +256,52 @@ def chain():
     upstream = [(0, n == 0) for n in range(samples)]
     local = case.add_slot(saturation_lines(samples), 0xFF, 0, upstream)
     case.expect(m.pair_records(local, upstream)[0])
+    case.checkpoint(FRAME_ERRORS=1, MARKER_ERRORS=0, RX_DROPS=0, LOCAL_DROPS=NONZERO,
+                    UPSTREAM_DROPS=NONZERO, GRAM_DROPS=0, FRAMES_SENT=0)
 
-    case.counters.update(FRAME_ERRORS=1, MARKER_ERRORS=0, RX_DROPS=0, LOCAL_DROPS=NONZERO,
-                         UPSTREAM_DROPS=NONZERO, GRAM_DROPS=0, FRAMES_SENT=0)
+    # Local slot without upstream records, flushed by the next local first record
+    case.add_slot(random_lines(rng, samples), 0xFF, 0, None)
+    upstream = upstream_slot(rng, samples)
+    local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+    case.expect(m.pair_records(local, upstream)[0])
+    case.checkpoint(FRAME_ERRORS=0, RX_DROPS=0, LOCAL_DROPS=samples, UPSTREAM_DROPS=0,
+                    RECORDS_SENT=samples)
+
+    # Upstream slot without local records, dropped at an empty alignment buffer
+    case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream_slot(rng, samples),
+                  SLOT_UPSTREAM_ONLY)
+    upstream = upstream_slot(rng, samples)
+    local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+    case.expect(m.pair_records(local, upstream)[0])
+    case.checkpoint(FRAME_ERRORS=0, RX_DROPS=0, LOCAL_DROPS=0, UPSTREAM_DROPS=samples,
+                    RECORDS_SENT=samples)
+
+    # Upstream record cut after its first word, then the rest of the slot
+    cut = 10
+    upstream = upstream_slot(rng, samples)
+    upstream = [(value, first, RECORD_CUT if n == cut else 0) for n, (value, first) in enumerate(upstream)]
+    local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+    case.expect(m.pair_records(local[:cut], [(value, first) for value, first, _ in upstream[:cut]])[0])
+    upstream = upstream_slot(rng, samples)
+    local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+    case.expect(m.pair_records(local, upstream)[0])
+    case.checkpoint(FRAME_ERRORS=0, RX_DROPS=0, LOCAL_DROPS=samples - cut,
+                    UPSTREAM_DROPS=NONZERO, RECORDS_SENT=samples + cut)
+
+    # Core reset between the two words of an upstream record
+    hold = 12
+    upstream = upstream_slot(rng, samples)
+    upstream = [(value, first, RECORD_HOLD if n == hold else 0) for n, (value, first) in enumerate(upstream)]
+    local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+    case.expect(m.pair_records(local[:hold], [(value, first) for value, first, _ in upstream[:hold]])[0],
+                loose=True)
+    upstream = upstream_slot(rng, samples)
+    local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+    case.expect(m.pair_records(local, upstream)[0])
+
+    case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=0, RX_DROPS=0, LOCAL_DROPS=0,
+                         UPSTREAM_DROPS=NONZERO, GRAM_DROPS=0, FRAMES_SENT=0,
+                         RECORDS_SENT=samples)
     return case
 
 
@@ -295,10 +351,20 @@ def taps():
     case = Case("taps", head=1)
     case.taps = random_taps(rng, 4, 16)
     samples = case.config["slot_samples"]
-    for tap_set in [0, 1, 2, 2, 3]:
+    plan = [0, 1, 2, 2, 3, 3, 5]
+
+    # Set 4 is loaded first and replaced by a second load of set 5, which
+    # differs from it in a few words written while the first load runs.
+    for changes in [16, 4]:
+        store = list(case.taps[-1])
+        for index in rng.sample(range(m.TAP_WORDS), changes):
+            store[index] = pack_iq(rng.randint(-2047, 2047), rng.randint(-2047, 2047))
+        case.taps.append(store)
+
+    for tap_set in plan:
         case.expect(case.add_slot(random_lines(rng, samples), 0xFF, tap_set))
     case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=0, LOCAL_DROPS=0,
-                         RECORDS_SENT=5 * samples, FRAMES_SENT=0)
+                         RECORDS_SENT=len(plan) * samples, FRAMES_SENT=0)
     return case
 
 
@@ -327,15 +393,17 @@ def gram():
     total.add_frame(frames[1])
     case.expect_gram.extend(total.frame(0))
 
-    # Early frame of the next epoch discards the current set
+    # Second frame while one is held is dropped whole, the held one is kept
     local = random_beats(rng, set_beats)
     case.add_beats(local)
     frames.append(upstream_frame(rng, 1))
     frames.append(upstream_frame(rng, 0))
     total = m.GramSet()
-    total.add_beats(local[m.BINS:], m.BINS)
-    total.add_frame(frames[3])
-    case.expect_gram.extend(total.frame(0))
+    total.add_beats(local)
+    total.add_frame(frames[2])
+    case.expect_gram.extend(total.frame(1))
+    case.checkpoint(FRAME_ERRORS=0, GRAM_DROPS=m.BINS * m.GRAM_WORDS, GRAM_DISCARDS=1,
+                    FRAMES_SENT=3)
 
     # Core reset in mid-frame, then a frame of either epoch is adopted
     frames.append(upstream_frame(rng, 1))
@@ -347,20 +415,35 @@ def gram():
     total.add_frame(frames[5])
     case.expect_gram.extend(total.frame(0))
 
-    # Receive reset in mid-frame
+    # Receive reset before any upstream word keeps the own beats, and a
+    # frame of the other epoch is taken into the set
     local = random_beats(rng, set_beats)
     case.add_beats(local)
-    frames.append(upstream_frame(rng, 1))
-    frames.append(upstream_frame(rng, 1))
+    frames.append(upstream_frame(rng, 0))
     total = m.GramSet()
-    total.add_beats(local[m.BINS:], m.BINS)
-    total.add_frame(frames[7])
-    case.expect_gram.extend(total.frame(1))
+    total.add_beats(local)
+    total.add_frame(frames[6])
+    case.expect_gram.extend(total.frame(0))
+
+    # Receive reset in mid-frame: the set is discarded, a frame before the
+    # next own beat is dropped and the rest of the own set is skipped
+    case.add_beats(random_beats(rng, set_beats))
+    frames.append(upstream_frame(rng, 1))
+    frames.append(upstream_frame(rng, 1))
+
+    # Next set with a transmit reset in mid-forward
+    local = random_beats(rng, set_beats)
+    case.add_beats(local)
+    frames.append(upstream_frame(rng, 0))
+    total = m.GramSet()
+    total.add_beats(local)
+    total.add_frame(frames[9])
+    case.expect_gram.extend(total.frame(0))
 
     for frame in frames:
         case.gram_up.extend(frame)
     case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=0, RECORDS_SENT=0,
-                         GRAM_DROPS=NONZERO, GRAM_DISCARDS=1, FRAMES_SENT=2)
+                         GRAM_DROPS=NONZERO, GRAM_DISCARDS=1, FRAMES_SENT=3)
     return case
 
 
@@ -382,8 +465,8 @@ def resets():
         total.add_beats(local)
         total.add_frame(frame)
         case.expect_gram.extend(total.frame(epoch))
-    case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=0, RX_DROPS=0,
-                         RECORDS_SENT=2 * samples, FRAMES_SENT=2)
+    case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=0, RX_DROPS=0, GRAM_DROPS=0,
+                         GRAM_DISCARDS=0, RECORDS_SENT=2 * samples, FRAMES_SENT=2)
     return case
 
 

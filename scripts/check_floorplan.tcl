@@ -2,10 +2,8 @@
 # check_floorplan.tcl  Lane floorplan, constraint and scan rules
 # ============================================================================
 
-# Run in openroad with CHECK_ODB (a placed lane database), CHECK_CONFIG (the
-# flow configuration it was built from) and FLOW_HOME set. CHECK_SDC names
-# one mode's constraints to read. Every rule prints PASS or FAIL, and the
-# script exits with 1 if any rule fails or cannot be evaluated.
+# An input that is missing or a rule that cannot be evaluated counts as a
+# failure, so the script never passes on what it did not see.
 
 set failures 0
 

@@ -119,9 +119,10 @@ module ucn_tb;
   localparam int GRAM_FRAME = 512;
 
   // Slot flags
-  localparam int SLOT_SKIP     = 1;
-  localparam int SLOT_FAST_ADC = 2;
-  localparam int SLOT_IDLE     = 8;
+  localparam int SLOT_SKIP          = 1;
+  localparam int SLOT_FAST_ADC      = 2;
+  localparam int SLOT_UPSTREAM_ONLY = 4;
+  localparam int SLOT_IDLE          = 8;
 
   // ==========================================================================
   // Run selection and case files
@@ -137,11 +138,12 @@ module ucn_tb;
   logic [23:0]  tap_words [0:2047];
   logic [199:0] sample_lines [0:1023];
   logic [63:0]  slot_words [0:63];
-  logic [128:0] upstream_records [0:1023];
+  logic [130:0] upstream_records [0:1023];
   logic [129:0] expect_records [0:1023];
   logic [96:0]  est_beats [0:4095];
   logic [68:0]  gram_up_words [0:8191];
   logic [68:0]  expect_gram_words [0:4095];
+  logic [31:0]  counter_sets [0:63];
 
   int slot_cycles;
   int uplink_cycles;
@@ -165,6 +167,7 @@ module ucn_tb;
     $readmemh({folder, "est.hex"}, est_beats);
     $readmemh({folder, "gram_up.hex"}, gram_up_words);
     $readmemh({folder, "expect_gram.hex"}, expect_gram_words);
+    $readmemh({folder, "counters.hex"}, counter_sets);
     if (config_words[0] !== ID_VALUE) begin
       $display("ERROR: case files of %s not found", name);
       $display("BENCH FAIL");
@@ -374,6 +377,12 @@ module ucn_tb;
     check_counters(expected);
   endtask
 
+  task automatic check_point(input int index);
+    logic [31:0] expected [0:COUNTERS-1];
+    for (int k = 0; k < COUNTERS; k++) expected[k] = counter_sets[COUNTERS * index + k];
+    check_counters(expected);
+  endtask
+
   // ==========================================================================
   // Tap store
   // ==========================================================================
@@ -426,15 +435,17 @@ module ucn_tb;
   // Upstream link driver
   // ==========================================================================
 
-  logic [68:0] record_queue [$];
+  logic [69:0] record_queue [$];
   logic [68:0] gram_queue [$];
   real         upstream_time [0:1023];
   int          upstream_sent = 0;
+  bit          link_hold = 1'b0;
 
   always @(negedge chain_rx_clk) begin
-    logic [68:0] word;
-    if (record_queue.size() > 0) begin
+    logic [69:0] word;
+    if (!link_hold && record_queue.size() > 0) begin
       word = record_queue.pop_front();
+      link_hold = word[69];
       if (word[66]) begin
         upstream_time[upstream_sent] = $realtime + link_period / 2.0;
         upstream_sent++;
@@ -451,17 +462,28 @@ module ucn_tb;
     end
   end
 
+  // Flags: bit 129 cuts the record after its first word, bit 130 holds
+  // the link after the first word until link_hold is cleared.
   task automatic push_record(input int index);
-    logic [128:0] record;
+    logic [130:0] record;
     record = upstream_records[index];
-    record_queue.push_back({1'b0, record[128], 3'b101, record[63:0]});
-    record_queue.push_back({5'b00001, record[127:64]});
+    record_queue.push_back({record[130], 1'b0, record[128], 3'b101, record[63:0]});
+    if (!record[129]) record_queue.push_back({6'b000001, record[127:64]});
   endtask
 
   task automatic push_frame(input int frame, input int first_word, input int count);
     for (int w = first_word; w < first_word + count; w++) begin
       gram_queue.push_back(gram_up_words[GRAM_FRAME * frame + w]);
     end
+  endtask
+
+  // The pin rises just before a receive clock edge, and the task returns
+  // so that the next queued word is taken at the third edge after that.
+  task automatic release_rx_reset();
+    @(negedge chain_rx_clk);
+    #(link_period / 2.0 - 0.3);
+    rst_chain_rx_n = 1'b1;
+    repeat (3) @(posedge chain_rx_clk);
   endtask
 
   task automatic wait_gram_queue_empty();
@@ -519,7 +541,28 @@ module ucn_tb;
     record_pointer = found + 1;
   endtask
 
+  // A transmit reset loses the Gram words in flight. Inside an allowed gap
+  // the monitor skips ahead to the word sent, once, and then checks the rest
+  // of the frame word by word.
+  bit gram_gap_allowed = 1'b0;
+  int gram_gap_words = -1;
+
+  task automatic skip_gram_gap(input logic [68:0] word);
+    for (int k = gram_pointer + 1; k < gram_count && k < gram_pointer + GRAM_FRAME; k++) begin
+      if (expect_gram_words[k] === word) begin
+        gram_gap_words = k - gram_pointer;
+        gram_pointer = k;
+        gram_gap_allowed = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  int tx_reset_cycles = 0;
+
   always @(negedge chain_tx_clk) begin
+    tx_reset_cycles <= rst_chain_tx_n ? 0 : tx_reset_cycles + 1;
+    if (checks_on && tx_reset_cycles >= 2 && link_tx_ctl !== 5'b0) fail("link_tx not idle in transmit reset");
     if (checks_on) begin
       if (link_tx_ctl[0] !== 1'b1) begin
         if (link_tx_ctl[0] !== 1'b0 || link_tx_data !== 64'b0) begin
@@ -541,6 +584,10 @@ module ucn_tb;
           take_record({link_tx_data, word0}, word0_frame);
         end
       end else begin
+        if (gram_gap_allowed && gram_pointer < gram_count &&
+            {link_tx_ctl, link_tx_data} !== expect_gram_words[gram_pointer]) begin
+          skip_gram_gap({link_tx_ctl, link_tx_data});
+        end
         if (gram_pointer >= gram_count) begin
           fail($sformatf("unexpected Gram word ctl %b data %h", link_tx_ctl, link_tx_data));
         end else if ({link_tx_ctl, link_tx_data} !== expect_gram_words[gram_pointer]) begin
@@ -634,6 +681,16 @@ module ucn_tb;
     align_marker();
 
     if ((flags & SLOT_IDLE) != 0) begin
+      marker_at += real'(slot_cycles) * core_period;
+      return;
+    end
+
+    if ((flags & SLOT_UPSTREAM_ONLY) != 0) begin
+      marker_time = marker_at;
+      fork
+        send_upstream(slot, marker_time + real'(upstream_delay));
+      join_none
+      #(marker_time + real'(slot_samples) * adc_period - $realtime);
       marker_at += real'(slot_cycles) * core_period;
       return;
     end
@@ -822,13 +879,35 @@ module ucn_tb;
 
   task automatic run_chain();
     start_uplink(0, 1'b1, 8'hFF);
-    for (int slot = 0; slot < slot_count; slot++) begin
+    for (int slot = 0; slot < 6; slot++) begin
       if (slot == 3) begin
         slot_reset_kind = 1;
         slot_reset_delay = 250.0;
       end
       run_slot(slot);
     end
+    wait_downlink(200.0);
+    check_point(0);
+
+    // Local slot alone, upstream slot alone, cut upstream record
+    for (int slot = 6; slot < 12; slot += 2) begin
+      run_slot(slot);
+      run_slot(slot + 1);
+      wait_downlink(200.0);
+      check_point(slot / 2 - 2);
+    end
+
+    // Core reset while the link holds the second word of a record
+    run_slot(12);
+    wait (link_hold);
+    repeat (4) @(negedge chain_rx_clk);
+    rst_core_n = 1'b0;
+    #(64.0);
+    rst_core_n = 1'b1;
+    repeat (8) @(negedge chain_rx_clk);
+    link_hold = 1'b0;
+    start_uplink(0, 1'b0, 8'hFF);
+    run_slot(13);
     finish_run(3000.0);
   endtask
 
@@ -935,6 +1014,20 @@ module ucn_tb;
     axi_write(REG_TAP_ARM, 32'h1);
     run_slot(3);
     run_slot(4);
+
+    // Second arm during a load that runs past the boundary. The store
+    // writes wait for the first load, and the second load takes them in
+    // the next downlink.
+    write_tap_changes(3, 4, -1);
+    #(marker_time + real'(slot_cycles - marker_offset - 120) * core_period - $realtime);
+    axi_write(REG_TAP_ARM, 32'h1);
+    axi_write(REG_TAP_ARM, 32'h1);
+    axi_expect(REG_STATUS, 32'h0C, 32'h0C);
+    fork
+      write_tap_changes(4, 5, -1);
+    join_none
+    run_slot(5);
+    run_slot(6);
     finish_run(2000.0);
   endtask
 
@@ -967,7 +1060,7 @@ module ucn_tb;
     join
     wait_gram(2 * GRAM_FRAME, 4000.0);
 
-    // Early frame of the next epoch
+    // Second frame while one is held
     send_beats(5 * BINS, BINS);
     push_frame(2, 0, GRAM_FRAME);
     wait_gram_queue_empty();
@@ -977,10 +1070,7 @@ module ucn_tb;
     #(200.0);
     send_beats(6 * BINS, BINS);
     wait_gram(3 * GRAM_FRAME, 4000.0);
-    for (int k = 0; k < COUNTERS; k++) expected[k] = UNCHECKED;
-    expected[6] = 2;
-    expected[8] = 3;
-    check_counters(expected);
+    check_point(0);
 
     // Core reset in mid-frame with a beat waiting for the first ready
     push_frame(4, 0, GRAM_FRAME);
@@ -997,18 +1087,52 @@ module ucn_tb;
     push_frame(5, 0, GRAM_FRAME);
     wait_gram(4 * GRAM_FRAME, 6000.0);
 
-    // Receive reset in mid-frame
+    // Receive reset before any upstream word, then a frame in the first
+    // cycle after the release
     send_beats(9 * BINS, BINS);
-    push_frame(6, 0, GRAM_FRAME / 2);
+    rst_chain_rx_n = 1'b0;
+    #(50.0);
+    release_rx_reset();
+    push_frame(6, 0, GRAM_FRAME);
+    wait_gram_queue_empty();
+    #(200.0);
+    send_beats(10 * BINS, BINS);
+
+    // Receive reset while the set is forwarded
+    #(300.0);
+    axi_expect(REG_STATUS, 32'h20, 32'h20);
+    rst_chain_rx_n = 1'b0;
+    #(50.0);
+    release_rx_reset();
+    wait_gram(5 * GRAM_FRAME, 4000.0);
+    axi_expect(REG_STATUS, 32'hC0, 32'hE0);
+
+    // Receive reset in mid-frame, then a frame before the next own beat
+    send_beats(11 * BINS, BINS);
+    push_frame(7, 0, GRAM_FRAME / 2);
     #(400.0);
     rst_chain_rx_n = 1'b0;
     gram_queue.delete();
-    #(60.0);
-    rst_chain_rx_n = 1'b1;
-    #(100.0);
-    push_frame(7, 0, GRAM_FRAME);
+    #(50.0);
+    release_rx_reset();
+    push_frame(8, 0, GRAM_FRAME);
     wait_gram_queue_empty();
-    send_beats(10 * BINS, BINS);
+    #(200.0);
+    send_beats(12 * BINS, BINS);
+
+    // Next set, transmit reset in mid-forward
+    send_beats(13 * BINS, BINS);
+    push_frame(9, 0, GRAM_FRAME);
+    wait_gram_queue_empty();
+    #(200.0);
+    send_beats(14 * BINS, BINS);
+    #(300.0);
+    gram_gap_allowed = 1'b1;
+    rst_chain_tx_n = 1'b0;
+    #(50.0);
+    rst_chain_tx_n = 1'b1;
+    wait_gram(6 * GRAM_FRAME, 4000.0);
+    if (gram_gap_words <= 0) fail("no Gram word lost at the transmit reset");
     axi_read(REG_ID, data);
     if (data !== ID_VALUE) fail($sformatf("ID reads %h", data));
     finish_run(6000.0);

@@ -74,7 +74,19 @@ dict for {name region} $regions {
     [expr {$cell_area / $dbu2}] [expr {$row_area / $dbu2}] $utilization $cell_count]
 }
 
-# Setup at the slow corner
-puts "core_clk setup at the slow corner"
-report_worst_slack -max -corner slow -digits 1
-report_tns -max -corner slow -digits 1
+# ============================================================================
+# core_clk setup at the slow corner
+# ============================================================================
+
+set failing [find_timing_paths -path_delay max -scenes slow -path_group core_clk \
+  -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+set worst 0.0
+set total 0.0
+foreach path $failing {
+  set slack [get_property $path slack]
+  set worst [expr {min($worst, $slack)}]
+  set total [expr {$total + $slack}]
+}
+puts [format "core_clk setup at slow: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" \
+  $worst $total [llength $failing]]
+report_checks -path_delay max -scenes slow -path_group core_clk -fields {fanout capacitance slew} -digits 1
