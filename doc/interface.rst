@@ -188,6 +188,48 @@ The AXI4-Lite ports are ``axi_awaddr[11:0]``, ``axi_awvalid``,
 cfg_clk, which is core_clk divided by two inside the block. ``cfg_phase``
 lets the chip align its register bus to that clock.
 
+The port budgets are given in the following table. Each delay is outside the
+block and counts from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``sample_*``
+     - adc_clk
+     - 3.6 ns
+     -
+   * - ``link_rx_*``
+     - chain_rx_clk
+     - 1.0 ns
+     -
+   * - ``link_tx_*``
+     - chain_tx_clk
+     -
+     - 1.0 ns
+   * - ``axi_*``
+     - cfg_clk
+     - 1.1 ns
+     - 1.0 ns
+   * - ``est_*``
+     - core_clk
+     - 0.45 ns
+     - 0.45 ns
+   * - ``cfg_phase``
+     - core_clk
+     -
+     - 0.5 ns
+   * - ``rst_*_n``
+     - asynchronous
+     - 2.0 ns bound to the synchronizers
+     -
+
+Every input is driven by a drive-4 buffer (BUFx4) and every output is loaded
+with 10 fF in the block's timing.
+
 3. Samples and the uplink slot
 ==============================
 
@@ -272,9 +314,20 @@ counts it, and records are discarded on each side until both sides reach a
 slot's first record again.
 
 Records are also discarded, until both sides reach the next slot's first
-record, after ``rst_chain_rx_n`` or ``rst_adc_n`` alone, after a word is
-dropped at a full receive buffer, and when a local record finds the alignment
-buffer (256 records) full. Discarded records are counted in ``LOCAL_DROPS``
+record, after ``rst_core_n``, after ``rst_chain_rx_n`` or ``rst_adc_n``
+alone, after a word is dropped at a full receive buffer, after a record word
+out of place (a start of record where the second word is due, or a second
+word with no first), and when a local record finds the alignment buffer (256
+records) full.
+
+Local records always lead the matching upstream records, because every chip
+takes the same sample at the same time and the upstream record has crossed
+the link. Two rules follow. An upstream record that finds no local record
+waiting has lost its partner and is dropped, and the upstream side resyncs.
+A local first record that finds older local records still waiting flushes
+them, because their partners can no longer arrive. Both rules need the gap
+between slots given in the integration notes, section 2. A record is sent
+whole or not at all. Discarded records are counted in ``LOCAL_DROPS``
 and ``UPSTREAM_DROPS``. A head chip drops every received partial-sum word and
 counts it in ``UPSTREAM_DROPS``.
 
@@ -359,12 +412,14 @@ complement sums that wrap. The entries are listed below.
 -------------------------
 
 Every Gram word carries the epoch bit of its set. The chip forwards a frame
-when its local set is complete and, unless it is the chain head, the upstream
-frame of the same epoch is complete. The forwarded frame is the local sums
-(head) or the local plus the upstream sums (other chips). Each bin is cleared
-as it is sent, and the epoch then advances. ``est_ready`` stays low while a
-frame is forwarded. The rules for unexpected events are given in the
-following table.
+when its own set is complete and, unless it is the chain head, an upstream
+frame is complete. The forwarded frame is the own sums (head) or the own plus
+the upstream sums (other chips). Each bin is cleared as it is sent, and the
+epoch then advances. ``est_ready`` stays low while a frame is forwarded.
+Upstream frames and own sets are matched by arrival, so the epoch bit serves
+as a label and a check. Every chip's estimator must start a set before the
+upstream frame of that set arrives (integration notes, section 3). The
+outcome of each event is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -373,21 +428,27 @@ following table.
    * - Event
      - Outcome
    * - Core reset
-     - Every bin reads as empty, the epoch is unknown, upstream Gram words are dropped until the next start of frame. A head chip starts at epoch 0.
-   * - Upstream start of frame while a frame is forwarded
-     - The whole upstream frame is dropped and counted in ``GRAM_DROPS``
-   * - Upstream start of frame, epoch unknown or equal and no upstream frame taken yet for this set
-     - The frame is taken and the epoch set to its bit
-   * - Upstream start of frame with the other epoch while a set is unsent
-     - The unsent set is discarded and counted in ``GRAM_DISCARDS``, and the frame is taken with its epoch
-   * - First beat of a new local set while the previous local set is complete and unsent
-     - The old set is discarded and counted, the epoch advances, and the beat starts the new set
-   * - ``rst_chain_rx_n`` alone
-     - The set and any partial upstream frame are discarded and counted, the epoch becomes unknown, upstream words are dropped until the next start of frame
-   * - Upstream word out of place (no start of record where one is due, start of frame inside a frame)
-     - The word is dropped and counted, and the set is discarded as above
+     - Every bin reads as empty, the epoch is unknown and upstream Gram words are dropped until the next start of frame. The first beat after the reset starts a set at bin 0. A head chip starts at epoch 0.
+   * - Upstream start of frame while the own set is in progress or complete and no upstream frame is held
+     - The frame is taken and its epoch adopted. The own beats are kept.
+   * - Upstream start of frame while the own set has not started (no beat since the last forward or discard)
+     - The whole frame is dropped
+   * - Upstream start of frame while an upstream frame is held or a frame is forwarded
+     - The whole frame is dropped
+   * - First beat of a new own set while the previous own set is complete and unsent
+     - The old set is discarded and counted in ``GRAM_DISCARDS``, the epoch advances, and the beat starts the new set
+   * - ``rst_chain_rx_n`` alone while an upstream frame is partly taken
+     - The set and the partial frame are discarded and counted, the epoch becomes unknown, and upstream words are dropped until the next start of frame
+   * - ``rst_chain_rx_n`` alone with no upstream word taken, with the frame complete, or while forwarding
+     - Nothing is discarded, and the rows and the epoch are kept
+   * - Upstream word out of place (no start of record where one is due, a start of frame inside a frame, the other epoch inside a frame, or words lost at a full receive buffer)
+     - The word is dropped, and the set and the partial frame are discarded as after ``rst_chain_rx_n``
+   * - Own beats after a discard that cut an own set in progress
+     - Dropped up to and including the next ``est_last``, because the bin count restarts at the next set
    * - Upstream Gram words at a head chip
-     - Dropped and counted
+     - Dropped
+
+``GRAM_DROPS`` counts words, so a frame dropped whole adds 512.
 
 Local beats and upstream words may address one bin at the same time. The
 order in which they are added is free, because the sums wrap and are exact.
@@ -508,7 +569,7 @@ The registers are listed in the following table.
    * - 0x800..0xBFC
      - TAP_STORE
      - RW
-     - undefined
+     - kept
      - Word (lane·4 + layer)·8 + tap; [23:12] I, [11:0] Q, [31:24] read as zero
 
 7.3 Tap loading
@@ -541,7 +602,7 @@ following table.
      - Effect of this reset alone
    * - ``rst_core_n``
      - 64 ns
-     - Everything returns to its reset state: registers, counters, slot timer, lane enables, taps (both banks zero), Gram sums and epoch, both link buffers and the sample FIFOs. cfg_clk stops and restarts two core_clk cycles after the release. AXI and ``est_ready`` stay low until the logic behind them is out of reset.
+     - Everything returns to its reset state: registers, counters, slot timer, lane enables, taps (both banks zero), Gram sums and epoch, both link buffers and the sample FIFOs. The tap store is a memory and keeps its contents, which are undefined only at power-up. cfg_clk stops low and its first rising edge comes on the first core_clk edge after the release. AXI and ``est_ready`` stay low until the logic behind them is out of reset.
    * - ``rst_adc_n``
      - 100 ns
      - The sample FIFOs and filter pipelines are cleared and the sample writer returns to idle. Records of the slot in progress are discarded, and the chain path waits for the next slot's first record. Registers and taps keep their values.
@@ -550,7 +611,7 @@ following table.
      - The receive buffer is emptied on both sides. Received words are dropped while the reset is active. Partial-sum records wait for the next slot's first record, and the Gram set is discarded as in section 6.3.
    * - ``rst_chain_tx_n``
      - 50 ns
-     - The transmit buffer is emptied on both sides, ``link_tx`` is idle, and words offered for sending while the reset is active are lost.
+     - The transmit buffer is emptied on both sides and words offered for sending while the reset is active are lost. A record whose first word has been sent is completed, so ``link_tx`` carries at most three more words before it is idle. Pairing resyncs at the next slot's first record.
 
 The first transfer after a release can come in the first cycle in which the
 port's own handshake shows ready (``est_ready``, ``axi_awready``,

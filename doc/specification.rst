@@ -263,8 +263,9 @@ divider flop and the reset synchronizers are reset asynchronously.
 A reset of either side of an asynchronous FIFO clears both sides. Each reset
 is also synchronized into the other side's clock, the other side's gate is
 forced open while it is asserted, and valid and ready stay low on both sides
-until both synchronizers release. The divider starts two core cycles after
-``rst_core_n`` releases, and the cfg_clk reset synchronizer then holds the
+until both synchronizers release. The divider flop is reset low, so a reset never makes a short cfg_clk pulse,
+and its first rising edge comes on the first core_clk edge after
+``rst_core_n`` releases. The cfg_clk reset synchronizer then holds the
 register unit for two more cfg_clk cycles. The AXI ready and valid outputs
 are qualified by a core_clk register that is low during core reset, so no
 transfer is accepted while cfg_clk is stopped.

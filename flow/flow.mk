@@ -27,18 +27,30 @@ LANE_ORFS = TMPDIR=/tmp nice taskset -c $(FLOW_CPUS) $(MAKE) --no-print-director
             DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
             NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(LANE_DONT_USE)"
 
-# ORFS follows the RTL and the flow SDC but not the hooks and settings, so
-# a change to any of them starts the lane again from synthesis.
-LANE_SETTINGS := $(wildcard $(UCN_ROOT)/flow/flow.mk $(UCN_ROOT)/flow/ucn_lane/* \
-                            $(UCN_ROOT)/flow/common/* $(UCN_ROOT)/constraints/ucn_lane/*)
+# A stage is redone when the content of its inputs changes, not their dates,
+# because a fresh checkout gives every file a new date. The stamp is named by
+# a hash of the RTL, constraints, hooks and settings. When it exists, the
+# built files are touched so that ORFS takes them as current; otherwise the
+# lane starts again from synthesis.
+LANE_INPUTS := $(sort $(wildcard $(UCN_ROOT)/rtl/*.sv $(UCN_ROOT)/flow/flow.mk $(UCN_ROOT)/flow/ucn_lane/* \
+                                 $(UCN_ROOT)/flow/common/* $(UCN_ROOT)/constraints/ucn_lane/*))
+LANE_HASH   := $(shell cat $(LANE_INPUTS) | md5sum | cut -c1-16)
+LANE_STAMP  := $(LANE_WORK)/inputs.$(LANE_HASH).stamp
 
-$(LANE_WORK)/settings.stamp: $(LANE_SETTINGS)
+$(LANE_STAMP):
 	mkdir -p $(LANE_WORK)
 	$(LANE_ORFS) clean_all
+	rm -f $(LANE_WORK)/inputs.*.stamp
 	touch $@
 
+.PHONY: lane-current
+lane-current: $(LANE_STAMP)
+	touch $(LANE_STAMP)
+	find $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/reports $(LANE_WORK)/objects \
+	  -type f -exec touch -r $(LANE_STAMP) {} + 2>/dev/null || true
+
 .PHONY: lane-synth lane-floorplan lane-place
-lane-synth: $(LANE_WORK)/settings.stamp
+lane-synth: lane-current
 	$(LANE_ORFS) synth
 
 lane-floorplan: lane-synth

@@ -81,6 +81,7 @@ top-place: top-floorplan
 # Placement picture
 .PHONY: top-image
 top-image: top-place
-	cd $(TOP_WORK) && ODB=$(TOP_RESULTS)/3_3_place_gp.odb IMAGE=$(TOP_REPORTS)/placement.png \
-	  QT_QPA_PLATFORM=offscreen nice taskset -c $(TOP_CPUS) \
-	  openroad -gui -no_splash -exit $(UCN_ROOT)/flow/ucn_top/image.tcl
+	ODB=$(TOP_RESULTS)/3_3_place_gp.odb BOXES=$(TOP_REPORTS)/placement_boxes.txt \
+	  nice openroad -no_splash -exit $(UCN_ROOT)/flow/ucn_top/image.tcl
+	BOXES=$(TOP_REPORTS)/placement_boxes.txt IMAGE=$(TOP_REPORTS)/placement.png \
+	  nice klayout -zz -r $(UCN_ROOT)/flow/ucn_top/image.py

@@ -55,7 +55,7 @@ def random_taps(rng, sets, changes, limit=600):
     return result
 
 
-def random_lines(rng, count, drop_rate=0.08):
+def random_lines(rng, count, drop_rate=0.08, low=-2048, high=2047):
     """One slot of sample lines; the first is the marker on every lane."""
     lines = []
     for n in range(count):
@@ -66,9 +66,16 @@ def random_lines(rng, count, drop_rate=0.08):
                     valid &= ~(1 << lane)
         data = 0
         for lane in range(m.LANES):
-            data |= pack_iq(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) << (24 * lane)
+            data |= pack_iq(rng.randint(low, high), rng.randint(low, high)) << (24 * lane)
         lines.append((valid, data))
     return lines
+
+
+def edge_taps(rng):
+    """Taps in steps of 1024, which put about half of all filter sums exactly
+    on a rounding step, so that an error of one in a sum changes the output."""
+    return [pack_iq(rng.choice([-2048, -1024, 0, 1024]), rng.choice([-2048, -1024, 0, 1024]))
+            for _ in range(m.TAP_WORDS)]
 
 
 def random_record(rng, limit=16000):
@@ -152,6 +159,7 @@ class Case:
                   self.config["head"], len(self.expect_records), len(self.expect_gram),
                   len(self.beats), len(self.gram_up), len(self.upstream), len(self.taps)]
         config += [self.counters[name] for name in COUNTERS]
+        config += [m.TAP_WORDS]
         write_hex(folder / "config.hex", config, 8)
         write_hex(folder / "taps.hex", [word for store in self.taps for word in store], 6)
         write_hex(folder / "samples.hex", [(valid << 192) | data for valid, data in self.lines], 50)
@@ -288,6 +296,14 @@ def chain():
     case.checkpoint(FRAME_ERRORS=0, RX_DROPS=0, LOCAL_DROPS=samples - cut,
                     UPSTREAM_DROPS=NONZERO, RECORDS_SENT=samples + cut)
 
+    # Transmit reset held through a slot with more upstream than local records
+    upstream = upstream_slot(rng, samples + 16)
+    local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+    case.expect(m.pair_records(local, upstream)[0], loose=True)
+    upstream = upstream_slot(rng, samples)
+    local = case.add_slot(random_lines(rng, samples), 0xFF, 0, upstream)
+    case.expect(m.pair_records(local, upstream)[0])
+
     # Core reset between the two words of an upstream record
     hold = 12
     upstream = upstream_slot(rng, samples)
@@ -334,11 +350,11 @@ def window():
     rng = random.Random(404)
     case = Case("window", slot_cycles=400, uplink_cycles=200, marker_offset=56,
                 slot_samples=8, head=1)
-    case.taps = random_taps(rng, 1, 0)
+    case.taps = [edge_taps(rng)]
     samples = case.config["slot_samples"]
     flags = [0, 0, 0, 0, SLOT_SKIP, 0, SLOT_IDLE, 0, 0, 0, 0]
     for flag in flags:
-        lines = random_lines(rng, samples + 4 if flag & SLOT_SKIP else samples)
+        lines = random_lines(rng, samples + 4 if flag & SLOT_SKIP else samples, low=-64, high=63)
         case.expect(case.add_slot(lines[:samples], 0xFF, 0, None, flag))
     case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=1, RX_DROPS=0, LOCAL_DROPS=0,
                          GRAM_DISCARDS=0, FRAMES_SENT=0,

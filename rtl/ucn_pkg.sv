@@ -5,7 +5,7 @@
 package ucn_pkg;
 
   // Filter size
-  localparam int TAPS = 8;
+  localparam int TAPS = 6;
   localparam int HALF_TAPS = TAPS / 2;
 
   // Partition counts

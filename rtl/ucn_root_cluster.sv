@@ -24,13 +24,14 @@ module ucn_root_cluster (
 
   // The only flop outside the reset synchronizers with an asynchronous reset,
   // so cfg_clk runs while the register unit is still held in reset. It is
-  // reset high, so the first rising edge comes on the second core_clk edge
-  // after rst_core_n releases.
+  // reset low, so asserting rst_core_n can only end a cfg_clk high phase and
+  // never makes a short rising pulse. The first rising edge comes on the
+  // first core_clk edge after the release.
   logic divide;
 
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      divide <= 1'b1;
+      divide <= 1'b0;
     end else begin
       divide <= ~divide;
     end

@@ -23,6 +23,27 @@ name = "shift"
 sdc  = ["constraints/ucn_lane/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The lane's ports face the top's spine registers. Inputs get 400 ps and
+# outputs 500 ps of the core_clk period, and the sample side 3 ns of adc_clk.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name     = "sample_*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name     = "adc_rst"
+input_ns = [0.0, 3.0]
+
+# ----------------------------------------------------------------------------
 # Macros simulated in the top's bench
 # ----------------------------------------------------------------------------
 

@@ -114,7 +114,6 @@ module ucn_tb;
   localparam logic [31:0] NONZERO   = 32'hFFFFFFFE;
 
   localparam int COUNTERS   = 9;
-  localparam int TAP_WORDS  = 256;
   localparam int BINS       = 64;
   localparam int GRAM_FRAME = 512;
 
@@ -153,6 +152,7 @@ module ucn_tb;
   bit chain_head;
   int record_count;
   int gram_count;
+  int tap_count;
 
   task automatic load_case(input string name);
     string folder;
@@ -168,7 +168,7 @@ module ucn_tb;
     $readmemh({folder, "gram_up.hex"}, gram_up_words);
     $readmemh({folder, "expect_gram.hex"}, expect_gram_words);
     $readmemh({folder, "counters.hex"}, counter_sets);
-    if (config_words[0] !== ID_VALUE) begin
+    if (config_words[0] !== ID_VALUE || config_words[22] == 0) begin
       $display("ERROR: case files of %s not found", name);
       $display("BENCH FAIL");
       $finish;
@@ -181,6 +181,7 @@ module ucn_tb;
     chain_head    = config_words[6][0];
     record_count  = int'(config_words[7]);
     gram_count    = int'(config_words[8]);
+    tap_count     = int'(config_words[22]);
   endtask
 
   // ==========================================================================
@@ -388,15 +389,15 @@ module ucn_tb;
   // ==========================================================================
 
   task automatic write_taps(input int tap_set);
-    for (int k = 0; k < TAP_WORDS; k++) begin
-      axi_write(REG_TAP_STORE + 12'(4 * k), {8'h00, tap_words[TAP_WORDS * tap_set + k]});
+    for (int k = 0; k < tap_count; k++) begin
+      axi_write(REG_TAP_STORE + 12'(4 * k), {8'h00, tap_words[tap_count * tap_set + k]});
     end
   endtask
 
   task automatic write_tap_changes(input int from_set, input int to_set, input int skip);
-    for (int k = 0; k < TAP_WORDS; k++) begin
-      if (k != skip && tap_words[TAP_WORDS * from_set + k] !== tap_words[TAP_WORDS * to_set + k]) begin
-        axi_write(REG_TAP_STORE + 12'(4 * k), {8'h00, tap_words[TAP_WORDS * to_set + k]});
+    for (int k = 0; k < tap_count; k++) begin
+      if (k != skip && tap_words[tap_count * from_set + k] !== tap_words[tap_count * to_set + k]) begin
+        axi_write(REG_TAP_STORE + 12'(4 * k), {8'h00, tap_words[tap_count * to_set + k]});
       end
     end
   endtask
@@ -558,11 +559,13 @@ module ucn_tb;
     end
   endtask
 
+  // A record in flight when the transmit reset asserts is completed, so
+  // link_tx may carry three more words before it falls idle.
   int tx_reset_cycles = 0;
 
   always @(negedge chain_tx_clk) begin
     tx_reset_cycles <= rst_chain_tx_n ? 0 : tx_reset_cycles + 1;
-    if (checks_on && tx_reset_cycles >= 2 && link_tx_ctl !== 5'b0) fail("link_tx not idle in transmit reset");
+    if (checks_on && tx_reset_cycles >= 3 && link_tx_ctl !== 5'b0) fail($sformatf("link_tx ctl %b in transmit reset", link_tx_ctl));
     if (checks_on) begin
       if (link_tx_ctl[0] !== 1'b1) begin
         if (link_tx_ctl[0] !== 1'b0 || link_tx_data !== 64'b0) begin
@@ -623,6 +626,23 @@ module ucn_tb;
     previous_phase <= cfg_phase;
   end
 
+  // AXI outputs come from cfg_clk registers, so they may change only at a
+  // core_clk edge that ends a cycle with cfg_phase high.
+  logic [39:0] axi_outputs;
+  logic [39:0] axi_outputs_last;
+  logic        phase_last;
+
+  assign axi_outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp,
+                        axi_rdata};
+
+  always @(negedge core_clk) begin
+    if (checks_on && rst_core_n && core_awake >= 40 && phase_last !== 1'b1 && axi_outputs !== axi_outputs_last) begin
+      fail("AXI output changed at a core_clk edge that is not a cfg_clk edge");
+    end
+    axi_outputs_last <= axi_outputs;
+    phase_last <= cfg_phase;
+  end
+
   // ==========================================================================
   // Radio: samples and upstream records of one slot
   // ==========================================================================
@@ -644,17 +664,13 @@ module ucn_tb;
     sample_data = sample_lines[index][191:0];
   endtask
 
-  int upstream_cut = 0;
-
   task automatic send_upstream(input int slot, input real start);
     int first;
     int count;
-    int cut;
     first = int'(slot_words[slot][15:0]);
     count = int'(slot_words[slot][31:16]);
     if (start > $realtime) #(start - $realtime);
-    cut = upstream_cut;
-    for (int k = 0; k < count && cut == upstream_cut; k++) begin
+    for (int k = 0; k < count; k++) begin
       push_record(first + k);
       if (k % 2 == 1) #(2.0 * adc_period);
     end
@@ -897,8 +913,15 @@ module ucn_tb;
       check_point(slot / 2 - 2);
     end
 
-    // Core reset while the link holds the second word of a record
+    // Transmit reset held through a slot of 48 upstream records, which the
+    // receive buffer cannot hold while nothing leaves
+    slot_reset_kind = 5;
+    slot_reset_delay = 100.0;
     run_slot(12);
+    run_slot(13);
+
+    // Core reset while the link holds the second word of a record
+    run_slot(14);
     wait (link_hold);
     repeat (4) @(negedge chain_rx_clk);
     rst_core_n = 1'b0;
@@ -907,7 +930,7 @@ module ucn_tb;
     repeat (8) @(negedge chain_rx_clk);
     link_hold = 1'b0;
     start_uplink(0, 1'b0, 8'hFF);
-    run_slot(13);
+    run_slot(15);
     finish_run(3000.0);
   endtask
 
@@ -968,6 +991,17 @@ module ucn_tb;
   task automatic run_window();
     start_uplink(0, 1'b1, 8'hFF);
     for (int slot = 0; slot < slot_count; slot++) begin
+      // SLOT_SAMPLES is taken when the window opens, so a new value written
+      // after the marker of the last slot leaves that slot as it is.
+      if (slot == slot_count - 1) begin
+        fork
+          begin
+            wait (samples_busy);
+            #(20.0);
+            axi_write(REG_SLOT_SAMPLES, 2 * slot_samples);
+          end
+        join_none
+      end
       run_slot(slot);
       // Moves the next window edge by 1 ns against the sample clock
       if (!slot_words[slot][48] && !slot_words[slot][51]) begin
@@ -986,24 +1020,34 @@ module ucn_tb;
     logic [31:0] data;
     start_uplink(0, 1'b1, 8'hFF);
 
+    // Window and writer busy while the slot is written, both low after it
+    fork
+      begin
+        wait (samples_busy);
+        #(100.0);
+        axi_expect(REG_STATUS, 32'h03, 32'h03);
+      end
+    join_none
+
     // Load armed while every lane is idle
     run_slot(0);
     write_tap_changes(0, 1, -1);
     wait_downlink(0.0);
+    axi_expect(REG_STATUS, 32'h00, 32'h03);
     arm_taps();
 
     // Store write and read during a load wait for its end
     run_slot(1);
     write_tap_changes(1, 2, -1);
     late_word = 0;
-    for (int k = 0; k < TAP_WORDS; k++) begin
-      if (tap_words[2 * TAP_WORDS + k] !== tap_words[3 * TAP_WORDS + k]) late_word = k;
+    for (int k = 0; k < tap_count; k++) begin
+      if (tap_words[2 * tap_count + k] !== tap_words[3 * tap_count + k]) late_word = k;
     end
     wait_downlink(0.0);
     axi_write(REG_TAP_ARM, 32'h1);
-    axi_write(REG_TAP_STORE + 12'(4 * late_word), {8'h00, tap_words[3 * TAP_WORDS + late_word]});
+    axi_write(REG_TAP_STORE + 12'(4 * late_word), {8'h00, tap_words[3 * tap_count + late_word]});
     axi_read(REG_TAP_STORE + 12'(4 * late_word), data);
-    if (data !== {8'h00, tap_words[3 * TAP_WORDS + late_word]}) fail("tap store read after a load");
+    if (data !== {8'h00, tap_words[3 * tap_count + late_word]}) fail("tap store read after a load");
     axi_read(REG_STATUS, data);
     if (data[4] !== 1'b1) fail("tap set not loaded after a store access waited");
 
@@ -1116,6 +1160,7 @@ module ucn_tb;
     #(50.0);
     release_rx_reset();
     push_frame(8, 0, GRAM_FRAME);
+    axi_expect(REG_STATUS, 32'h00, 32'h80);
     wait_gram_queue_empty();
     #(200.0);
     send_beats(12 * BINS, BINS);
@@ -1157,14 +1202,12 @@ module ucn_tb;
     run_slot(0);
     wait_records(slot_samples, 2000.0);
 
-    // Sample reset with the lanes gated. The lane core side shares the
-    // sample reset and clears both tap banks, so the set is loaded again.
+    // Sample reset with the lanes gated. The taps are kept, so the next
+    // slot filters with the set loaded before the reset.
     wait_downlink(0.0);
     rst_adc_n = 1'b0;
     #(120.0);
     rst_adc_n = 1'b1;
-    #(50.0);
-    arm_taps();
     run_slot(1);
 
     // Transmit reset while the next upstream frame arrives
@@ -1223,9 +1266,8 @@ module ucn_tb;
   // Minimum-length resets across a transfer
   // ==========================================================================
 
-  // A core reset also ends the upstream records of the slot, because the
-  // pairing keeps no resync state across a core reset and the remnant would
-  // pair with the next slot.
+  // The upstream records of the slot keep coming through a core reset, and
+  // the chip must drop what arrives after it.
   task automatic pulse_resets(input int kind);
     case (kind)
       0: begin
@@ -1245,15 +1287,11 @@ module ucn_tb;
       end
       3: begin
         rst_core_n = 1'b0;
-        record_queue.delete();
-        upstream_cut++;
         #(64.0);
         rst_core_n = 1'b1;
       end
-      default: begin
+      4: begin
         rst_core_n = 1'b0;
-        record_queue.delete();
-        upstream_cut++;
         rst_adc_n = 1'b0;
         rst_chain_rx_n = 1'b0;
         rst_chain_tx_n = 1'b0;
@@ -1265,26 +1303,35 @@ module ucn_tb;
         #(36.0);
         rst_adc_n = 1'b1;
       end
+      default: begin
+        rst_chain_tx_n = 1'b0;
+        #(600.0);
+        rst_chain_tx_n = 1'b1;
+      end
     endcase
   endtask
 
   task automatic run_reset_min();
-    int offset;
+    int  offset;
+    real start;
     start_uplink(0, 1'b1, 8'hFF);
     offset = $urandom_range(0, 7);
+
+    // Seed 1 resets after the first upstream record of the slot, seed 2
+    // between the first local and the first upstream record, seed 3 just
+    // after the marker.
+    case (seed % 3)
+      1:       start = 31.0 * adc_period;
+      2:       start = 12.0 * adc_period;
+      default: start = 3.0 * adc_period;
+    endcase
+
     for (int step = 0; step < 5; step++) begin
       // The reset starts a number of core cycles after a sample write, so
-      // the runs step it through the sample FIFO's crossing. It falls after
-      // the slot's first upstream record, because a resync that starts
-      // earlier would pair this slot's upstream records with the next
-      // slot's local ones.
+      // the runs step it through the sample FIFO's crossing.
       slot_reset_kind = step;
-      slot_reset_delay = 31.0 * adc_period + real'((offset + step) % 8) * core_period;
+      slot_reset_delay = start + real'((offset + step) % 8) * core_period;
       run_slot(2 * step);
-      if (step == 0) begin
-        #(marker_time + slot_reset_delay + 150.0 - $realtime);
-        arm_taps();
-      end
       #(600.0);
       if (step >= 3) start_uplink(0, 1'b0, 8'hFF);
       run_slot(2 * step + 1);

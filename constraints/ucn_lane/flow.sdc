@@ -76,7 +76,7 @@ source /opt/signoff/sdc.tcl
 # the lane array. 400 ps covers clock-to-Q, 300 um of repeated wire and the
 # tap bus fanout to eight lanes. Outputs feed the lane-sum stage, whose
 # 19-bit three-input add and the schedule's ready AND take 500 ps.
-set core_inputs [get_ports {core_rst round_start round_first tap_write tap_addr* tap_data* tap_swap}]
+set core_inputs [get_ports {core_rst tap_rst round_start round_first tap_write tap_addr* tap_data* tap_swap}]
 set core_outputs [get_ports {sample_ready lane_sum* lane_valid lane_first}]
 set core_reference [at_mean_arrival core_clk]
 

@@ -13,10 +13,14 @@ set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
 
+# Signal ports only, because a constraint on a supply port upsets the placer
 proc lane_pin_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {
-    lappend names [get_full_name $port]
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend names [get_full_name $port]
+    }
   }
   return [lsort -dictionary $names]
 }
@@ -27,22 +31,29 @@ proc lane_pin_span {from to} {
 }
 
 # Clock pins
-place_pin -pin_name adc_clk -layer M5 -location [list [expr {0.12 * $width}] $height] \
+place_pin -pin_name adc_clk -layer M5 -location [list [expr {0.02 * $width}] $height] \
   -pin_size {0.024 0.192} -force_to_die_boundary
 place_pin -pin_name core_clk -layer M5 -location [list [expr {0.50 * $width}] $height] \
   -pin_size {0.024 0.192} -force_to_die_boundary
 
-# Sample interface, adc_clk
-set_io_pin_constraint -pin_names [lane_pin_names {adc_rst sample_write}] -region [lane_pin_span 0.02 0.24]
-set_io_pin_constraint -pin_names [lane_pin_names sample_data*] -region [lane_pin_span 0.02 0.24] -group -order
+# Sample interface, adc_clk, in one ordered group beside its clock
+set_io_pin_constraint -pin_names [concat {adc_rst sample_write} [lane_pin_names sample_data*]] \
+  -region [lane_pin_span 0.04 0.24] -group -order
 
-# Control, tap bus and test, core_clk
-set_io_pin_constraint -pin_names [lane_pin_names {core_rst round_start round_first tap_write tap_swap sample_ready}] \
-  -region [lane_pin_span 0.26 0.47]
+# Tap bus, core_clk
 set_io_pin_constraint -pin_names [lane_pin_names tap_addr*] -region [lane_pin_span 0.26 0.47] -group -order
 set_io_pin_constraint -pin_names [lane_pin_names tap_data*] -region [lane_pin_span 0.26 0.47] -group -order
-set_io_pin_constraint -pin_names [lane_pin_names {test_mode scan_en scan_in* scan_out*}] -region [lane_pin_span 0.26 0.47]
 
 # Lane outputs, core_clk
 set_io_pin_constraint -pin_names [lane_pin_names {lane_valid lane_first}] -region [lane_pin_span 0.53 0.98]
 set_io_pin_constraint -pin_names [lane_pin_names lane_sum*] -region [lane_pin_span 0.53 0.98] -group -order
+
+# Control and test, and any port not named above
+set grouped [lane_pin_names {adc_clk core_clk adc_rst sample_write sample_data* tap_addr* tap_data* lane_valid lane_first lane_sum*}]
+set control {}
+foreach name [lane_pin_names *] {
+  if {$name ni $grouped} {
+    lappend control $name
+  }
+}
+set_io_pin_constraint -pin_names $control -region [lane_pin_span 0.26 0.47]

@@ -32,7 +32,8 @@ export ADDITIONAL_LIBS = $(LANE_VIEW)/ucn_lane_slow.lib $(KIT_MACRO_LIB)
 # The macro models under macros/ are for simulation only.
 export VERILOG_FILES = $(UCN_ROOT)/rtl/ucn_pkg.sv \
                        $(filter-out %/ucn_pkg.sv,$(sort $(wildcard $(UCN_ROOT)/rtl/ucn_*.sv)))
-export SDC_FILE      = $(UCN_ROOT)/constraints/ucn_top/flow.sdc
+TOP_SDC             ?= $(UCN_ROOT)/constraints/ucn_top/flow.sdc
+export SDC_FILE      = $(TOP_SDC)
 
 export SYNTH_HDL_FRONTEND     = slang
 export ABC_CLOCK_PERIOD_IN_PS = 1000

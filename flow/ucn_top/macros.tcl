@@ -41,7 +41,7 @@ proc place_fixed {name x y orientation {toward_x -1} {toward_y -1}} {
   set request_x $x
   set request_y $y
   for {set attempt 0} {$attempt < 8} {incr attempt} {
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus NONE
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     set box [$inst getBBox]
     set beyond_x [expr {$toward_x * ([um [$box xMin]] - $request_x)}]
