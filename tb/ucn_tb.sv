@@ -992,12 +992,13 @@ module ucn_tb;
     start_uplink(0, 1'b1, 8'hFF);
     for (int slot = 0; slot < slot_count; slot++) begin
       // SLOT_SAMPLES is taken when the window opens, so a new value written
-      // after the marker of the last slot leaves that slot as it is.
+      // between the window edge and the marker of the last slot leaves that
+      // slot as it is.
       if (slot == slot_count - 1) begin
+        align_marker();
         fork
           begin
-            wait (samples_busy);
-            #(20.0);
+            #(marker_at - 20.0 - $realtime);
             axi_write(REG_SLOT_SAMPLES, 2 * slot_samples);
           end
         join_none

@@ -49,6 +49,9 @@ proc place_fixed {name x y orientation {toward_x -1} {toward_y -1}} {
     if {$beyond_x >= -1e-6 && $beyond_y >= -1e-6} {
       break
     }
+    if {$attempt == 7} {
+      utl::error FLW 7 "No track position for $name at or beyond $request_x $request_y."
+    }
     if {$beyond_x < 0} {
       set x [expr {$x + $toward_x * 0.024}]
     }
