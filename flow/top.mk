@@ -20,7 +20,8 @@ endif
 LANE_ABSTRACT_SOURCE ?= 3_3_place_gp
 LANE_VIEW_WORK       := $(UCN_ROOT)/build/flow_top/lane_view
 LANE_VIEW            := $(LANE_VIEW_WORK)/results/asap7/ucn_lane/base
-LANE_VIEWS           := $(LANE_VIEW)/ucn_lane.lef $(LANE_VIEW)/ucn_lane_slow.lib $(LANE_VIEW)/ucn_lane_fast.lib
+LANE_VIEWS           := $(LANE_VIEW)/ucn_lane.lef $(LANE_VIEW)/ucn_lane_slow.lib $(LANE_VIEW)/ucn_lane_fast.lib \
+                        $(LANE_VIEW)/ucn_lane_typical.lib
 
 # The top runs on four pinned cores beside the lane run
 TOP_CORES ?= 4
@@ -44,6 +45,7 @@ $(LANE_VIEWS) &: $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb
 	cp $< $(LANE_RESULTS)/*.sdc $(LANE_VIEW)/
 	$(LANE_VIEW_ORFS) CORNERS=slow do-generate_abstract
 	$(LANE_VIEW_ORFS) CORNERS=fast do-generate_abstract
+	$(LANE_VIEW_ORFS) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' do-generate_abstract
 
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)

@@ -456,10 +456,22 @@ def gram():
     total.add_frame(frames[9])
     case.expect_gram.extend(total.frame(0))
 
+    case.checkpoint(FRAME_ERRORS=0, MARKER_ERRORS=0, RECORDS_SENT=0, GRAM_DROPS=NONZERO,
+                    GRAM_DISCARDS=1, FRAMES_SENT=3)
+
+    # One set as chain head. CHAIN_HEAD is cleared during the forward, and an
+    # upstream frame arriving then is dropped whole.
+    local = random_beats(rng, set_beats)
+    case.add_beats(local)
+    frames.append(upstream_frame(rng, 1))
+    total = m.GramSet()
+    total.add_beats(local)
+    case.expect_gram.extend(total.frame(1))
+
     for frame in frames:
         case.gram_up.extend(frame)
     case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=0, RECORDS_SENT=0,
-                         GRAM_DROPS=NONZERO, GRAM_DISCARDS=1, FRAMES_SENT=3)
+                         GRAM_DROPS=m.BINS * m.GRAM_WORDS, GRAM_DISCARDS=0, FRAMES_SENT=1)
     return case
 
 

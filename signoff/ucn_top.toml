@@ -69,6 +69,6 @@ model = ["macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "ucn_lane"
-lef  = "build/flow_lane/results/asap7/ucn_lane/base/ucn_lane.lef"
+lef  = "build/flow_top/lane_view/results/asap7/ucn_lane/base/ucn_lane.lef"
 gds  = "build/flow_lane/results/asap7/ucn_lane/base/6_final.gds"
-lib  = { slow = "build/flow_lane/views/ucn_lane_slow.lib", fast = "build/flow_lane/views/ucn_lane_fast.lib", typical = "build/flow_lane/views/ucn_lane_typical.lib" }
+lib  = { slow = "build/flow_top/lane_view/results/asap7/ucn_lane/base/ucn_lane_slow.lib", fast = "build/flow_top/lane_view/results/asap7/ucn_lane/base/ucn_lane_fast.lib", typical = "build/flow_top/lane_view/results/asap7/ucn_lane/base/ucn_lane_typical.lib" }

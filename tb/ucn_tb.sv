@@ -1179,6 +1179,17 @@ module ucn_tb;
     rst_chain_tx_n = 1'b1;
     wait_gram(6 * GRAM_FRAME, 4000.0);
     if (gram_gap_words <= 0) fail("no Gram word lost at the transmit reset");
+    check_point(1);
+
+    // Head for one set, then an upstream frame during its forward
+    axi_write(REG_CTRL, 32'h2);
+    send_beats(15 * BINS, 2 * BINS);
+    wait_gram(6 * GRAM_FRAME + 8, 2000.0);
+    axi_write(REG_CTRL, 32'h0);
+    axi_expect(REG_STATUS, 32'h20, 32'h20);
+    push_frame(10, 0, GRAM_FRAME);
+    wait_gram(7 * GRAM_FRAME, 4000.0);
+    wait_gram_queue_empty();
     axi_read(REG_ID, data);
     if (data !== ID_VALUE) fail($sformatf("ID reads %h", data));
     finish_run(6000.0);

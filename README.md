@@ -1,0 +1,71 @@
+# Niccolite-UCN
+
+Niccolite-UCN is the uplink combiner node of a daisy-chained massive-MIMO
+radio chip. Each chip filters the samples of eight antennas with four layers
+of complex taps, sums them, adds the partial sums of the chips upstream and
+forwards the result on the chain link. It also accumulates the per-bin 4x4
+Gram matrices of the channel estimates and forwards them on the same link.
+The block is built in ASAP7 at 1.0 GHz from SystemVerilog with
+OpenROAD-flow-scripts and the project's own floorplan, pin, power-grid and
+scan hooks. The lane partition `ucn_lane` is hardened once and placed eight
+times in the top `ucn_top`, beside six SRAM macros.
+
+![Top-level placement](runs/top_place.png)
+
+The picture shows the top after global placement (run `top_place_2`): the
+eight lanes in two rows about the spine, the east strip with the memories,
+and the keep-out at the south-east corner.
+
+**Status: not signed off.** The design has reached global placement at both
+levels. Clock tree, routing, scan stitching and the full sign-off run are
+open, and every open item is listed in `signoff/pending`.
+
+## Targets and results
+
+The following table compares the specification's targets with the latest
+measured figures. Figures from placement are before the clock tree, with
+ideal clocks.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 21,579 at TAPS = 6 | `lane_taps`, d81d3cc |
+| Top cells of its own (synthesis) | 16,000 estimate, 32,000 ceiling | see `runs/top_place_2.rst` | `top_place_2` |
+| Lane core_clk setup at SS, placed | WNS >= about -50 ps | +55.5 ps | `lane_place_2`, d81d3cc |
+| Lane utilization at start | 58% | 56.9% (57.5% with taps) | `lane_place_2`, d81d3cc |
+| Round interval | 8 cycles | 8 | bench `+test=lanes` |
+| Gram beat interval | 5 cycles | 5.00 | bench `+test=workload` |
+| Chain pass-through | 40 ns | 23.4 ns | bench `+test=workload` |
+| Scan chain length (planned) | 500 flops | 382 | `lane_place_2` floorplan check |
+| core_clk insertion, skew, trunk spread, gate enables, gated share, SLVT, IR drop | see the specification | not yet built | |
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `macros/` | Behavioural models of the kit's SRAM macros |
+| `tb/`, `model/`, `tests/cases/` | Testbench, reference model and generated test cases |
+| `protocol/` | Murphi models of the link protocol (`make model`) |
+| `constraints/` | SDC by level and mode |
+| `flow/` | ORFS settings and hooks by level and stage |
+| `scripts/` | Project checks and CI steps |
+| `signoff/` | Sign-off configurations and the locked limits |
+| `doc/` | Interface and design specifications, integration notes, review, protocol models |
+| `runs/` | Run table, run records, pictures and report excerpts |
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off),
+OpenROAD, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
+`make model` installs Rumur from the Debian package `rumur`.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: function checks of both levels, the lane through global placement with its floorplan check, the early checks of both levels |
+| `make lane-place`, `make top-place` | Lane or top through global placement |
+| `make top-image` | Placement picture of the top |
+| `make cases` | Regenerates `tests/cases/` from the reference model |
+| `make model` | Runs both protocol models (outside CI) |
