@@ -32,7 +32,8 @@ LANE_ORFS = TMPDIR=/tmp nice taskset -c $(FLOW_CPUS) $(MAKE) --no-print-director
 # a hash of the RTL, constraints, hooks and settings. When it exists, the
 # built files are touched so that ORFS takes them as current; otherwise the
 # lane starts again from synthesis.
-LANE_INPUTS := $(sort $(wildcard $(UCN_ROOT)/rtl/*.sv $(UCN_ROOT)/flow/flow.mk $(UCN_ROOT)/flow/ucn_lane/* \
+LANE_RTL    := $(addprefix $(UCN_ROOT)/,$(shell grep -o 'rtl/[a-z_]*\.sv' $(LANE_CONFIG)))
+LANE_INPUTS := $(LANE_RTL) $(sort $(wildcard $(UCN_ROOT)/flow/flow.mk $(UCN_ROOT)/flow/ucn_lane/* \
                                  $(UCN_ROOT)/flow/common/* $(UCN_ROOT)/constraints/ucn_lane/*))
 LANE_HASH   := $(shell cat $(LANE_INPUTS) | md5sum | cut -c1-16)
 LANE_STAMP  := $(LANE_WORK)/inputs.$(LANE_HASH).stamp

@@ -17,7 +17,7 @@ endif
 # stage serves until the lane is routed, and each corner's Liberty is
 # written in a session of its own so that the fast view keeps its own
 # clock-to-output.
-LANE_ABSTRACT_SOURCE ?= 3_3_place_gp
+LANE_ABSTRACT_SOURCE ?= 4_cts
 LANE_VIEW_WORK       := $(UCN_ROOT)/build/flow_top/lane_view
 LANE_VIEW            := $(LANE_VIEW_WORK)/results/asap7/ucn_lane/base
 LANE_VIEWS           := $(LANE_VIEW)/ucn_lane.lef $(LANE_VIEW)/ucn_lane_slow.lib $(LANE_VIEW)/ucn_lane_fast.lib \
@@ -32,20 +32,21 @@ LANE_VIEW_ORFS = nice taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory \
                  DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_VIEW_WORK) \
                  NUM_CORES=$(TOP_CORES) ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE)
 
-# The lane flow decides whether its database is out of date
-$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb: FORCE
-	TMPDIR=/tmp $(LANE_ORFS) $@
+# The views are current while the lane's inputs and the source stage are
+# unchanged, which a stamp named by their hash records.
+LANE_VIEW_STAMP := $(LANE_VIEW_WORK)/views.$(LANE_HASH).$(LANE_ABSTRACT_SOURCE).stamp
 
-.PHONY: FORCE
-FORCE:
-
-$(LANE_VIEWS) &: $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb
-	rm -rf $(LANE_VIEW)
+$(LANE_VIEW_STAMP): | lane-current
+	TMPDIR=/tmp $(LANE_ORFS) $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb
+	rm -rf $(LANE_VIEW) $(LANE_VIEW_WORK)/views.*.stamp
 	mkdir -p $(LANE_VIEW)
-	cp $< $(LANE_RESULTS)/*.sdc $(LANE_VIEW)/
+	cp $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(LANE_RESULTS)/*.sdc $(LANE_VIEW)/
 	$(LANE_VIEW_ORFS) CORNERS=slow do-generate_abstract
 	$(LANE_VIEW_ORFS) CORNERS=fast do-generate_abstract
 	$(LANE_VIEW_ORFS) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' do-generate_abstract
+	touch $@
+
+$(LANE_VIEWS): $(LANE_VIEW_STAMP)
 
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)
@@ -67,8 +68,27 @@ TOP_ORFS = nice taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory \
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) LANE_VIEW=$(LANE_VIEW) \
            NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
+# As for the lane, the top restarts from synthesis only when the content of
+# its inputs or of the lane views changes.
+TOP_INPUTS := $(sort $(wildcard $(UCN_ROOT)/rtl/*.sv $(UCN_ROOT)/flow/top.mk $(UCN_ROOT)/flow/ucn_top/* \
+                                $(UCN_ROOT)/constraints/ucn_top/*))
+TOP_HASH   := $(shell cat $(TOP_INPUTS) | md5sum | cut -c1-16)
+TOP_STAMP  := $(TOP_WORK)/inputs.$(TOP_HASH).$(LANE_HASH).stamp
+
+$(TOP_STAMP): $(LANE_VIEW_STAMP)
+	mkdir -p $(TOP_WORK)
+	$(TOP_ORFS) clean_all
+	rm -f $(TOP_WORK)/inputs.*.stamp
+	touch $@
+
+.PHONY: top-current
+top-current: $(TOP_STAMP)
+	touch $(TOP_STAMP)
+	find $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects \
+	  -type f -exec touch -r $(TOP_STAMP) {} + 2>/dev/null || true
+
 .PHONY: top-synth
-top-synth: $(LANE_VIEWS)
+top-synth: top-current
 	TMPDIR=/tmp $(TOP_ORFS) synth
 
 .PHONY: top-floorplan

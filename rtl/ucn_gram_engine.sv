@@ -502,7 +502,7 @@ module ucn_gram_engine (
   logic       tx_last;
 
   assign set_complete  = local_done && (chain_head || upstream_done);
-  assign sending       = set_complete;
+  assign sending       = set_complete || forward_active;
   assign pipeline_idle = !local_token && (stage_valid == 3'b000) && !upstream_full;
   assign forward_begin = set_complete && !forward_active && pipeline_idle;
   assign tx_load       = row_valid && (!gram_tx_valid || gram_tx_ready);
