@@ -280,7 +280,7 @@ layer l (0 to 3) and the sample x[n]:
 The product is the full complex product (real part hI·xI − hQ·xQ, imaginary
 part hI·xQ + hQ·xI), the shift is arithmetic and applies to the real and
 imaginary parts separately, and sat16 limits each to -32768..32767. Samples
-before the marker of the current slot count as zero. TAPS is 8.
+before the marker of the current slot count as zero. TAPS is 6.
 
 3.4 Lane sum
 ------------
@@ -570,7 +570,7 @@ The registers are listed in the following table.
      - TAP_STORE
      - RW
      - kept
-     - Word (lane·4 + layer)·8 + tap; [23:12] I, [11:0] Q, [31:24] read as zero
+     - Word (lane·4 + layer)·6 + tap; [23:12] I, [11:0] Q, [31:24] read as zero. The load uses words 0 to 191 (0x800..0xAFC); words 192 to 255 are stored but not used.
 
 7.3 Tap loading
 ---------------
@@ -578,7 +578,7 @@ The registers are listed in the following table.
 Writing 1 to ``TAP_ARM`` arms a load. When a load is armed, the window is
 closed and no round is in flight, the block copies the tap store into the
 shadow taps of all eight lanes, whatever their enables, which takes about
-300 core_clk cycles. ``TAP_ARM`` clears when the copy is complete and
+200 core_clk cycles. ``TAP_ARM`` clears when the copy is complete and
 ``STATUS[4]`` is set. At the next slot boundary (the slot timer wrapping to
 0) the lanes swap to the new taps together and ``STATUS[4]`` clears. A slot
 boundary with no complete load leaves the taps as they are. AXI reads and

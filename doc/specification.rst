@@ -44,7 +44,7 @@ The units are listed in the following table in the order of the data flow.
    * - filter
      - lane
      - lane clock
-     - 4 layers x 8 complex taps on 4 complex multipliers, one accumulator per layer
+     - 4 layers x 6 complex taps on 3 complex multipliers, one accumulator per layer
    * - tap bank
      - lane
      - lane clock
@@ -87,7 +87,9 @@ The units are listed in the following table in the order of the data flow.
      - cfg_clk divider, ten regional clock gates and their enable registers
 
 The sizing parameter is ``TAPS`` (package ``ucn_pkg``), the taps per filter.
-It is 8. The accepted range is 6 to 8 (even), with ``TAPS/2`` complex
+It is 6, the even value in the accepted range whose lane comes nearest the
+24,000-cell estimate at the first synthesis (27,475 cells at 8 taps, 21,579
+at 6). The accepted range is 6 to 8 (even), with ``TAPS/2`` complex
 multipliers, and a lane keeps one output per 8 core cycles at every setting.
 
 3. Lane filter
@@ -327,3 +329,100 @@ macros are listed in the following table.
      - fakeregfile_64x64
      - write chain clock, read chain_tx_clk
      - link buffers
+
+10. Floorplan
+=============
+
+10.1 Lane
+---------
+
+The lane's core is sized from its synthesized cell area, with each flop
+grown to the scan flop that replaces it, at a starting utilization of 58%
+and the plan's height-to-width ratio of 100:58. The derivation at the first
+synthesis (run ``lane_place_2``) is given in the following table.
+
+=============================  ==================
+Item                           Value
+=============================  ==================
+Synthesized cell area          2,996.5 um2
+Scan flops (growth each)       2,887 (0.0729 um2)
+Logic area with scan           3,206.9 um2
+Core at 58%                    56.70 x 97.74 um
+Die                            57.78 x 98.82 um
+=============================  ==================
+
+Every signal pin stands on the lane's north edge, which faces the spine. The
+lanes of the north row are mirrored about the x axis, so their pin edge faces
+the spine from above. The supply pins are on M6, and the lane routes on M2 to
+M6.
+
+10.2 Top
+--------
+
+The die is a 1.6:1 rectangle. The lanes stand in two rows of four about a
+horizontal spine, with lanes 0 to 3 in the south row and lanes 4 to 7 in the
+north row, west to east, so that column k holds lanes k and k+4. The east
+strip holds, from north to south, the two Gram memories by the estimate and
+AXI pins with the Gram engine and registers below them, the tap store and the
+alignment buffer at the spine's east end, and the two register files against
+the east edge by the link pins. The keep-out fills the strip's south end. The
+die follows from the lane outline as given in the following table.
+
+=============================  ==================
+Item                           Value
+=============================  ==================
+Lane outline                   57.78 x 98.82 um
+Channel between columns        12.00 um
+Spine                          32.40 um
+Lane array                     267.12 x 230.04 um
+East strip                     93.70 um (the facing Gram memories need 87.66)
+Die                            374.98 x 234.36 um (87,879 um2)
+Keep-out                       10% of the die at the south-east corner
+=============================  ==================
+
+The strip width is set by the 1.6:1 ratio once the lane array is fixed. It is
+wider than the two Gram memories with their pin edges facing each other and
+the logic between them. The keep-out takes the strip's full width, and its
+height gives 10% of the die. It holds a placement blockage and routing
+obstructions on M1 to M7, and no rows. Halos in the strip are at most 5 um.
+Sample pins stand on the west edge at the spine's height, link pins and the
+link clocks on the east edge, AXI and estimate pins on the north edge, and
+core_clk, adc_clk (west of the keep-out), resets, test and scan pins and
+``cfg_phase`` on the south edge under the lane array.
+
+11. Power grid
+==============
+
+The lane grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M7 straps over the whole die except the keep-out, which
+join the lanes' M6 pins and the macros' pins. The static IR drop budget of 3%
+per rail is shared, with 1.0% in the lane and 2.0% in the top, because the
+drops of the two levels add. The drop is computed with 3 mW for each 64x256
+memory and the 256x128, and 1.5 mW for each other macro.
+
+12. Budgets
+===========
+
+The planned figures and the measured ones are given in the following table.
+Measured figures come from placement with ideal clocks unless a run with a
+clock tree is named.
+
+===========================================  ===============  ==================  ==================
+Item                                         Planned          Limit               Measured
+===========================================  ===============  ==================  ==================
+Lane cells (synthesis)                       24,000           48,000 ceiling      21,579
+Top cells of its own (synthesis)             16,000           32,000 ceiling      44,423
+core_clk insertion at SS                     420 to 530 ps    595 ps              not yet built
+Trunk arrival spread at lane pins            under 30 ps      30 ps               not yet built
+Skew in a partition, across the block        under 80, 100    80 ps, 100 ps       lane 75 ps (stock tree)
+Flops behind a regional gate                 about 98%        90%                 not yet measured
+Chain pass-through, two words in each buffer 36.5 ns          40 ns               23.4 ns (RTL)
+SLVT share of cells                          repair only      32%                 0% (no SLVT used)
+Scan chain length                            about 450        500 flops           382 planned
+===========================================  ===============  ==================  ==================
+
+The top's own logic exceeds the plan's estimate and its ceiling. The lane-sum
+chain (about 10,300 cells, with the 1,024 flops that hold each column's lane
+pair) and the Gram engine (about 18,800 cells, with eight 12x12 multipliers
+and 512-bit operand registers) take most of it. No function was cut to meet
+the figure.
