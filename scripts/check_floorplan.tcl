@@ -239,6 +239,7 @@ if {![info exists ::env(CHECK_SDC)]} {
 
 set scan_flops [dict create]
 set plain_flops [dict create]
+set flop_domains [dict create]
 set stitched 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -246,6 +247,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set domain [flop_domain $inst]
+  dict set flop_domains $inst $domain
   if {[$inst findITerm SI] ne "NULL"} {
     dict lappend scan_flops $domain $inst
     if {[[$inst findITerm SI] getNet] ne [[$inst findITerm D] getNet]} {
@@ -294,49 +296,171 @@ if {!$stitched} {
   verdict [expr {$planned > 0 && $planned >= [dict size $counts] && $worst > 0 && $worst <= $chain_limit}] scan_plan \
     "$planned chains planned ([join $plan {, }]), longest $worst of $chain_limit"
 } else {
-  # Stitched chains, traced from each scan_in port through SI pins
-  proc next_scan_flop {net} {
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-      set follow NULL
+  # Flop behind a D pin, through buffers and inverters
+  proc source_flop {inst} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      set driver NULL
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          return [$iterm getInst]
-        }
-        if {[regexp {^(BUF|INV)x} [$master getName]]} {
-          set follow [[[$iterm getInst] getFirstOutput] getNet]
+          set driver [$iterm getInst]
         }
       }
-      set net $follow
+      if {$driver eq "NULL"} {
+        return NULL
+      }
+      if {[[$driver getMaster] isSequential]} {
+        return $driver
+      }
+      if {![regexp {^(BUF|INV)x} [[$driver getMaster] getName]]} {
+        return NULL
+      }
+      set net [[$driver getFirstInput] getNet]
     }
     return NULL
   }
 
-  set chain_count 0
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} {
+  # SI pins and scan_out ports that a net reaches through buffers and
+  # inverters
+  proc scan_successors {net} {
+    set found {}
+    set nets [list $net]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach bterm [$net getBTerms] {
+          if {[string match scan_out* [$bterm getName]]} {
+            lappend found $bterm
+          }
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [$iterm getInst]
+          } elseif {[regexp {^(BUF|INV)x} [[[$iterm getInst] getMaster] getName]]} {
+            lappend next [[[$iterm getInst] getFirstOutput] getNet]
+          }
+        }
+      }
+      set nets [lsearch -all -inline -not $next NULL]
+    }
+    return $found
+  }
+
+  # Port behind a pin, through buffers
+  proc driving_port {net} {
+    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+      if {[llength [$net getBTerms]]} {
+        return [[lindex [$net getBTerms] 0] getName]
+      }
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![string match BUFx* [[$driver getMaster] getName]]} {
+        return ""
+      }
+      set net [[$driver getFirstInput] getNet]
+    }
+    return ""
+  }
+
+  # Synchronizer first stages: D from a flop that shares no clock
+  set first_stages [dict create]
+  dict for {inst domain} $flop_domains {
+    set source [source_flop $inst]
+    if {$source eq "NULL"} {
       continue
     }
-    set length 0
-    set domains {}
-    set flop [next_scan_flop [$bterm getNet]]
-    while {$flop ne "NULL" && $length <= $chain_limit * 2} {
-      incr length
-      lappend domains [flop_domain $flop]
-      set flop [next_scan_flop [[$flop findITerm QN] getNet]]
+    set shared 0
+    foreach clock [split [flop_domain $source] +] {
+      if {$clock in [split $domain +]} {
+        set shared 1
+      }
     }
-    if {!$length} {
+    if {!$shared} {
+      dict set first_stages [$inst getName] 1
+    }
+  }
+
+  # Chains traced from each scan_in port
+  set visits [dict create]
+  set chain_count 0
+  set bad_links 0
+  set bad_ends {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+      continue
+    }
+    set flops {}
+    set domains {}
+    set end ""
+    set step [scan_successors [$bterm getNet]]
+    while {[llength $step] == 1 && [llength $flops] <= 4 * $chain_limit} {
+      set item [lindex $step 0]
+      if {[string match *dbBTerm* $item]} {
+        set end [$item getName]
+        break
+      }
+      lappend flops $item
+      lappend domains [flop_domain $item]
+      dict incr visits [$item getName]
+      set step [scan_successors [[$item findITerm QN] getNet]]
+    }
+    if {![llength $flops]} {
       continue
     }
     incr chain_count
+    if {[llength $step] > 1} {
+      incr bad_links
+    }
+    set last [lindex $flops end]
+    if {[dict exists $first_stages [$last getName]]} {
+      lappend bad_ends [$bterm getName]
+    }
     set domains [lsort -unique $domains]
-    verdict [expr {$length <= $chain_limit && [llength $domains] == 1}] "chain [$bterm getName]" \
-      "$length flops, domains $domains"
+    set length [llength $flops]
+    verdict [expr {$length <= $chain_limit && [llength $domains] == 1 && $end eq "scan_out\[$index\]"}] \
+      "chain [$bterm getName]" \
+      "$length flops of $chain_limit, domains $domains, ends at [expr {$end eq {} ? {no port} : $end}]"
   }
-  verdict [expr {$chain_count > 0}] scan_chains "$chain_count chains traced, $planned planned"
+  verdict [expr {$chain_count == $planned}] scan_chains "$chain_count chains traced, $planned planned"
+
+  # Every scan flop on exactly one chain, with its enable on scan_en
+  set scan_total 0
+  set unstitched 0
+  set repeated 0
+  set loose_enables 0
+  dict for {domain flops} $scan_flops {
+    foreach inst $flops {
+      incr scan_total
+      set count [expr {[dict exists $visits [$inst getName]] ? [dict get $visits [$inst getName]] : 0}]
+      if {$count == 0} {
+        incr unstitched
+      } elseif {$count > 1} {
+        incr repeated
+      }
+      if {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        incr loose_enables
+      }
+    }
+  }
+  verdict [expr {$scan_total > 0 && !$unstitched && !$repeated && !$bad_links}] scan_coverage \
+    "$scan_total scan flops, $unstitched on no chain, $repeated on more than one, $bad_links forked links"
+  verdict [expr {!$loose_enables}] scan_enable "$loose_enables scan flops with SE not driven from scan_en"
+
+  set staged_scan 0
+  dict for {name flag} $first_stages {
+    if {[dict exists $visits $name]} {
+      incr staged_scan
+    }
+  }
+  verdict [expr {![llength $bad_ends] && !$staged_scan}] scan_sync_stages \
+    "[dict size $first_stages] first stages, $staged_scan on a chain, chains ending on one: [expr {[llength $bad_ends] ? $bad_ends : {none}}]"
 }
 
 finish

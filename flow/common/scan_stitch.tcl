@@ -130,9 +130,11 @@ proc scan_bands {flops downward row_height} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $banded]] { lindex $entry 2 }]
 }
 
-# Each chain takes a vertical strip of its domain's flops, runs down the
-# west half and back up the east half, so that both ends lie at the north
-# edge where the scan pins are.
+# Each chain takes a vertical strip of its domain's flops and runs along
+# the west half and back along the east half, so that both ends lie at the
+# edge of the scan pins (SCAN_PIN_EDGE, north or south).
+set pin_edge [expr {[info exists ::env(SCAN_PIN_EDGE)] ? $::env(SCAN_PIN_EDGE) : "north"}]
+set from_north [expr {$pin_edge eq "north"}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set chains {}
 foreach domain [lsort -unique $chain_clocks] {
@@ -146,8 +148,8 @@ foreach domain [lsort -unique $chain_clocks] {
   for {set strip 0} {$strip < $strips} {incr strip} {
     set members [lrange $by_x [expr {$strip * $total / $strips}] [expr {($strip + 1) * $total / $strips - 1}]]
     set middle [expr {[llength $members] / 2}]
-    set order [concat [scan_bands [lrange $members 0 [expr {$middle - 1}]] 1 $row_height] \
-                      [scan_bands [lrange $members $middle end] 0 $row_height]]
+    set order [concat [scan_bands [lrange $members 0 [expr {$middle - 1}]] $from_north $row_height] \
+                      [scan_bands [lrange $members $middle end] [expr {!$from_north}] $row_height]]
     lappend chains [list [lindex $free_ports [lindex $positions $strip]] $domain $order]
   }
 }
@@ -232,5 +234,8 @@ foreach chain [lsort -integer -index 0 $chains] {
   puts [format "Scan chain %2d  %-10s %4d flops  %7.1f um of hops" $index $domain $position [ord::dbu_to_microns $hops]]
 }
 close $listing
+
+# New buffers take the supply rules stored with the grid
+global_connect
 
 puts "Scan stitch: $scan_flop_count scan flops on [llength $chains] chains, listed in $chain_file"

@@ -125,7 +125,8 @@ module ucn_reset_tb;
     void'($value$plusargs("run_ps=%d", run_ps));
     void'($value$plusargs("seed=%d", seed));
     draw = seed;
-    core_phase = $urandom(draw) % 1000;
+    void'($urandom(draw));
+    core_phase = $urandom % 1000;
     adc_phase  = $urandom % 8138;
     rx_phase   = $urandom % 2560;
     tx_phase   = $urandom % 2560;
@@ -211,7 +212,6 @@ module ucn_reset_tb;
   int samples = 0;
   int errors = 0;
   int first_unknown [PORTS];
-  int first_ready = -1;
 
   initial begin
     for (int port = 0; port < PORTS; port++) begin
@@ -281,9 +281,6 @@ module ucn_reset_tb;
           errors++;
         end
       end
-      if (first_ready < 0 && est_ready === 1'b1) begin
-        first_ready = now_ps();
-      end
     end
   end
 
@@ -293,7 +290,7 @@ module ucn_reset_tb;
 
   initial begin
     #(run_ps * 1ps);
-    $display("RESULT ports %0d samples %0d errors %0d est_ready_first_high_ps %0d", PORTS, samples, errors, first_ready);
+    $display("RESULT ports %0d samples %0d errors %0d", PORTS, samples, errors);
     for (int port = 0; port < PORTS; port++) begin
       if (first_unknown[port] >= 0) begin
         $display("UNKNOWN %s from %0d ps", port_name(port), first_unknown[port]);

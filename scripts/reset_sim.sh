@@ -1,0 +1,254 @@
+#!/usr/bin/env bash
+# ============================================================================
+# reset_sim.sh  Four-state reset simulation in Icarus
+# ============================================================================
+#
+# Usage:
+#   scripts/reset_sim.sh rtl
+#   scripts/reset_sim.sh netlist LANE_NETLIST [TOP_NETLIST]
+#   scripts/reset_sim.sh self-test
+#
+# Without TOP_NETLIST, the netlist run places the lane netlist in the top
+# RTL. Logs go to $BUILD/reset_sim (BUILD defaults to build).
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${BUILD:-build}
+case $build in
+  /*) ;;
+  *)  build=$root/$build ;;
+esac
+out=$build/reset_sim
+seeds=${RESET_SIM_SEEDS:-3}
+time_limit=${RESET_SIM_TIMEOUT:-600}
+
+fail() {
+  echo "RESET_SIM FAIL: $*"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Tools and sources
+# ----------------------------------------------------------------------------
+
+check_tools() {
+  local tool
+  for tool in iverilog vvp python3 timeout; do
+    command -v "$tool" >/dev/null 2>&1 || fail "$tool not found"
+  done
+  # Icarus 12 leaves the delayed signals of the kit models undriven, which
+  # turns every kit flop and clock gate into X. Version 13 drives them.
+  local version
+  version=$(iverilog -V 2>&1 | sed -nE '1s/^Icarus Verilog version ([0-9]+).*/\1/p')
+  [[ -n $version ]] || fail "iverilog version not found"
+  (( version >= 13 )) || fail "iverilog $version found, 13 or later needed"
+  [[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
+  cell_dir=$FLOW_HOME/platforms/asap7/verilog/stdcell
+  cell_models=(
+    "$cell_dir/asap7sc7p5t_AO_RVT_TT_201020.v"
+    "$cell_dir/asap7sc7p5t_OA_RVT_TT_201020.v"
+    "$cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+    "$cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
+    "$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  )
+  local model
+  for model in "${cell_models[@]}"; do
+    [[ -f $model ]] || fail "cell model $model not found"
+  done
+}
+
+# RTL files in design.json order, leaving out any named on the command line
+design_files() {
+  python3 - "$root" "$@" <<'EOF'
+import json, sys
+root = sys.argv[1]
+skip = set(sys.argv[2:])
+with open(f"{root}/design.json") as handle:
+    files = json.load(handle)["files"]
+print("\n".join(f"{root}/{name}" for name in files if name not in skip))
+EOF
+}
+
+load_rtl() {
+  mapfile -t rtl < <(design_files "$@")
+  (( ${#rtl[@]} > 0 )) || fail "no RTL files from design.json"
+}
+
+# The kit's Verilog covers RVT only. LVT and SLVT cells have the same
+# function, so a run copy of each netlist takes the RVT names.
+rvt_copy() {
+  local netlist=$1
+  local copy=$2
+  [[ -s $netlist ]] || fail "netlist $netlist not found"
+  sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" >"$copy"
+}
+
+# ----------------------------------------------------------------------------
+# Build and run
+# ----------------------------------------------------------------------------
+
+# compile NAME BENCH_TOP FILE...
+compile() {
+  local name=$1
+  local bench_top=$2
+  shift 2
+  mkdir -p "$out"
+  if ! nice iverilog -g2012 -o "$out/$name.vvp" -s "$bench_top" "$@" >"$out/$name.compile.log" 2>&1; then
+    grep -v "sorry:" "$out/$name.compile.log" | head -20
+    fail "$name does not compile (log $out/$name.compile.log)"
+  fi
+}
+
+# A run passes only on a finished log with samples taken, no error and the
+# pass line
+judge() {
+  local log=$1
+  local result
+  result=$(grep -E '^RESULT ' "$log" | tail -1 || true)
+  if [[ -z $result ]]; then
+    echo "no RESULT line in $log"
+    return 1
+  fi
+  local samples errors
+  samples=$(sed -nE 's/.* samples ([0-9]+) .*/\1/p' <<<"$result")
+  errors=$(sed -nE 's/.* errors ([0-9]+).*/\1/p' <<<"$result")
+  if [[ -z $samples || -z $errors ]]; then
+    echo "unparsed result line: $result"
+    return 1
+  fi
+  if (( samples == 0 || errors != 0 )) || grep -qE '^(ERROR|RESET FAIL)' "$log" || ! grep -qx 'RESET PASS' "$log"; then
+    grep -E '^(ERROR|UNKNOWN)' "$log" | head -12
+    echo "$result"
+    return 1
+  fi
+  echo "$result"
+}
+
+# run NAME PLUSARG...
+run() {
+  local name=$1
+  local run_name=$2
+  shift 2
+  local log=$out/$run_name.log
+  local status=0
+  timeout "$time_limit" nice vvp -n "$out/$name.vvp" "$@" >"$log" 2>&1 || status=$?
+  if (( status != 0 )); then
+    echo "$run_name: vvp stopped with status $status (log $log)"
+    return 1
+  fi
+  judge "$log" | sed "s/^/$run_name: /"
+  return "${PIPESTATUS[0]}"
+}
+
+# Each seed draws other clock phases
+seed_runs() {
+  local name=$1
+  local seed failed=0
+  for seed in $(seq 1 "$seeds"); do
+    run "$name" "$name.seed$seed" "+seed=$seed" || failed=1
+  done
+  return $failed
+}
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+mode_rtl() {
+  local failed=0
+  load_rtl
+  compile top_rtl ucn_reset_tb "${rtl[@]}" "$root"/macros/*.sv "${cell_models[@]}" "$root/tests/reset/ucn_reset_tb.sv"
+  compile lane_rtl ucn_lane_reset_tb "${rtl[@]}" "$root/tests/reset/ucn_lane_reset_tb.sv"
+  seed_runs top_rtl || failed=1
+  seed_runs lane_rtl || failed=1
+  return $failed
+}
+
+mode_netlist() {
+  local lane_netlist=${1:-}
+  local top_netlist=${2:-}
+  local failed=0
+  [[ -n $lane_netlist ]] || fail "netlist mode needs the lane netlist"
+  mkdir -p "$out"
+  rvt_copy "$lane_netlist" "$out/lane_netlist.v"
+  compile lane_netlist ucn_lane_reset_tb "$out/lane_netlist.v" "${cell_models[@]}" "$root/tests/reset/ucn_lane_reset_tb.sv"
+  seed_runs lane_netlist || failed=1
+
+  if [[ -n $top_netlist ]]; then
+    rvt_copy "$top_netlist" "$out/top_netlist.v"
+    compile top_netlist ucn_reset_tb "$out/top_netlist.v" "$out/lane_netlist.v" "$root"/macros/*.sv "${cell_models[@]}" "$root/tests/reset/ucn_reset_tb.sv"
+    seed_runs top_netlist || failed=1
+  else
+    load_rtl rtl/ucn_lane.sv
+    compile top_lane_netlist ucn_reset_tb "${rtl[@]}" "$out/lane_netlist.v" "$root"/macros/*.sv "${cell_models[@]}" "$root/tests/reset/ucn_reset_tb.sv"
+    seed_runs top_lane_netlist || failed=1
+  fi
+  return $failed
+}
+
+# Each bad input must be caught. The self-test passes only when every one
+# of them fails.
+mode_self_test() {
+  local failed=0
+  load_rtl
+  compile top_rtl ucn_reset_tb "${rtl[@]}" "$root"/macros/*.sv "${cell_models[@]}" "$root/tests/reset/ucn_reset_tb.sv"
+  compile lane_rtl ucn_lane_reset_tb "${rtl[@]}" "$root/tests/reset/ucn_lane_reset_tb.sv"
+
+  # rst_core_n never asserted
+  if run top_rtl bad_top_no_core_reset +core_ps=0; then
+    echo "self-test: a top without core reset passed"
+    failed=1
+  fi
+
+  # Lane resets shorter than the synchronizers need
+  if run lane_rtl bad_lane_short_reset +core_cycles=2 +adc_cycles=1; then
+    echo "self-test: a lane with shortened resets passed"
+    failed=1
+  fi
+
+  # A log cut before its result
+  run top_rtl good_top +seed=1 || failed=1
+  grep -v -e '^RESULT' -e '^RESET' "$out/good_top.log" >"$out/bad_cut.log"
+  if judge "$out/bad_cut.log"; then
+    echo "self-test: a log without its result passed"
+    failed=1
+  fi
+
+  # Icarus missing from the path
+  if (PATH=/nonexistent; check_tools) >/dev/null 2>&1; then
+    echo "self-test: a missing simulator passed"
+    failed=1
+  fi
+
+  # Icarus 12 first in the path, when this machine has it
+  if [[ -x /usr/bin/iverilog ]] && /usr/bin/iverilog -V 2>&1 | grep -q 'version 12'; then
+    if (PATH=/usr/bin:/bin; check_tools) >/dev/null 2>&1; then
+      echo "self-test: Icarus 12 passed the tool check"
+      failed=1
+    fi
+  fi
+
+  return $failed
+}
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+mode=${1:-rtl}
+shift || true
+check_tools
+
+case $mode in
+  rtl)       mode_rtl && status=0 || status=1 ;;
+  netlist)   mode_netlist "$@" && status=0 || status=1 ;;
+  self-test) mode_self_test && status=0 || status=1 ;;
+  *)         fail "unknown mode $mode" ;;
+esac
+
+if (( status == 0 )); then
+  echo "RESET_SIM PASS ($mode)"
+else
+  fail "$mode (logs in $out)"
+fi
