@@ -15,6 +15,7 @@ all: ci
 -include flow/flow.mk
 -include flow/top.mk
 -include protocol/model.mk
+-include tests/checks.mk
 
 # ----------------------------------------------------------------------------
 # Function checks on the RTL

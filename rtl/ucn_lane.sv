@@ -29,6 +29,29 @@ module ucn_lane (
   // Chains are stitched after synthesis
   assign scan_out = '0;
 
+  // ==========================================================================
+  // Edge registers
+  // ==========================================================================
+
+  // The resets and the tap bus reach every tap flop, so they are registered
+  // at the lane's edge. The top's paths into the lane then end on one flop
+  // each, and a reset or tap write takes effect one cycle later.
+  logic        core_rst_edge;
+  logic        tap_rst_edge;
+  logic        tap_write_edge;
+  logic [4:0]  tap_addr_edge;
+  logic [23:0] tap_data_edge;
+  logic        tap_swap_edge;
+
+  always_ff @(posedge core_clk) begin
+    core_rst_edge  <= core_rst;
+    tap_rst_edge   <= tap_rst;
+    tap_write_edge <= tap_write;
+    tap_addr_edge  <= tap_addr;
+    tap_data_edge  <= tap_data;
+    tap_swap_edge  <= tap_swap;
+  end
+
   logic [23:0]                      sample;
   logic [2:0]                       tap_select;
   logic [ucn_pkg::HALF_TAPS*24-1:0] selected_taps;
@@ -39,7 +62,7 @@ module ucn_lane (
     .write      (sample_write),
     .write_data (sample_data),
     .core_clk   (core_clk),
-    .core_rst   (core_rst),
+    .core_rst   (core_rst_edge),
     .pop        (round_start),
     .read_data  (sample),
     .ready      (sample_ready)
@@ -47,18 +70,18 @@ module ucn_lane (
 
   ucn_tap_bank u_taps (
     .clk           (core_clk),
-    .rst           (tap_rst),
-    .tap_write     (tap_write),
-    .tap_addr      (tap_addr),
-    .tap_data      (tap_data),
-    .tap_swap      (tap_swap),
+    .rst           (tap_rst_edge),
+    .tap_write     (tap_write_edge),
+    .tap_addr      (tap_addr_edge),
+    .tap_data      (tap_data_edge),
+    .tap_swap      (tap_swap_edge),
     .select        (tap_select),
     .selected_taps (selected_taps)
   );
 
   ucn_filter u_filter (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (core_rst_edge),
     .round_start   (round_start),
     .round_first   (round_first),
     .sample        (sample),

@@ -35,11 +35,13 @@ step() {
 function_steps() {
   step lane_function signoff run signoff/ucn_lane.toml --only lock,design,bench --out build/ci/lane_function -j 4
   step top_function signoff run signoff/ucn_top.toml --only lock,design,bench,mutants --out build/ci/top_function -j 6
+  step reset_four_state make --no-print-directory reset-sim
 }
 
 flow_steps() {
   step lane_place make --no-print-directory lane-place
   step lane_floorplan_check make --no-print-directory lane-check
+  step lane_scan_shift make --no-print-directory scan-sim
   step lane_early signoff run signoff/ucn_lane.toml --early build/flow_lane/results/asap7/ucn_lane/base/3_3_place_gp.odb --out build/ci/lane_early -j 4
   step top_synth make --no-print-directory top-synth
   step top_early signoff run signoff/ucn_top.toml --early build/flow_top/results/asap7/ucn_top/base/1_2_yosys.v --out build/ci/top_early -j 4

@@ -51,6 +51,7 @@ check_tools() {
     "$cell_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
     "$cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
     "$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+    "$cell_dir/empty.v"
   )
   local model
   for model in "${cell_models[@]}"; do

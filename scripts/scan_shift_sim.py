@@ -52,9 +52,11 @@ def parse_bit(text, where):
     return int(text)
 
 
+# One chain line, then its flop lines from scan_in on. Parities count the
+# inversions from scan_in to scan_out, and to each flop's state. The state
+# of an SDFH is the inverse of its QN.
 def read_chains(path):
     chains = []
-    current = None
     for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
         where = f"{path}:{number}"
         text = raw.split("#", 1)[0].split()
@@ -62,30 +64,27 @@ def read_chains(path):
             continue
         keyword = text[0]
         if keyword == "chain":
-            if current is not None:
-                raise CheckError(f"{where}: chain {current.name} has no end")
-            if len(text) != 10 or text[2::2] != ["scan_in", "scan_out", "clock", "invert"]:
+            if len(text) != 7 or not text[5].isdigit():
                 raise CheckError(f"{where}: unparsed chain line: {raw.strip()}")
-            current = Chain(text[1], text[3], text[5], text[7], parse_bit(text[9], where), number)
+            chain = Chain(text[1], text[2], text[3], text[4], parse_bit(text[6], where), number)
+            chain.declared = int(text[5])
+            chains.append(chain)
         elif keyword == "flop":
-            if current is None:
-                raise CheckError(f"{where}: flop outside a chain")
-            if len(text) != 3:
+            if not chains:
+                raise CheckError(f"{where}: flop before any chain")
+            if len(text) != 4 or not text[1].isdigit():
                 raise CheckError(f"{where}: unparsed flop line: {raw.strip()}")
-            current.flops.append((text[1].replace("\\", ""), parse_bit(text[2], where)))
-        elif keyword == "end":
-            if current is None or len(text) != 1:
-                raise CheckError(f"{where}: unexpected end")
-            if not current.flops:
-                raise CheckError(f"{where}: chain {current.name} has no flops")
-            chains.append(current)
-            current = None
+            chain = chains[-1]
+            if int(text[1]) != len(chain.flops):
+                raise CheckError(f"{where}: flop position {text[1]}, expected {len(chain.flops)}")
+            chain.flops.append((text[3].replace("\\", ""), parse_bit(text[2], where) ^ 1))
         else:
             raise CheckError(f"{where}: unparsed line: {raw.strip()}")
-    if current is not None:
-        raise CheckError(f"{path}: chain {current.name} has no end")
     if not chains:
         raise CheckError(f"{path}: no chains")
+    for chain in chains:
+        if len(chain.flops) != chain.declared:
+            raise CheckError(f"{path}:{chain.line}: chain {chain.name} lists {len(chain.flops)} flops, declares {chain.declared}")
     return chains
 
 
@@ -211,10 +210,10 @@ def port_reference(bit):
     return bit
 
 
-def instance_reference(name):
-    if re.fullmatch(r"[A-Za-z_]\w*", name):
-        return f"dut.{name}"
-    return f"dut.\\{name} "
+def instance_reference(token):
+    if token.startswith("\\"):
+        return f"dut.{token} "
+    return f"dut.{token}"
 
 
 def tie_value(name):
@@ -232,6 +231,9 @@ def write_bench(path, top, ports, scan_flops, chains, margin):
     for chain in chains:
         if chain.clock not in clocks:
             clocks.append(chain.clock)
+    cycles = {}
+    for clock in clocks:
+        cycles[clock] = max(len(chain.flops) for chain in chains if chain.clock == clock) + margin
 
     add("`timescale 1ns/1ps")
     add("")
@@ -240,82 +242,81 @@ def write_bench(path, top, ports, scan_flops, chains, margin):
     for name, (direction, msb, lsb) in ports.items():
         width = "" if msb is None else f"[{msb}:{lsb}] "
         if direction == "input":
-            value = tie_value(name)
-            initial = "'1" if value and msb is not None else ("1'b1" if value else "'0")
-            add(f"  logic {width}{name} = {initial};")
+            add(f"  logic {width}{name} = '{tie_value(name)};")
         else:
             add(f"  wire {width}{name};")
     add("")
     connections = ",\n".join(f"    .{name} ({name})" for name in ports)
     add(f"  {top} dut (\n{connections}\n  );")
     add("")
+
+    for index, chain in enumerate(chains):
+        length = cycles[chain.clock]
+        stream = "".join(str(bit) for bit in reversed(pattern(index + 1, length)))
+        parity = "".join(str(bit) for _, bit in reversed(chain.flops))
+        size = len(chain.flops)
+        add(f"  localparam logic [{length - 1}:0] STREAM_{index} = {length}'b{stream};")
+        add(f"  localparam logic [{size - 1}:0] PARITY_{index} = {size}'b{parity};")
+        add(f"  wire [{size - 1}:0] flops_{index};")
+        for position, (flop, _) in enumerate(chain.flops):
+            add(f"  assign flops_{index}[{position}] = {instance_reference(scan_flops[flop])}.QN;")
+        add("")
     add("  int mismatches = 0;")
     add("  int compared = 0;")
     add("")
-    add("  task automatic compare(input string what, input logic seen, input logic expected);")
+    add("  task automatic compare(input int chain, input int flop, input int cycle, input logic seen, input logic expected);")
     add("    compared++;")
     add("    if (seen !== expected) begin")
     add("      mismatches++;")
     add("      if (mismatches <= 20) begin")
-    add("        $display(\"MISMATCH %s: %b, expected %b\", what, seen, expected);")
+    add("        $display(\"MISMATCH chain %0d flop %0d cycle %0d: %b, expected %b\", chain, flop, cycle, seen, expected);")
     add("      end")
     add("    end")
     add("  endtask")
     add("")
     add("  initial begin")
 
-    # One clock at a time, so that a chain on the wrong clock cannot shift
+    # One clock at a time, so that a chain on the wrong clock does not shift.
+    # Each cycle checks scan_out and every flop, applies scan_in and raises
+    # the clock. Once the chain is full, flop i holds the bit applied i + 1
+    # cycles earlier and scan_out the one applied a chain length earlier.
     for clock in clocks:
-        group = [chain for chain in chains if chain.clock == clock]
-        cycles = max(len(chain.flops) for chain in group) + margin
-        add(f"    // {clock}")
-        streams = {}
-        for chain in group:
-            stream = pattern(chains.index(chain) + 1, cycles)
-            streams[chain.name] = stream
-            text = "".join(str(bit) for bit in reversed(stream))
-            add(f"    begin : g_{clock}_{chains.index(chain)}")
-            add(f"      logic [{cycles - 1}:0] stream_in = {cycles}'b{text};")
-            add(f"      for (int cycle = 0; cycle < {cycles}; cycle++) begin")
-            add(f"        fork")
-            add(f"          #({PERIOD_NS * 0.4:.1f} + cycle * {PERIOD_NS}) {port_reference(chain.scan_in)} = stream_in[cycle];")
+        group = [index for index, chain in enumerate(chains) if chain.clock == clock]
+        add(f"    for (int cycle = 0; cycle <= {cycles[clock]}; cycle++) begin")
+        add("      #2;")
+        for index in group:
+            chain = chains[index]
             length = len(chain.flops)
-            add(f"          if (cycle >= {length}) begin")
-            add(f"            #({PERIOD_NS * 0.3:.1f} + cycle * {PERIOD_NS}) compare($sformatf(\"chain {chain.name} cycle %0d\", cycle), "
-                f"{port_reference(chain.scan_out)}, stream_in[cycle - {length}] ^ 1'b{chain.invert});")
-            add(f"          end")
-            add(f"        join_none")
-            add(f"      end")
-            add(f"    end")
-        add(f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin")
-        add(f"      #{PERIOD_NS // 2} {clock} = 1'b1;")
-        add(f"      #{PERIOD_NS // 2} {clock} = 1'b0;")
-        add(f"    end")
-        add(f"    #1;")
-
-        # After the last edge, flop i holds the bit applied i cycles earlier
-        for chain in group:
-            stream = streams[chain.name]
-            for position, (flop, parity) in enumerate(chain.flops):
-                expected = stream[cycles - 1 - position] ^ parity
-                reference = instance_reference(scan_flops[flop].replace("\\", ""))
-                add(f"    compare(\"chain {chain.name} flop {position} {flop}\", {reference}.QN, 1'b{expected});")
-        add(f"    $display(\"CLOCK {clock} cycles {cycles}\");")
+            add(f"      if (cycle >= {length}) begin")
+            add(f"        compare({index}, -1, cycle, {chain.scan_out}, STREAM_{index}[cycle - {length}] ^ 1'b{chain.invert});")
+            add(f"        for (int flop = 0; flop < {length}; flop++) begin")
+            add(f"          compare({index}, flop, cycle, flops_{index}[flop], STREAM_{index}[cycle - 1 - flop] ^ PARITY_{index}[flop]);")
+            add("        end")
+            add("      end")
+        add(f"      if (cycle < {cycles[clock]}) begin")
+        add("        #1;")
+        for index in group:
+            add(f"        {chains[index].scan_in} = STREAM_{index}[cycle];")
+        add(f"        #2 {clock} = 1'b1;")
+        add(f"        #5 {clock} = 1'b0;")
+        add("      end")
+        add("    end")
+        add(f"    $display(\"CLOCK {clock} cycles {cycles[clock]}\");")
         add("")
     add("    $display(\"RESULT compared %0d mismatches %0d\", compared, mismatches);")
-    add("    $display(mismatches == 0 && compared > 0 ? \"SCAN PASS\" : \"SCAN FAIL\");")
+    add("    if (mismatches == 0 && compared > 0) begin")
+    add("      $display(\"SCAN PASS\");")
+    add("    end else begin")
+    add("      $display(\"SCAN FAIL\");")
+    add("    end")
     add("    $finish;")
     add("  end")
     add("")
     add("endmodule")
     Path(path).write_text("\n".join(lines) + "\n")
 
-    expected = 0
-    for chain in chains:
-        group = [other for other in chains if other.clock == chain.clock]
-        cycles = max(len(other.flops) for other in group) + margin
-        expected += cycles - len(chain.flops) + len(chain.flops)
-    return expected
+    # scan_out and every flop, at each check from the cycle the chain fills
+    return sum((cycles[chain.clock] + 1 - len(chain.flops)) * (len(chain.flops) + 1) for chain in chains)
 
 
 # ============================================================================
@@ -381,7 +382,13 @@ def simulate(netlist, chain_file, top, out, margin):
 
 def judge(log, chains, expected):
     for line in log.splitlines():
-        if line.startswith("MISMATCH"):
+        match = re.match(r"MISMATCH chain (\d+) flop (-?\d+) cycle (\d+): (.*)", line)
+        if match:
+            chain = chains[int(match.group(1))]
+            flop = int(match.group(2))
+            place = chain.scan_out if flop < 0 else f"flop {flop} {chain.flops[flop][0]}"
+            print(f"mismatch in chain {chain.name} at {place}, cycle {match.group(3)}: {match.group(4)}")
+        elif line.startswith("MISMATCH"):
             print(line)
     result = re.findall(r"^RESULT compared (\d+) mismatches (\d+)$", log, re.M)
     if len(result) != 1:

@@ -34,6 +34,64 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # ----------------------------------------------------------------------------
+# Port budgets of the project's own
+# ----------------------------------------------------------------------------
+
+# cfg_phase goes to the chip's register master on core_clk
+[[timing.port]]
+name      = "cfg_phase"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+# Scan ports carry no functional data, and in the functional mode they keep
+# 40% of the core_clk period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# In shift mode every port keeps its functional budget, and the scan ports
+# get 40% of the 10 ns shift period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = "sample_*"
+modes    = ["shift"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name     = "link_rx_*"
+modes    = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "link_tx_*"
+modes     = ["shift"]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.1]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "est_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "cfg_phase"
+modes     = ["shift"]
+output_ns = [0.0, 0.5]
+
+# ----------------------------------------------------------------------------
 # Netlist structure
 # ----------------------------------------------------------------------------
 

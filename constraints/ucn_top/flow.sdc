@@ -241,9 +241,12 @@ set_false_path -hold -from [get_clocks {core_clk cfg_clk}] \
 # Register interface
 # ============================================================================
 
-# The AXI reset qualifier is a core_clk flop that changes only on a core
-# edge that is also a cfg_clk edge (enabled by cfg_phase), so its paths into
-# cfg_clk and the AXI handshake outputs have a whole cfg_clk period.
+# The AXI reset qualifier is a core_clk flop that rises only on a core edge
+# that is also a cfg_clk edge (enabled by cfg_phase), so its paths into
+# cfg_clk and the AXI handshake outputs have a whole cfg_clk period. It falls
+# at any edge only when core reset asserts, when no transfer is accepted. The
+# testbench fails when an AXI output changes at a core_clk edge that is not a
+# cfg_clk edge, which covers this exception.
 set_multicycle_path 2 -setup -start -from [get_cells u_registers/qualifier*] -to [get_clocks cfg_clk]
 # Hold stays on the launch edge before, as for a single-cycle path
 set_multicycle_path 1 -hold -start -from [get_cells u_registers/qualifier*] -to [get_clocks cfg_clk]

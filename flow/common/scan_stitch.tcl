@@ -2,12 +2,6 @@
 # scan_stitch.tcl  Stitch scan chains in placement order
 # ============================================================================
 
-# Runs after the placement without pins, so that pin placement and the
-# final global placement see the chains. SCAN_CHAIN_CLOCKS gives the clock
-# of each chain in the order of the free scan ports. A port pair is free
-# when scan_in[k] drives nothing and scan_out[k] is driven by a constant,
-# so ports that already reach a hardened block are left alone.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -43,6 +37,8 @@ proc scan_constant_net {net} {
   return 0
 }
 
+# A pair is free when scan_in[k] drives nothing and scan_out[k] carries a
+# constant, so ports that already reach a hardened block are left alone
 set free_ports {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
@@ -60,6 +56,7 @@ foreach bterm [$block getBTerms] {
 }
 set free_ports [lsort -integer $free_ports]
 
+# One clock for each chain, in the order of the free ports
 set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
 if {[llength $chain_clocks] > [llength $free_ports]} {
   utl::error FLW 801 "Scan stitch: [llength $chain_clocks] chains set but [llength $free_ports] free scan port pairs"
@@ -134,6 +131,9 @@ proc scan_bands {flops downward row_height} {
 # the west half and back along the east half, so that both ends lie at the
 # edge of the scan pins (SCAN_PIN_EDGE, north or south).
 set pin_edge [expr {[info exists ::env(SCAN_PIN_EDGE)] ? $::env(SCAN_PIN_EDGE) : "north"}]
+if {$pin_edge ni {north south}} {
+  utl::error FLW 804 "Scan stitch: SCAN_PIN_EDGE is $pin_edge, not north or south"
+}
 set from_north [expr {$pin_edge eq "north"}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set chains {}

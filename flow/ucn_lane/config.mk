@@ -74,3 +74,9 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export PLACE_DENSITY         = 0.68
 export POST_GLOBAL_PLACE_TCL = $(UCN_FLOW)/common/supplies.tcl
+
+# Chains are stitched by location before the pins are placed. Chains 0 to 6
+# shift on core_clk and chain 7 on adc_clk, as the constraints assume.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UCN_FLOW)/common/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS             = core_clk core_clk core_clk core_clk core_clk core_clk core_clk adc_clk
+export SCAN_PIN_EDGE                 = north

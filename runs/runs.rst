@@ -1,0 +1,28 @@
+.. ============================================================================
+.. runs.rst  Table of flow runs
+.. ============================================================================
+
+==================
+Niccolite-UCN runs
+==================
+
+Every run that decided something is listed in the following table, failed
+ones too. Slack is core_clk setup at the slow corner (SS, 0.63 V, 100 C)
+with 5% derates and 30 ps of uncertainty. Stages before the clock tree use
+ideal clocks. Hold, overflow and DRC are given once a stage reports them.
+
+==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
+Run             Level  Stage reached          WNS (ps)   TNS (ps)      Hold (ps)    Overflow  DRC    Area                        Commit
+==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
+lane_taps       lane   synthesis              n/a        n/a           n/a          n/a       n/a    3,857 um2 (8 taps)          87c97f8
+lane_place_1    lane   global placement       +3.7       0             n/a          n/a       n/a    core 64.26 x 110.70 um      87c97f8
+lane_place_2    lane   global placement       +55.5      0             n/a          n/a       n/a    core 56.70 x 97.74 um       d81d3cc
+lane_cts_1      lane   clock tree (stock)     +0.3       0             +10.0        n/a       n/a    23,446 cells, 60.1%         d81d3cc
+top_place_1     top    global placement       -1888.7    -1,792,585    n/a          n/a       n/a    die 416.45 x 260.28 um      trial
+top_place_2     top    global placement       -1512.2    -2,013,571    n/a          n/a       n/a    die 374.98 x 234.36 um      abdbb60
+top_place_3     top    global placement       -43.8      see record    n/a          n/a       n/a    52,502 cells, 87,879 um2    00b2001
+==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
+
+The top's figures of ``top_place_3`` are for its own registers in the func
+mode. The records ``lane_taps.rst``, ``lane_place_2.rst`` and
+``top_place.rst`` give the report lines and the causes.

@@ -12,7 +12,7 @@ times in the top `ucn_top`, beside six SRAM macros.
 
 ![Top-level placement](runs/top_place.png)
 
-The picture shows the top after global placement (run `top_place_2`): the
+The picture shows the top after global placement (run `top_place_3`): the
 eight lanes in two rows about the spine, the east strip with the memories,
 and the keep-out at the south-east corner.
 
@@ -29,9 +29,11 @@ ideal clocks.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 21,579 at TAPS = 6 | `lane_taps`, d81d3cc |
-| Top cells of its own (synthesis) | 16,000 estimate, 32,000 ceiling | see `runs/top_place_2.rst` | `top_place_2` |
+| Top cells of its own (synthesis) | 16,000 estimate, 32,000 ceiling | 44,423 (over the ceiling, open) | `top_place_3`, 00b2001 |
+| Top core_clk setup at SS, placed, own registers | WNS >= about -50 ps | -43.8 ps (lane pins -99.6 ps with an ideal top clock) | `top_place_3`, 00b2001 |
 | Lane core_clk setup at SS, placed | WNS >= about -50 ps | +55.5 ps | `lane_place_2`, d81d3cc |
 | Lane utilization at start | 58% | 56.9% (57.5% with taps) | `lane_place_2`, d81d3cc |
+| Lane skew, stock tree | 80 ps | 75 ps (planned trunk not built) | `lane_cts_1`, d81d3cc |
 | Round interval | 8 cycles | 8 | bench `+test=lanes` |
 | Gram beat interval | 5 cycles | 5.00 | bench `+test=workload` |
 | Chain pass-through | 40 ns | 23.4 ns | bench `+test=workload` |
