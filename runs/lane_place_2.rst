@@ -37,3 +37,23 @@ Longest planned chain      483                382
 The early sign-off run on the placed database passed lock, placement (taps),
 sdc, constrained and exceptions. Not run: clock tree, routing and every check
 that needs them. The slack is with ideal clocks and no scan stitching.
+
+Run lane_place_3
+================
+
+The next run (commit bddde19) added two changes. The scan chains are
+stitched by location after global placement without pins, and the lane's
+resets and tap bus are registered at its edge. The floorplan check then
+traced every chain::
+
+    PASS  chain scan_in[0]       386 flops of 500, domains core_clk, ends at scan_out[0]
+    PASS  chain scan_in[7]       199 flops of 500, domains adc_clk, ends at scan_out[7]
+    PASS  scan_coverage          2904 scan flops, 0 on no chain, 0 on more than one, 0 forked links
+    INFO  func core_clk          worst setup slack 112.6 ps
+
+The scan shift simulation (``make scan-sim``) passed on the stitched lane at
+global placement with ``SCAN_SHIFT PASS: 8 chains, 2904 flops, longest 387,
+97644 bits compared``. The slack rose from +55.5 ps to +112.6 ps, because the
+tap flops' reset and write paths now start inside the lane. It was not
+simulated with delays, and hold on the shift links was not checked past
+placement.

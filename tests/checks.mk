@@ -4,7 +4,7 @@
 
 RESET_LANE_NETLIST ?= $(BUILD)/flow_lane/results/asap7/ucn_lane/base/1_2_yosys.v
 RESET_TOP_NETLIST  ?= $(BUILD)/flow_top/results/asap7/ucn_top/base/1_2_yosys.v
-SCAN_RESULTS       ?= $(BUILD)/scan_lane/results/asap7/ucn_lane/stitched
+SCAN_RESULTS       ?= $(BUILD)/flow_lane/results/asap7/ucn_lane/base
 SCAN_ODB           ?= $(SCAN_RESULTS)/3_3_place_gp.odb
 SCAN_CHAINS        ?= $(SCAN_RESULTS)/scan_chains.txt
 SCAN_NETLIST       := $(BUILD)/scan_shift/ucn_lane_stitched.v

@@ -17,8 +17,10 @@ eight lanes in two rows about the spine, the east strip with the memories,
 and the keep-out at the south-east corner.
 
 **Status: not signed off.** The design has reached global placement at both
-levels. Clock tree, routing, scan stitching and the full sign-off run are
-open, and every open item is listed in `signoff/pending`.
+levels, with the lane's scan chains stitched and a stock clock tree built in
+the lane for its timing view. The planned clock trunk, the top's scan chains,
+routing, GDS and the full sign-off run are open, and every open item is
+listed in `signoff/pending`. RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -31,13 +33,13 @@ ideal clocks.
 | Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 21,579 at TAPS = 6 | `lane_taps`, d81d3cc |
 | Top cells of its own (synthesis) | 16,000 estimate, 32,000 ceiling | 44,423 (over the ceiling, open) | `top_place_3`, 00b2001 |
 | Top core_clk setup at SS, placed, own registers | WNS >= about -50 ps | -43.8 ps (lane pins -99.6 ps with an ideal top clock) | `top_place_3`, 00b2001 |
-| Lane core_clk setup at SS, placed | WNS >= about -50 ps | +55.5 ps | `lane_place_2`, d81d3cc |
+| Lane core_clk setup at SS, placed | WNS >= about -50 ps | +112.6 ps | `lane_place_3`, bddde19 |
 | Lane utilization at start | 58% | 56.9% (57.5% with taps) | `lane_place_2`, d81d3cc |
 | Lane skew, stock tree | 80 ps | 75 ps (planned trunk not built) | `lane_cts_1`, d81d3cc |
 | Round interval | 8 cycles | 8 | bench `+test=lanes` |
 | Gram beat interval | 5 cycles | 5.00 | bench `+test=workload` |
 | Chain pass-through | 40 ns | 23.4 ns | bench `+test=workload` |
-| Scan chain length (planned) | 500 flops | 382 | `lane_place_2` floorplan check |
+| Scan chain length, lane | 500 flops | 387 (8 chains stitched, shift simulation passes) | `lane_place_3`, bddde19 |
 | core_clk insertion, skew, trunk spread, gate enables, gated share, SLVT, IR drop | see the specification | not yet built | |
 
 ## Layout of the repository
@@ -66,8 +68,9 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks of both levels, the lane through global placement with its floorplan check, the early checks of both levels |
+| `make ci` | The test command: bench and mutants (signoff), four-state reset simulation, the lane through global placement with its floorplan check and scan shift simulation, the top's synthesis, and the early checks of both levels |
 | `make lane-place`, `make top-place` | Lane or top through global placement |
 | `make top-image` | Placement picture of the top |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
+| `make reset-sim`, `make scan-sim` | Four-state reset simulation, scan shift simulation of the stitched lane |
 | `make model` | Runs both protocol models (outside CI) |
