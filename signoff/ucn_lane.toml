@@ -26,6 +26,13 @@ sdc  = ["constraints/ucn_lane/shift.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
+# Scan ports carry no functional data and keep 40% of the core_clk period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 # The lane's ports face the top's spine registers. Inputs get 400 ps and
 # outputs 500 ps of the core_clk period, and the sample side 3 ns of adc_clk.
 [[timing.port]]

@@ -85,7 +85,8 @@ export MAX_ROUTING_LAYER = M7
 # ============================================================================
 
 export PRE_IO_PLACEMENT_TCL = $(UCN_FLOW)/ucn_top/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(UCN_FLOW)/ucn_top/regions.tcl
+export UCN_FLOW
+export POST_GLOBAL_PLACE_TCL = $(UCN_FLOW)/ucn_top/place_repair.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 export PLACE_DENSITY        = 0.60

@@ -1,0 +1,21 @@
+# ============================================================================
+# place_repair.tcl  Functional setup repair after global placement
+# ============================================================================
+
+# The flow's constraints leave scan_en and test_mode free so that shift paths
+# get hold repair later. Setup repair here holds them at their functional
+# values, or it would spend itself on the scan enable's fanout, which the
+# shift mode times at 10 ns.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+estimate_parasitics -placement
+puts [format "core_clk setup before repair: WNS %.1f ps" [worst_slack -max]]
+repair_timing -setup -setup_margin 0
+estimate_parasitics -placement
+puts [format "core_clk setup after repair: WNS %.1f ps" [worst_slack -max]]
+
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+source $::env(UCN_FLOW)/ucn_top/regions.tcl
