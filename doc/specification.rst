@@ -415,7 +415,7 @@ clock tree is named.
 Item                                         Planned          Limit               Measured
 ===========================================  ===============  ==================  ==================
 Lane cells (synthesis)                       24,000           48,000 ceiling      21,579
-Top cells of its own (synthesis)             16,000           32,000 ceiling      44,423
+Top cells of its own (synthesis)             16,000           32,000 ceiling      44,417
 core_clk insertion at SS                     420 to 530 ps    595 ps              not yet built
 Trunk arrival spread at lane pins            under 30 ps      30 ps               not yet built
 Skew in a partition, across the block        under 80, 100    80 ps, 100 ps       lane 75 ps (stock tree)

@@ -22,8 +22,10 @@ lane_place_3    lane   global placement       +112.6     0             n/a      
 top_place_1     top    global placement       -1888.7    -1,792,585    n/a          n/a       n/a    die 416.45 x 260.28 um      trial
 top_place_2     top    global placement       -1512.2    -2,013,571    n/a          n/a       n/a    die 374.98 x 234.36 um      abdbb60
 top_place_3     top    global placement       -43.8      see record    n/a          n/a       n/a    52,502 cells, 87,879 um2    00b2001
+top_place_4     top    global placement       -91.4      -5,860        n/a          n/a       n/a    die 374.98 x 234.36 um      6bcd2d2
+top_place_5     top    placement + repair     -36.9      -1,624        n/a          n/a       n/a    die 374.98 x 234.36 um      284b2da
 ==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
 
-The top's figures of ``top_place_3`` are for its own registers in the func
-mode. The records ``lane_taps.rst``, ``lane_place_2.rst`` and
+The top's figures from ``top_place_3`` on are read in the func mode with
+``scripts/placed_timing.tcl``; ``top_place_3`` gives its own registers only. The records ``lane_taps.rst``, ``lane_place_2.rst`` and
 ``top_place.rst`` give the report lines and the causes.

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================
-Runs top_place_1 to top_place_3
+Runs top_place_1 to top_place_5
 =====================================
 
 1. Floorplan
@@ -27,7 +27,7 @@ memories, and comes to 52.8% of its rows::
     strip          3330.2     6307.9    52.8%    24629
     keep-out          0.2        0.0     0.0%        2
 
-The picture ``top_place.png`` shows the result of ``top_place_3``. Some top
+The picture ``top_place.png`` shows the result of ``top_place_5``. Some top
 cells sit in the 12 um channels between lane columns, which the plan keeps
 plain. This is listed as an open item.
 
@@ -70,5 +70,38 @@ arrival, which moves these launches by the same amount. The reset and tap
 bus inputs of the lane have the largest internal setup (514 ps on
 ``tap_rst``), since they fan out to every tap flop. Registering them at the
 lane's edge is the fix if they still miss once the trunk is built.
+
+3. Placement repair
+===================
+
+Run ``top_place_4`` used the lane with its edge registers and stitched
+chains. The lane pins improved to -62.1 ps, but the top's own registers fell
+to -91.4 ps on a path of the Gram engine::
+
+    u_gram_engine/u_products/g_entry[2].u_multiplier/sum_rows[38]  (start)
+    ... 12 gates of the product's carry-propagate adder              679.7
+    u_gram_engine/place4472, place4471  (BUFx6f)                   845.7
+    u_gram_engine/_14941_  (NAND2x1, fanout 8, sign extension)      909.2
+    u_gram_engine/addend[344]/D                                    1016.9   -91.4 (VIOLATED)
+
+The adder stage itself meets the period with about 200 ps to spare before
+placement. Placement put the product's adder and the addend register apart,
+and the product's sign bit fans out to the eight upper bits of its 32-bit
+field. ORFS repairs setup only after the clock tree, so run ``top_place_5``
+added a repair after global placement (``flow/ucn_top/place_repair.tcl``),
+with ``scan_en`` and ``test_mode`` held at 0 so that the repair does not
+chase the scan enable's fanout::
+
+    core_clk setup before repair: WNS -91.4 ps
+    core_clk setup after repair: WNS -36.9 ps
+
+    INFO  all endpoints      WNS -36.9 ps, TNS -1623.8 ps
+    INFO  lane pins          WNS -36.9 ps (ideal top clock against the lane's built tree)
+    INFO  top registers      WNS -20.5 ps, 123 failing endpoints
+
+The repair resized 129 cells (81 by threshold voltage, all within RVT and
+LVT). Both levels are now within 5% of the period at SS after placement. The
+remaining lane-pin misses are the scan inputs of the lanes, which carry the
+top's 400 ps port budget and the ideal top clock.
 
 Not run: clock tree at the top, routing, and every check that needs them.

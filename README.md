@@ -12,7 +12,7 @@ times in the top `ucn_top`, beside six SRAM macros.
 
 ![Top-level placement](runs/top_place.png)
 
-The picture shows the top after global placement (run `top_place_3`): the
+The picture shows the top after global placement (run `top_place_5`): the
 eight lanes in two rows about the spine, the east strip with the memories,
 and the keep-out at the south-east corner.
 
@@ -31,8 +31,8 @@ ideal clocks.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 21,579 at TAPS = 6 | `lane_taps`, d81d3cc |
-| Top cells of its own (synthesis) | 16,000 estimate, 32,000 ceiling | 44,423 (over the ceiling, open) | `top_place_3`, 00b2001 |
-| Top core_clk setup at SS, placed, own registers | WNS >= about -50 ps | -43.8 ps (lane pins -99.6 ps with an ideal top clock) | `top_place_3`, 00b2001 |
+| Top cells of its own (synthesis) | 16,000 estimate, 32,000 ceiling | 44,417 (over the ceiling, open) | `top_place_5`, 284b2da |
+| Top core_clk setup at SS, placed, func mode | WNS >= about -50 ps | -36.9 ps (own registers -20.5 ps) | `top_place_5`, 284b2da |
 | Lane core_clk setup at SS, placed | WNS >= about -50 ps | +112.6 ps | `lane_place_3`, bddde19 |
 | Lane utilization at start | 58% | 56.9% (57.5% with taps) | `lane_place_2`, d81d3cc |
 | Lane skew, stock tree | 80 ps | 75 ps (planned trunk not built) | `lane_cts_1`, d81d3cc |
