@@ -260,8 +260,8 @@ notes).
 ----------------
 
 ``CTRL.LANE_EN`` is a request. A change takes effect only when the window is
-closed, the adc_clk side has reported idle for at least four core_clk
-cycles, every enabled lane's sample FIFO is empty and no filter round is in
+closed, the window and the adc_clk side have both read closed and idle for
+48 core_clk cycles, every enabled lane's sample FIFO is empty and no filter round is in
 flight. ``STATUS[15:8]`` shows the applied enables. A disabled lane adds zero
 to the sums.
 

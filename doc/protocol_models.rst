@@ -116,7 +116,7 @@ liveness property requires that frames keep leaving.
 3. Decisions
 ============
 
-The contract leaves the following open, and the models were written with the
+The specification leaves the following open, and the models were written with the
 choices below.
 
 * A pairing of a first record with a non-first record keeps the side that

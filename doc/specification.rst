@@ -187,13 +187,13 @@ sides therefore see them on the same edge.
 
 The writer's state is reported back to core_clk through a synchronizer. The
 schedule changes the applied lane enables only after that state has read idle
-for four cycles and the FIFOs have drained, so no sample can enter the FIFO of
-a lane after its enable changed (second review case 2).
+for 48 cycles and the FIFOs have drained, so no sample can enter the FIFO of
+a lane after its enable changed (design review case S2).
 
 Every chip writes exactly ``SLOT_SAMPLES`` samples from the marker, which the
 radio raises on the same sample in every chip. Every chip of the chain
-therefore produces the same number of records in each slot (second review
-case 1).
+therefore produces the same number of records in each slot (design review
+case S1).
 
 7. Clocks, gates and resets
 ===========================
@@ -246,7 +246,7 @@ is ``test_mode``.
 The schedule keeps a lane gate open while the lane is enabled and the window
 is open, the writer is busy, a FIFO holds samples or a round is in flight. It
 opens all eight lane gates, whatever their enables, for a tap load and for
-the swap (second review case 6). The chain gate is open for the uplink slot,
+the swap (design review case S6). The chain gate is open for the uplink slot,
 while records are in flight, while the receive buffer is not empty and while
 a Gram frame is pending or forwarded. The Gram gate is open while
 ``est_valid`` is high, the receive buffer is not empty, or the engine is busy
