@@ -22,8 +22,8 @@ all: ci
 # ----------------------------------------------------------------------------
 
 function:
-	$(SIGNOFF) run signoff/ucn_lane.toml --only lock,design,bench --out $(BUILD)/ci/lane_function -j $(CORES)
-	$(SIGNOFF) run signoff/ucn_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/top_function -j $(CORES)
+	$(SIGNOFF) run signoff/ucn_lane.toml --only lock,design,bench,coverage --out $(BUILD)/ci/lane_function -j $(CORES)
+	$(SIGNOFF) run signoff/ucn_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/top_function -j $(CORES)
 
 # ----------------------------------------------------------------------------
 # Test vectors from the reference model

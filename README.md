@@ -39,6 +39,8 @@ ideal clocks.
 | Round interval | 8 cycles | 8 | bench `+test=lanes` |
 | Gram beat interval | 5 cycles | 5.00 | bench `+test=workload` |
 | Chain pass-through | 40 ns | 23.4 ns | bench `+test=workload` |
+| RTL coverage, lines and branches | 90% | top 98.1% and 95.9%, lane 98.6% and 93.2% | signoff coverage, CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff mutants, CI |
 | Scan chain length, lane | 500 flops | 387 (8 chains stitched, shift simulation passes) | `lane_place_3`, bddde19 |
 | core_clk insertion, skew, trunk spread, gate enables, gated share, SLVT, IR drop | see the specification | not yet built | |
 
@@ -68,7 +70,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench and mutants (signoff), four-state reset simulation, the lane through global placement with its floorplan check and scan shift simulation, the top's synthesis, and the early checks of both levels |
+| `make ci` | The test command: bench, coverage and mutants (signoff), four-state reset simulation, the lane through global placement with its floorplan check and scan shift simulation, the top's synthesis, and the early checks of both levels |
 | `make lane-place`, `make top-place` | Lane or top through global placement |
 | `make top-image` | Placement picture of the top |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
