@@ -61,6 +61,17 @@ lane-floorplan: lane-synth
 lane-place: lane-floorplan
 	$(LANE_ORFS) $(LANE_PLACED)
 
+# Clock tree, routing and the final database with its GDS
+.PHONY: lane-cts lane-route lane-final
+lane-cts: lane-place
+	$(LANE_ORFS) cts
+
+lane-route: lane-cts
+	$(LANE_ORFS) route
+
+lane-final: lane-route
+	$(LANE_ORFS) finish
+
 # ============================================================================
 # Lane checks
 # ============================================================================
