@@ -69,3 +69,33 @@ model = ["macros/fakeram7_256x32.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan, inserted after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after global placement, so the functional netlist is compared with scan_en held low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the lane has no clock gate or test logic of its own; test_mode keeps its pin list the same as the top's lane socket"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.u_read_pointer.gray", "u_fifo.u_write_pointer.gray"]
+reason = "Gray-coded sample FIFO pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.entry"]
+to     = ["u_filter.history"]
+reason = "a FIFO word is read only after the synchronized write pointer shows it written"
