@@ -118,8 +118,9 @@ reach an output.
 A lane keeps an active and a shadow bank of 4 x TAPS complex taps. The tap
 loader writes the shadow bank. The swap copies the whole shadow bank into the
 active bank in one cycle, at a slot boundary with no round in flight. The
-lane's resets and the tap bus are registered at the lane's edge, because they
-reach every tap flop. A reset or a tap write therefore takes effect one cycle
+lane's resets, the tap bus and the round starts are registered at the lane's
+edge, because they reach every tap flop, the FIFO's read side or the delay
+line. A reset, a tap write or a round start therefore takes effect one cycle
 after it reaches the lane, and the top's paths into the lane end on a single
 flop.
 

@@ -42,6 +42,8 @@ module ucn_lane (
   logic [4:0]  tap_addr_edge;
   logic [23:0] tap_data_edge;
   logic        tap_swap_edge;
+  logic        round_start_edge;
+  logic        round_first_edge;
 
   always_ff @(posedge core_clk) begin
     core_rst_edge  <= core_rst;
@@ -50,6 +52,18 @@ module ucn_lane (
     tap_addr_edge  <= tap_addr;
     tap_data_edge  <= tap_data;
     tap_swap_edge  <= tap_swap;
+  end
+
+  // Round starts pop the FIFO and load the delay line, so they are
+  // registered too. A round then starts one cycle after the schedule asks.
+  always_ff @(posedge core_clk) begin
+    if (core_rst_edge) begin
+      round_start_edge <= 1'b0;
+      round_first_edge <= 1'b0;
+    end else begin
+      round_start_edge <= round_start;
+      round_first_edge <= round_first;
+    end
   end
 
   logic [23:0]                      sample;
@@ -63,7 +77,7 @@ module ucn_lane (
     .write_data (sample_data),
     .core_clk   (core_clk),
     .core_rst   (core_rst_edge),
-    .pop        (round_start),
+    .pop        (round_start_edge),
     .read_data  (sample),
     .ready      (sample_ready)
   );
@@ -82,8 +96,8 @@ module ucn_lane (
   ucn_filter u_filter (
     .clk           (core_clk),
     .rst           (core_rst_edge),
-    .round_start   (round_start),
-    .round_first   (round_first),
+    .round_start   (round_start_edge),
+    .round_first   (round_first_edge),
     .sample        (sample),
     .tap_select    (tap_select),
     .selected_taps (selected_taps),

@@ -18,7 +18,8 @@ and the keep-out at the south-east corner.
 
 **Status: not signed off.** The top has reached global placement. The lane,
 with its scan chains stitched, has been routed to GDS on the flow's stock
-clock tree. The planned clock trunk, the top's scan chains, the top's
+clock tree, and its whole sign-off run is open on one setup endpoint
+(-8.7 ps). The planned clock trunk, the top's scan chains, the top's
 routing and GDS, and a whole sign-off run of both levels are open. Every open
 item is listed in `signoff/pending`. RTL freeze has not been declared.
 
@@ -36,7 +37,8 @@ ideal clocks.
 | Lane core_clk setup at SS, placed | WNS >= about -50 ps | +112.6 ps | `lane_place_3`, bddde19 |
 | Lane utilization at start | 58% | 56.9% (57.5% with taps) | `lane_place_2`, d81d3cc |
 | Lane skew, stock tree | 80 ps | 75 ps (planned trunk not built) | `lane_cts_1`, d81d3cc |
-| Lane routed to GDS, flow's report | setup and hold >= 0 | setup +17.4 ps, hold +8.2 ps, 0 DRC after routing | `lane_route_1`, 3cbac84 |
+| Lane routed to GDS, flow's report | setup and hold >= 0 | setup +13.9 ps, hold +7.3 ps, 0 DRC after routing | `lane_route_2` |
+| Lane sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS, IR, power, equivalence among them), setup -8.7 ps on one endpoint | `lane_route_2`, runs/signoff.csv |
 | Round interval | 8 cycles | 8 | bench `+test=lanes` |
 | Gram beat interval | 5 cycles | 5.00 | bench `+test=workload` |
 | Chain pass-through | 40 ns | 23.4 ns | bench `+test=workload` |
