@@ -20,7 +20,7 @@ lane_place_2    lane   global placement       +55.5      0             n/a      
 lane_cts_1      lane   clock tree (stock)     +0.3       0             +10.0        n/a       n/a    23,446 cells, 60.1%         d81d3cc
 lane_place_3    lane   global placement       +112.6     0             n/a          n/a       n/a    57.1% (scan stitched)       bddde19
 lane_route_1    lane   GDS (stock tree)       +17.4      0             +8.2         0         0      23,514 cells, 60.3%         3cbac84
-lane_route_2    lane   GDS, sign-off run      -8.7       -8.7          +8.2         0         0      3,309 um2 cells, 60.3%      LANEC
+lane_route_2    lane   GDS, sign-off run      -8.7       -8.7          +8.2         0         0      3,309 um2 cells, 60.3%      fcf5c9e
 top_place_1     top    global placement       -1888.7    -1,792,585    n/a          n/a       n/a    die 416.45 x 260.28 um      trial
 top_place_2     top    global placement       -1512.2    -2,013,571    n/a          n/a       n/a    die 374.98 x 234.36 um      abdbb60
 top_place_3     top    global placement       -43.8      see record    n/a          n/a       n/a    52,502 cells, 87,879 um2    00b2001
