@@ -62,7 +62,11 @@ if {$shift} {
 # Every lane input, the clock pins too, is driven by a spine repeater or
 # register of the top, modelled as BUFx4. Every output sees one spine cell
 # input and about 20 um of wire, 4 fF together.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the driver out, because write_timing_model would
+# add its delay to every arc and the top would count it twice.
+if {![info exists ::sdc_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ============================================================================
@@ -157,4 +161,4 @@ set_false_path -hold \
   -to [get_clocks core_clk]
 
 # A later read of this file alone is the flow's again
-unset ::sdc_mode
+unset -nocomplain ::sdc_mode ::sdc_view

@@ -38,6 +38,11 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS      = -noabc
 export ABC_AREA        = 0
 
+# Constants are carried into the kept modules. Without this the Booth rows'
+# zero bits stay as full adders with a tied input in every CSA tree, about
+# 1,000 constant pins and a tie cell for each.
+export SYNTH_OPT_HIER = 1
+
 # RVT gives flops and clock buffers. SLVT is left to later repair only.
 export ASAP7_USE_VT = RVT LVT
 
@@ -45,10 +50,19 @@ export ASAP7_USE_VT = RVT LVT
 # Corners
 # ============================================================================
 
-export CORNERS          = slow fast
-export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES)
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES)
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES)
+
+# Hold is closed 10 ps past zero because flat timing at the top reads hold
+# inside a lane 4 to 6 ps worse than the lane alone.
 export HOLD_SLACK_MARGIN = 10
+
+# The platform estimates clock wires at 51 ohm/um, which put the routed
+# tree's mean arrival 28 ps late and its spread 11 ps wide at SS. M5's
+# figure came within 19 ps and 2 ps, so the tree and the repair after it
+# use that figure.
+export LAYER_PARASITICS_FILE = $(UCN_FLOW)/ucn_lane/parasitics.tcl
 
 # ============================================================================
 # Floorplan
@@ -80,3 +94,14 @@ export POST_GLOBAL_PLACE_TCL = $(UCN_FLOW)/common/supplies.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UCN_FLOW)/common/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS             = core_clk core_clk core_clk core_clk core_clk core_clk core_clk adc_clk
 export SCAN_PIN_EDGE                 = north
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Port budgets count from the mean clock arrival, which exists only once the
+# tree is built. The stock repair after the tree is skipped, and the hook
+# reads the constraints again and repairs against them.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(UCN_FLOW)/ucn_lane/cts_repair.tcl
+export LANE_TIMING_SDC        = $(UCN_ROOT)/constraints/ucn_lane/flow.sdc

@@ -1,0 +1,7 @@
+# ============================================================================
+# parasitics.tcl  Wire estimates with the clock on M5
+# ============================================================================
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_wire_rc -clock -layer M5
