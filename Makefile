@@ -16,6 +16,8 @@ all: ci
 -include flow/top.mk
 -include protocol/model.mk
 -include tests/checks.mk
+-include flow/reports.mk
+-include flow/flat.mk
 
 # ----------------------------------------------------------------------------
 # Function checks on the RTL
@@ -38,6 +40,15 @@ cases:
 
 ci:
 	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels from a clean checkout to GDS, the sign-off command on each,
+# and the project's own checks
+signoff:
+	BUILD=$(BUILD) CORES=$(CORES) scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)/ci

@@ -36,6 +36,7 @@ function_steps() {
   step lane_function signoff run signoff/ucn_lane.toml --only lock,design,bench,coverage --out build/ci/lane_function -j 4
   step top_function signoff run signoff/ucn_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j 6
   step reset_four_state make --no-print-directory reset-sim
+  step checks_self_test make --no-print-directory checks-self-test
 }
 
 flow_steps() {
@@ -43,7 +44,7 @@ flow_steps() {
   step lane_floorplan_check make --no-print-directory lane-check
   step lane_scan_shift make --no-print-directory scan-sim
   step lane_early signoff run signoff/ucn_lane.toml --early build/flow_lane/results/asap7/ucn_lane/base/3_3_place_gp.odb --out build/ci/lane_early -j 4
-  step top_synth make --no-print-directory top-synth
+  step top_synth make --no-print-directory top-synth LANE_ABSTRACT_SOURCE=4_cts
   step top_early signoff run signoff/ucn_top.toml --early build/flow_top/results/asap7/ucn_top/base/1_2_yosys.v --out build/ci/top_early -j 4
 }
 

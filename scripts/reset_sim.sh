@@ -9,7 +9,9 @@
 #   scripts/reset_sim.sh self-test
 #
 # Without TOP_NETLIST, the netlist run places the lane netlist in the top
-# RTL. Logs go to $BUILD/reset_sim (BUILD defaults to build).
+# RTL. A top netlist holds the lanes as instances and runs with the lane
+# netlist beside it. Logs go to $RESET_SIM_OUT, by default $BUILD/reset_sim
+# (BUILD defaults to build).
 
 set -euo pipefail
 
@@ -19,7 +21,11 @@ case $build in
   /*) ;;
   *)  build=$root/$build ;;
 esac
-out=$build/reset_sim
+out=${RESET_SIM_OUT:-$build/reset_sim}
+case $out in
+  /*) ;;
+  *)  out=$root/$out ;;
+esac
 seeds=${RESET_SIM_SEEDS:-3}
 time_limit=${RESET_SIM_TIMEOUT:-600}
 
@@ -221,6 +227,43 @@ mode_self_test() {
     echo "self-test: a missing simulator passed"
     failed=1
   fi
+
+  # A Gram engine whose est_ready never rises, which the unknown and reset
+  # checks alone would pass
+  local engine=$root/rtl/ucn_gram_engine.sv
+  local stuck=$out/stuck_ready/ucn_gram_engine.sv
+  mkdir -p "$out/stuck_ready"
+  sed -E "s/est_ready <= \(phase == PHASE_READY\)[^;]*;/est_ready <= 1'b0;/" "$engine" >"$stuck"
+  if cmp -s "$engine" "$stuck"; then
+    echo "self-test: est_ready assignment not found in $engine"
+    failed=1
+  else
+    load_rtl rtl/ucn_gram_engine.sv
+    compile top_stuck_ready ucn_reset_tb "${rtl[@]}" "$stuck" "$root"/macros/*.sv "${cell_models[@]}" \
+      "$root/tests/reset/ucn_reset_tb.sv"
+    if run top_stuck_ready bad_top_stuck_ready +seed=1; then
+      echo "self-test: a top whose est_ready never rises passed"
+      failed=1
+    fi
+  fi
+
+  # A lane netlist whose sample_ready flop has no reset
+  compile bad_lane_netlist ucn_lane_reset_tb "$root/tests/reset/ucn_lane_unreset.v" "${cell_models[@]}" \
+    "$root/tests/reset/ucn_lane_reset_tb.sv"
+  if run bad_lane_netlist bad_lane_netlist; then
+    echo "self-test: a lane netlist with an unreset output passed"
+    failed=1
+  fi
+
+  # A top netlist that is not there
+  if (mode_netlist "$root/tests/reset/ucn_lane_unreset.v" "$out/absent_top.v") >"$out/bad_missing_top.log" 2>&1; then
+    echo "self-test: a missing top netlist passed"
+    failed=1
+  fi
+  grep -q 'absent_top.v not found' "$out/bad_missing_top.log" || {
+    echo "self-test: a missing top netlist failed for another reason"
+    failed=1
+  }
 
   # Icarus 12 first in the path, when this machine has it
   if [[ -x /usr/bin/iverilog ]] && /usr/bin/iverilog -V 2>&1 | grep -q 'version 12'; then

@@ -4,12 +4,45 @@
 
 RESET_LANE_NETLIST ?= $(BUILD)/flow_lane/results/asap7/ucn_lane/base/1_2_yosys.v
 RESET_TOP_NETLIST  ?= $(BUILD)/flow_top/results/asap7/ucn_top/base/1_2_yosys.v
-SCAN_RESULTS       ?= $(BUILD)/flow_lane/results/asap7/ucn_lane/base
-SCAN_ODB           ?= $(SCAN_RESULTS)/3_3_place_gp.odb
-SCAN_CHAINS        ?= $(SCAN_RESULTS)/scan_chains.txt
-SCAN_NETLIST       := $(BUILD)/scan_shift/ucn_lane_stitched.v
 
-.PHONY: reset-sim reset-sim-netlist scan-sim checks-self-test
+CHECK_LANE_RESULTS ?= $(BUILD)/flow_lane/results/asap7/ucn_lane/base
+CHECK_TOP_RESULTS  ?= $(BUILD)/flow_top/results/asap7/ucn_top/base
+CHECK_MACROS       := $(sort $(wildcard macros/*.sv))
+
+# Newest first. Every stage from 3_1_place_gp_skip_io on holds the chains.
+CHECK_STAGES := 6_final 5_route 4_cts 3_place 3_3_place_gp 3_2_place_iop
+
+SCAN_OUT        ?= $(BUILD)/scan_shift
+SCAN_TOP_MARGIN ?= 8
+RESET_FINAL_OUT ?= $(BUILD)/reset_sim_final
+
+.PHONY: reset-sim reset-sim-netlist reset-sim-final scan-sim scan-sim-top checks-self-test
+
+# ============================================================================
+# Netlists from the flow databases
+# ============================================================================
+
+# write_netlist RESULTS OUTPUT writes the newest database in RESULTS as a
+# netlist and names the stage when it is not the final one. The stitched
+# design exists only as a database until the flow writes 6_final.v.
+define write_netlist
+	mkdir -p $(dir $(2))
+	@for stage in $(CHECK_STAGES); do \
+	  if [ -f $(1)/$$stage.odb ]; then break; fi; \
+	  stage=; \
+	done; \
+	if [ -z "$$stage" ]; then echo "no stitched database in $(1)"; exit 1; fi; \
+	if [ $$stage != 6_final ]; then echo "$(notdir $(2)) from $$stage.odb, no 6_final.odb yet"; fi; \
+	echo $$stage > $(2).stage; \
+	printf 'read_db %s\nwrite_verilog %s\n' $(1)/$$stage.odb $(2) > $(2).tcl; \
+	rm -f $(2); \
+	nice openroad -exit -no_init $(2).tcl > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }; \
+	test -s $(2)
+endef
+
+# ============================================================================
+# Four-state reset simulation
+# ============================================================================
 
 reset-sim:
 	BUILD=$(BUILD) scripts/reset_sim.sh rtl
@@ -17,14 +50,56 @@ reset-sim:
 reset-sim-netlist:
 	BUILD=$(BUILD) scripts/reset_sim.sh netlist $(RESET_LANE_NETLIST) $(RESET_TOP_NETLIST)
 
-# The stitched design exists only as a database, so its netlist is written
-# here first
+# The top netlist holds the lanes as instances, so the lane's own netlist
+# is compiled beside it
+reset-sim-final:
+	$(call write_netlist,$(CHECK_LANE_RESULTS),$(RESET_FINAL_OUT)/ucn_lane.v)
+	$(call write_netlist,$(CHECK_TOP_RESULTS),$(RESET_FINAL_OUT)/ucn_top.v)
+	BUILD=$(BUILD) RESET_SIM_OUT=$(RESET_FINAL_OUT) \
+	  scripts/reset_sim.sh netlist $(RESET_FINAL_OUT)/ucn_lane.v $(RESET_FINAL_OUT)/ucn_top.v
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
 scan-sim:
-	mkdir -p $(BUILD)/scan_shift
-	printf 'read_db %s\nwrite_verilog %s\n' $(SCAN_ODB) $(SCAN_NETLIST) >$(BUILD)/scan_shift/write_netlist.tcl
-	nice openroad -exit -no_init $(BUILD)/scan_shift/write_netlist.tcl >$(BUILD)/scan_shift/write_netlist.log 2>&1
-	BUILD=$(BUILD) python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call write_netlist,$(CHECK_LANE_RESULTS),$(SCAN_OUT)/lane/ucn_lane.v)
+	python3 scripts/scan_shift_sim.py $(SCAN_OUT)/lane/ucn_lane.v \
+	  --chains $(CHECK_LANE_RESULTS)/scan_chains.txt --out $(SCAN_OUT)/lane
+
+# Each lane copy's chains reach ports 8i to 8i+7 through the lane netlist.
+# cfg_clk is core_clk in shift, through the divider bypass.
+scan-sim-top:
+	$(call write_netlist,$(CHECK_LANE_RESULTS),$(SCAN_OUT)/top/ucn_lane.v)
+	$(call write_netlist,$(CHECK_TOP_RESULTS),$(SCAN_OUT)/top/ucn_top.v)
+	python3 scripts/scan_shift_sim.py $(SCAN_OUT)/top/ucn_top.v $(SCAN_OUT)/top/ucn_lane.v \
+	  --chains $(CHECK_TOP_RESULTS)/scan_chains.txt \
+	  --block ucn_lane=$(CHECK_LANE_RESULTS)/scan_chains.txt \
+	  --clock cfg_clk=core_clk $(addprefix --library ,$(CHECK_MACROS)) \
+	  --margin $(SCAN_TOP_MARGIN) --out $(SCAN_OUT)/top
+
+# ============================================================================
+# Checks on bad inputs
+# ============================================================================
+
+# Besides the scripts' own cases, a level without a stitched database, or
+# with one that OpenROAD cannot read, must stop the netlist step
+SELF_TEST_OUT := $(BUILD)/checks_self_test
 
 checks-self-test:
 	BUILD=$(BUILD) scripts/reset_sim.sh self-test
 	BUILD=$(BUILD) python3 scripts/scan_shift_sim.py --self-test
+
+	mkdir -p $(SELF_TEST_OUT)/empty $(SELF_TEST_OUT)/unreadable
+	if $(MAKE) --no-print-directory scan-sim CHECK_LANE_RESULTS=$(SELF_TEST_OUT)/empty \
+	  SCAN_OUT=$(SELF_TEST_OUT) > $(SELF_TEST_OUT)/no_database.log 2>&1; then \
+	  echo "checks-self-test: scan-sim passed without a database"; exit 1; fi
+	grep -q 'no stitched database' $(SELF_TEST_OUT)/no_database.log
+
+	echo "not a database" > $(SELF_TEST_OUT)/unreadable/6_final.odb
+	if $(MAKE) --no-print-directory scan-sim CHECK_LANE_RESULTS=$(SELF_TEST_OUT)/unreadable \
+	  SCAN_OUT=$(SELF_TEST_OUT) > $(SELF_TEST_OUT)/unreadable.log 2>&1; then \
+	  echo "checks-self-test: scan-sim passed on an unreadable database"; exit 1; fi
+	grep -q 'not an OpenDB' $(SELF_TEST_OUT)/unreadable.log
+
+	echo "CHECKS PASS (self-test)"

@@ -111,6 +111,11 @@ module ucn_reset_tb;
   int seed      = 1;
   int draw;
 
+  // est_valid rises at this time, by default before the resets so that the
+  // Gram engine is offered a beat in its first cycle out of reset. A
+  // negative value leaves it low.
+  int est_valid_ps = 1;
+
   // Clock phases in ps, drawn from the seed
   int core_phase;
   int adc_phase;
@@ -123,6 +128,7 @@ module ucn_reset_tb;
     void'($value$plusargs("rx_ps=%d", rx_ps));
     void'($value$plusargs("tx_ps=%d", tx_ps));
     void'($value$plusargs("run_ps=%d", run_ps));
+    void'($value$plusargs("est_valid_ps=%d", est_valid_ps));
     void'($value$plusargs("seed=%d", seed));
     draw = seed;
     void'($urandom(draw));
@@ -201,6 +207,15 @@ module ucn_reset_tb;
     rst_chain_tx_n = 1'b1;
   end
 
+  // Zero beats, never the last of a set
+  initial begin
+    #1ps;
+    if (est_valid_ps >= 0) begin
+      #(est_valid_ps * 1ps);
+      est_valid = 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Output check
   // ==========================================================================
@@ -211,6 +226,7 @@ module ucn_reset_tb;
 
   int samples = 0;
   int errors = 0;
+  int beats = 0;
   int first_unknown [PORTS];
 
   initial begin
@@ -284,13 +300,25 @@ module ucn_reset_tb;
     end
   end
 
+  // A held-low est_ready would pass the checks above, so beats must be taken
+  // once core reset is over
+  always @(posedge core_clk) begin
+    if (rst_core_n === 1'b1 && est_valid === 1'b1 && est_ready === 1'b1) begin
+      beats++;
+    end
+  end
+
   // ==========================================================================
   // End
   // ==========================================================================
 
   initial begin
     #(run_ps * 1ps);
-    $display("RESULT ports %0d samples %0d errors %0d", PORTS, samples, errors);
+    if (beats == 0) begin
+      $display("ERROR est_ready never high with est_valid high after core reset");
+      errors++;
+    end
+    $display("RESULT ports %0d samples %0d beats %0d errors %0d", PORTS, samples, beats, errors);
     for (int port = 0; port < PORTS; port++) begin
       if (first_unknown[port] >= 0) begin
         $display("UNKNOWN %s from %0d ps", port_name(port), first_unknown[port]);
