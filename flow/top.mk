@@ -13,11 +13,11 @@ endif
 # Hardened lane views
 # ============================================================================
 
-# The top places against an abstract of the lane database. An earlier
-# stage serves until the lane is routed, and each corner's Liberty is
+# The top is built on views of the routed lane. Each corner's Liberty is
 # written in a session of its own so that the fast view keeps its own
-# clock-to-output.
-LANE_ABSTRACT_SOURCE ?= 4_cts
+# clock-to-output. An earlier stage can stand in through
+# LANE_ABSTRACT_SOURCE, with estimated parasitics.
+LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_VIEW_WORK       := $(UCN_ROOT)/build/flow_top/lane_view
 LANE_VIEW            := $(LANE_VIEW_WORK)/results/asap7/ucn_lane/base
 LANE_VIEWS           := $(LANE_VIEW)/ucn_lane.lef $(LANE_VIEW)/ucn_lane_slow.lib $(LANE_VIEW)/ucn_lane_fast.lib \
@@ -36,14 +36,30 @@ LANE_VIEW_ORFS = nice taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory \
 # unchanged, which a stamp named by their hash records.
 LANE_VIEW_STAMP := $(LANE_VIEW_WORK)/views.$(LANE_HASH).$(LANE_ABSTRACT_SOURCE).stamp
 
+# ORFS has no rule for 6_final.odb itself. The routed lane is reached
+# through 6_final.def, which the final report writes with the database and
+# the SPEF. The finish target is avoided because it streams the GDS again on
+# every call, and the new file no longer matches the lane's sign-off run.
+LANE_SOURCE_TARGET := $(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_RESULTS)/6_final.def,$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb)
+LANE_VIEW_LOGS     := $(LANE_VIEW_WORK)/logs/asap7/ucn_lane/base
+
+# generate_abstract reads <source>.sdc from the view folder. That file only
+# sources the view constraints, which leave out the driving cell and build
+# the port budgets on the lane's own tree. The routed lane's SPEF must be
+# there too, or the views fall back to placement estimates.
 $(LANE_VIEW_STAMP): | lane-current
-	TMPDIR=/tmp $(LANE_ORFS) $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb
+	$(LANE_ORFS) $(LANE_SOURCE_TARGET)
 	rm -rf $(LANE_VIEW) $(LANE_VIEW_WORK)/views.*.stamp
-	mkdir -p $(LANE_VIEW)
-	cp $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(LANE_RESULTS)/*.sdc $(LANE_VIEW)/
+	mkdir -p $(LANE_VIEW) $(LANE_VIEW_LOGS)
+	cp $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb $(LANE_VIEW)/
+	test $(LANE_ABSTRACT_SOURCE) != 6_final || cp $(LANE_RESULTS)/6_final.spef $(LANE_VIEW)/
+	echo 'source $(UCN_ROOT)/constraints/ucn_lane/views.sdc' > $(LANE_VIEW)/$(LANE_ABSTRACT_SOURCE).sdc
 	$(LANE_VIEW_ORFS) CORNERS=slow do-generate_abstract
+	cp $(LANE_VIEW_LOGS)/generate_abstract.log $(LANE_VIEW_LOGS)/generate_abstract_slow.log
 	$(LANE_VIEW_ORFS) CORNERS=fast do-generate_abstract
+	cp $(LANE_VIEW_LOGS)/generate_abstract.log $(LANE_VIEW_LOGS)/generate_abstract_fast.log
 	$(LANE_VIEW_ORFS) CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' do-generate_abstract
+	cp $(LANE_VIEW_LOGS)/generate_abstract.log $(LANE_VIEW_LOGS)/generate_abstract_typical.log
 	touch $@
 
 $(LANE_VIEWS): $(LANE_VIEW_STAMP)
@@ -99,6 +115,17 @@ top-floorplan: top-synth
 .PHONY: top-place
 top-place: top-floorplan
 	$(TOP_ORFS) $(TOP_RESULTS)/3_3_place_gp.odb
+
+# Trunk and trees, routing, and the final database with its GDS
+.PHONY: top-cts top-route top-final
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) LANE_GDS=$(LANE_RESULTS)/6_final.gds finish
 
 # Placement picture
 .PHONY: top-image

@@ -44,12 +44,12 @@ modes     = ["func"]
 output_ns = [0.0, 0.5]
 
 # Scan ports carry no functional data, and in the functional mode they keep
-# 40% of the core_clk period
+# 10% of the core_clk period
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # In shift mode every port keeps its functional budget, and the scan ports
 # get 40% of the 10 ns shift period
@@ -104,6 +104,16 @@ reason = "every register write is a whole word at a word address"
 what   = "constant_output"
 names  = ["axi_bresp", "axi_rresp"]
 reason = "every access gets the OKAY response"
+
+# ----------------------------------------------------------------------------
+# Scan, inserted after synthesis
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own chains are stitched after global placement and the lanes' chains come with their layout, so the functional netlist is compared with scan_en held low"
 
 # ----------------------------------------------------------------------------
 # Macros

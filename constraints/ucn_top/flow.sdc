@@ -128,14 +128,20 @@ set_output_delay {*}$core_reference -max 500 [get_ports cfg_phase]
 set_output_delay {*}$core_reference -min 0   [get_ports cfg_phase]
 
 # Scan, south edge
-# Chain 8i+7 of each lane shifts on adc_clk, every other chain on core_clk
-set adc_chains {}
+# Chain 8i+7 of each lane shifts on adc_clk, every other lane chain on
+# core_clk. The top's own chains 64 to 75 and 76 (cfg_clk, which is core_clk
+# in shift) count from core_clk, 77 from adc_clk and 78 and 79 from the link
+# clocks.
+set scan_references [dict create 77 $adc_reference 78 $rx_reference 79 $tx_reference]
 for {set lane 0} {$lane < 8} {incr lane} {
-  lappend adc_chains [expr {8 * $lane + 7}]
+  dict set scan_references [expr {8 * $lane + 7}] $adc_reference
 }
-set scan_budget [expr {0.4 * $core_period}]
+# Scan data have no meaning outside shift, where each port keeps 40% of the
+# 10 ns period. In the functional mode the lane chains' ports reach the
+# lanes' first scan flops with no top register between, so they keep 10%.
+set scan_budget [expr {$shift ? 0.4 * $core_period : 0.1 * $core_period}]
 for {set chain 0} {$chain < 80} {incr chain} {
-  set reference [expr {$chain in $adc_chains ? $adc_reference : $core_reference}]
+  set reference [expr {[dict exists $scan_references $chain] ? [dict get $scan_references $chain] : $core_reference}]
   set_input_delay  {*}$reference -max $scan_budget [get_ports "scan_in\[$chain\]"]
   set_input_delay  {*}$reference -min 0            [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$reference -max $scan_budget [get_ports "scan_out\[$chain\]"]
@@ -146,15 +152,15 @@ for {set chain 0} {$chain < 80} {incr chain} {
 if {$::sdc_mode eq "flow"} {
   set test_inputs [get_ports {scan_en test_mode}]
   set primary_clocks {core_clk adc_clk chain_rx_clk chain_tx_clk}
-  foreach launch $primary_clocks {
-    set_input_delay -clock $launch -max 400 $test_inputs -add_delay
-    set_input_delay -clock $launch -min 0   $test_inputs -add_delay
+  foreach reference [list $core_reference $adc_reference $rx_reference $tx_reference] {
+    set_input_delay {*}$reference -max 400 $test_inputs -add_delay
+    set_input_delay {*}$reference -min 0   $test_inputs -add_delay
   }
   foreach launch $primary_clocks {
-    foreach capture $primary_clocks {
-      if {$launch ne $capture} {
-        # Each flop takes the test pins in its own clock, so the copies
-        # timed against the other clocks are cut
+    foreach capture [concat $primary_clocks cfg_clk] {
+      if {$launch ne $capture && "$launch $capture" ne "core_clk cfg_clk"} {
+        # Each flop takes the test pins in its own clock, cfg_clk flops in
+        # core_clk's, so the copies timed against the other clocks are cut
         set_false_path -from [get_clocks $launch] -through $test_inputs -to [get_clocks $capture]
       }
     }

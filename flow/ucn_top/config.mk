@@ -76,6 +76,9 @@ export MACRO_PLACEMENT_TCL = $(UCN_FLOW)/ucn_top/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
+# Width of the hand-placed root cluster, in um
+export TOP_ROOT_WIDTH = 8.64
+
 export PDN_TCL           = $(UCN_FLOW)/ucn_top/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -85,8 +88,41 @@ export MAX_ROUTING_LAYER = M7
 # ============================================================================
 
 export PRE_IO_PLACEMENT_TCL = $(UCN_FLOW)/ucn_top/pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(UCN_FLOW)/ucn_top/root_cluster.tcl
 export UCN_FLOW
 export POST_GLOBAL_PLACE_TCL = $(UCN_FLOW)/ucn_top/place_repair.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 export PLACE_DENSITY        = 0.60
+
+# The top's own chains follow the lanes' 64 on ports 64 to 79: twelve on
+# core_clk, then one each on cfg_clk, adc_clk and the two link clocks, as
+# the constraints assume.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UCN_FLOW)/common/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS             = core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk \
+                                       core_clk core_clk core_clk core_clk cfg_clk adc_clk chain_rx_clk chain_tx_clk
+export SCAN_PIN_EDGE                 = south
+
+# ============================================================================
+# Clock trunk and trees
+# ============================================================================
+
+export PRE_CTS_TCL            = $(UCN_FLOW)/ucn_top/trunk.tcl
+export POST_CTS_TCL           = $(UCN_FLOW)/ucn_top/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC
+export TRUNK_BUFFER           = BUFx16f_ASAP7_75t_R
+export TRUNK_SPACING          = 60
+export TRUNK_LANE_STUB        = 3.0
+export TRUNK_DELAY_BUFFER     = BUFx4_ASAP7_75t_R
+export TRUNK_DELAY_STEP       = 30
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+
+# The lane's layout is merged from its routed database. The kit's memories
+# have abstracts only.
+LANE_GDS ?= $(UCN_ROOT)/build/flow_lane/results/asap7/ucn_lane/base/6_final.gds
+export ADDITIONAL_GDS  = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fake.*

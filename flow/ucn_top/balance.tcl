@@ -1,0 +1,182 @@
+# ============================================================================
+# balance.tcl  Top registers balanced to the lanes' internal arrival
+# ============================================================================
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set delay_master [$db findMaster $::env(TRUNK_DELAY_BUFFER)]
+
+# ============================================================================
+# Lane internal latency
+# ============================================================================
+
+# The lane view carries the insertion delay of the lane's own tree as
+# min_clock_tree_path and max_clock_tree_path on its core_clk pin. The mean
+# of the rising values is the lane registers' arrival past the pin.
+proc lane_tree_latency {lib_file} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("core_clk")} $text]
+  if {$start < 0} {
+    set start [string first {pin(core_clk)} $text]
+  }
+  if {$start < 0} {
+    utl::error FLW 30 "Balance: no core_clk pin in $lib_file."
+  }
+  set end [string first {pin(} $text [expr {$start + 5}]]
+  set section [string range $text $start $end]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $type]
+    if {![regexp $pattern $section -> value]} {
+      utl::error FLW 31 "Balance: no $type rise value on core_clk in $lib_file."
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# ============================================================================
+# Arrivals
+# ============================================================================
+
+# Clock pins of the registers and macros behind a net, through buffers and
+# inverters
+proc clock_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        lappend leaves $iterm
+      }
+    }
+  }
+  return $leaves
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  set count 0
+  foreach iterm $iterms {
+    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# ============================================================================
+# Groups
+# ============================================================================
+
+# Delay buffers go between a trunk's source and its first buffer, so the
+# leaf tree below is unchanged. The eight lane branches form one group and
+# get the same number each, so they stay matched. The lanes' arrival is
+# taken at their registers, past the pin.
+proc insert_delay {first name count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
+  set input [$first findITerm A]
+  set source [$input getNet]
+  lassign [$first getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master "${name}_$index"]
+    set net [odb::dbNet_create $block "${name}_${index}_net"]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $net
+  }
+}
+
+set lane_latency [lane_tree_latency $::env(LANE_VIEW)/ucn_lane_slow.lib]
+set groups [dict create]
+set lane_heads {}
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ucn_lane" && [regexp {(\d+)$} [$inst getName] -> index]} {
+    lappend lane_pins [$inst findITerm core_clk]
+    set head [$block findInst trunk_lane${index}_1]
+    if {$head eq "NULL"} {
+      utl::error FLW 32 "Balance: trunk branch of lane $index not found."
+    }
+    lappend lane_heads $head
+  }
+}
+dict set groups lanes [list $lane_heads $lane_pins $lane_latency]
+foreach trunk {trunk_gram trunk_chain trunk_cfg trunk_ungated} {
+  set head [$block findInst ${trunk}_1]
+  if {$head eq "NULL"} {
+    utl::error FLW 32 "Balance: trunk $trunk not found."
+  }
+  dict set groups $trunk [list [list $head] [clock_leaves [[$head findITerm Y] getNet]] 0.0]
+}
+
+proc group_arrival {group} {
+  lassign $group heads pins offset
+  set mean [mean_arrival $pins]
+  if {$mean eq ""} {
+    utl::error FLW 33 "Balance: no timed clock pin in a group."
+  }
+  return [expr {$mean + $offset}]
+}
+
+# ============================================================================
+# Padding to the latest group
+# ============================================================================
+
+estimate_parasitics -placement
+set before [dict create]
+dict for {name group} $groups {
+  dict set before $name [group_arrival $group]
+}
+set target [tcl::mathfunc::max {*}[dict values $before]]
+puts [format "Balance: lane tree %.1f ps past the pin, target %.1f ps" $lane_latency $target]
+
+# Each round inserts what the shortfall calls for at the last measured
+# delay a buffer, rounded down, so no group passes the target.
+dict for {name group} $groups {
+  set arrival [dict get $before $name]
+  set step $::env(TRUNK_DELAY_STEP)
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set count [expr {int(floor(($target - $arrival) / $step))}]
+    if {$count <= 0} {
+      break
+    }
+    foreach head [lindex $group 0] {
+      insert_delay $head "[$head getName]_delay_$round" $count
+    }
+    incr added $count
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [group_arrival $group]
+    set step [expr {max(5.0, ($arrival - $previous) / $count)}]
+  }
+  puts [format "Balance: %-14s %4d clock pins, %6.1f ps to %6.1f ps with %d delay buffers a branch" $name \
+    [llength [lindex $group 1]] [dict get $before $name] $arrival $added]
+}
