@@ -71,6 +71,12 @@ export LAYER_PARASITICS_FILE = $(UCN_FLOW)/ucn_lane/parasitics.tcl
 # Die size comes from the synthesized area in the PRE hook. The sizing rule
 # is kept beside it.
 export PRE_FLOORPLAN_TCL  = $(UCN_FLOW)/ucn_lane/floorplan.tcl
+
+# The synthesis buffers are all removed at the floorplan, so that the
+# area that sizes the lane is the area that is placed. Without this the
+# floorplan's repair took out about 100 um2 of them and the lane started at
+# 55.6% against the 58% it was sized for.
+export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(UCN_FLOW)/common/scan_swap.tcl
 export LANE_UTILIZATION   = 58
 export LANE_ASPECT        = 1.724

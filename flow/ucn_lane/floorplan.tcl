@@ -8,7 +8,8 @@
 # the plan's height to width ratio (100 to 58), so eight lanes tile the top
 # as planned at whatever area synthesis gives.
 #
-#   logic area    A = synthesized area + flops x (SDFH - DFFHQN)
+#   logic area    A = synthesized area without buffers
+#                     + flops x (SDFH - DFFHQN)
 #   core area     A / 0.58
 #   core width    sqrt(core area / 1.724), to a multiple of 0.54 um
 #   core height   1.724 x core width, to an even number of 0.27 um rows
@@ -19,11 +20,15 @@ set utilization [expr {$::env(LANE_UTILIZATION) / 100.0}]
 set aspect $::env(LANE_ASPECT)
 set margin 0.54
 
-# Synthesized area
+# Synthesized area without the synthesis buffers, which the floorplan
+# stage removes (REMOVE_ABC_BUFFERS)
 set logic_area 0.0
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match BUFx* [$master getName]]} {
+    continue
+  }
   set logic_area [expr {$logic_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[string match DFFHQNx* [$master getName]]} {
     incr scan_flops

@@ -90,9 +90,9 @@ proc mean_arrival {iterms} {
 # ============================================================================
 
 # Delay buffers go between a trunk's source and its first buffer, so the
-# leaf tree below is unchanged. The eight lane branches form one group and
-# get the same number each, so they stay matched. The lanes' arrival is
-# taken at their registers, past the pin.
+# leaf tree below is unchanged. The eight lanes form one group, padded ahead
+# of their shared root buffer, so the branches stay matched. The lanes'
+# arrival is taken at their registers, past the pin.
 proc insert_delay {first name count} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
@@ -120,12 +120,11 @@ set lane_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ucn_lane" && [regexp {(\d+)$} [$inst getName] -> index]} {
     lappend lane_pins [$inst findITerm core_clk]
-    set head [$block findInst trunk_lane${index}_1]
-    if {$head eq "NULL"} {
-      utl::error FLW 32 "Balance: trunk branch of lane $index not found."
-    }
-    lappend lane_heads $head
   }
+}
+set lane_heads [$block findInst trunk_lane_root]
+if {$lane_heads eq "NULL"} {
+  utl::error FLW 32 "Balance: shared lane root buffer not found."
 }
 dict set groups lanes [list $lane_heads $lane_pins $lane_latency]
 foreach trunk {trunk_gram trunk_chain trunk_cfg trunk_ungated} {
@@ -180,3 +179,43 @@ dict for {name group} $groups {
   puts [format "Balance: %-14s %4d clock pins, %6.1f ps to %6.1f ps with %d delay buffers a branch" $name \
     [llength [lindex $group 1]] [dict get $before $name] $arrival $added]
 }
+
+# ============================================================================
+# Divider phase
+# ============================================================================
+
+# The divider sits at the root, ahead of the gates, and cfg_phase samples it
+# on the balanced tree, so that data path must be as late as the skew
+# between the two. It gets a delay line beside the divider. Hold repair
+# would otherwise have to build several hundred picoseconds of it alone.
+set phase_buffer [$block findInst divide_data_buffer]
+set phase_flop   ""
+set divider_flop ""
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match u_root_cluster/cfg_phase* $name]} {
+    set phase_flop $name
+  } elseif {[string match u_root_cluster/divide* $name] && [[$inst getMaster] isSequential]} {
+    set divider_flop $name
+  }
+}
+if {$phase_buffer eq "NULL" || $phase_flop eq "" || $divider_flop eq ""} {
+  utl::error FLW 34 "Balance: divider data buffer, divider or cfg_phase flop not found."
+}
+# The line grows until the hold check at cfg_phase passes at every corner,
+# in rounds sized by the last round's gain a buffer
+set step $::env(TRUNK_DELAY_STEP)
+set added 0
+estimate_parasitics -placement
+set before [get_property [get_pins $phase_flop/D] slack_min]
+set slack $before
+for {set round 0} {$round < 6 && $slack < $::env(HOLD_SLACK_MARGIN)} {incr round} {
+  set count [expr {max(1, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / $step)))}]
+  insert_delay $phase_buffer divide_data_delay_$round $count
+  incr added $count
+  estimate_parasitics -placement
+  set previous $slack
+  set slack [get_property [get_pins $phase_flop/D] slack_min]
+  set step [expr {max(5.0, ($slack - $previous) / $count)}]
+}
+puts [format "Balance: divider phase      hold %6.1f ps to %6.1f ps with %d delay buffers" $before $slack $added]

@@ -126,3 +126,9 @@ export TRUNK_DELAY_STEP       = 30
 LANE_GDS ?= $(UCN_ROOT)/build/flow_lane/results/asap7/ucn_lane/base/6_final.gds
 export ADDITIONAL_GDS  = $(LANE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
+
+# Repair after global routing put wire buffers on nets that cross the
+# lanes, where no row lies within the legalizer's reach (DPL-0036). Timing
+# is repaired after the tree, and what global routing changes is read at
+# sign-off.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -255,6 +255,19 @@ if {[llength $root_sinks] != 12} {
 }
 set root_net [trunk_route trunk_feed $port_net $root_sinks [list $port_x $port_y $port_x $root_y $root_x $root_y]]
 
+# The eight lane gates share one buffer of their own at the root. The delay
+# that balances the lanes to the other groups goes there, ahead of the
+# gates, so that the part of each branch that is not shared stays short and
+# its derate small.
+set lane_root [trunk_buffer trunk_lane_root $root_net $root_x $root_y]
+dict for {index gate} $gates {
+  if {$index < 8} {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $lane_root
+  }
+}
+
 # ============================================================================
 # Lane branches
 # ============================================================================
