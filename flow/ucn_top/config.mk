@@ -93,7 +93,9 @@ export UCN_FLOW
 export POST_GLOBAL_PLACE_TCL = $(UCN_FLOW)/ucn_top/place_repair.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
-export PLACE_DENSITY        = 0.60
+# At 0.60 the placement without pins diverged (GPL-0305) once the lanes
+# shrank to their 59% outline. 0.55 diverged as well, 0.65 converged.
+export PLACE_DENSITY        = 0.65
 
 # The top's own chains follow the lanes' 64 on ports 64 to 79: twelve on
 # core_clk, then one each on cfg_clk, adc_clk and the two link clocks, as
