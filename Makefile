@@ -42,6 +42,15 @@ ci:
 	scripts/ci.sh
 
 # ----------------------------------------------------------------------------
+# Routed pictures for runs/, from the flow's final reports at half size
+# ----------------------------------------------------------------------------
+
+.PHONY: pictures
+pictures:
+	convert $(BUILD)/flow_lane/reports/asap7/ucn_lane/base/final_all.webp.png -resize 50% -colors 256 runs/lane_route.png
+	convert $(BUILD)/flow_top/reports/asap7/ucn_top/base/final_all.webp.png -resize 50% -colors 256 runs/top_route.png
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -233,3 +233,42 @@ ORFS's ``finish`` target streams the GDS again with a new date in its
 header, so ``make lane-final`` after a sign-off run leaves a GDS whose hash
 differs from the one the run recorded. The view rule reaches the routed
 lane through ``6_final.def`` for that reason.
+
+Run lane_route_4: lane sized on its placed area
+===============================================
+
+The floorplan check in CI failed on the lane of ``lane_route_3``::
+
+    FAIL  utilization            55.6% logic, 56.2% with taps, core 55.62 x 96.12 um (58 +/- 2%)
+
+The floorplan hook sized the core from the synthesized area, which still
+held the synthesis buffers. The floorplan stage's repair took out about
+100 um2 of them, so the lane started 2.4 points under the 58% of the
+specification. The hook now counts the area without buffers, and the
+floorplan stage removes all of them (``REMOVE_ABC_BUFFERS``), so the area
+that sizes the lane is the area that is placed. The check then passed at
+59.3% (core 54.00 x 92.88 um). The lane was rebuilt with ``make lane-final
+FLOW_CPUS=0-3 FLOW_CORES=4`` (commit 9368de8) and signed off again::
+
+    SIGNOFF PASS ucn_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The results are given in the following table, beside ``lane_route_3``.
+
+==============================  ======================  ======================
+Figure                          lane_route_3            lane_route_4
+==============================  ======================  ======================
+Core (um)                       55.62 x 96.12           54.00 x 92.88
+Utilization at placement        55.6%                   59.3%
+Placed instances, final         20,969                  20,932
+Utilization, final              58.1%                   61.9%
+Flow setup / hold               +103.7 ps / +7.9 ps     +93.0 ps / +8.9 ps
+Sign-off setup at SS            +129.6 ps               +104.5 ps
+Sign-off hold at FF             +7.9 ps                 +8.5 ps
+DRC after routing               0                       0
+Wire length                     83,990 um               87,631 um
+Power (workload)                2.37 mW                 2.39 mW
+Verdict                         FAIL (stale pending)    PASS
+==============================  ======================  ======================
+
+The views in ``build/flow_top/lane_view`` were written from this lane, and
+the top was built on them from commit 9368de8 on.

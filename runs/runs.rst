@@ -26,6 +26,11 @@ top_place_2     top    global placement       -1512.2    -2,013,571    n/a      
 top_place_3     top    global placement       -43.8      see record    n/a          n/a       n/a    52,502 cells, 87,879 um2    00b2001
 top_place_4     top    global placement       -91.4      -5,860        n/a          n/a       n/a    die 374.98 x 234.36 um      6bcd2d2
 top_place_5     top    placement + repair     -36.9      -1,624        n/a          n/a       n/a    die 374.98 x 234.36 um      284b2da
+lane_route_3    lane   GDS, sign-off run      +129.6     0             +7.9         0         0      20,969 cells, 58.1%         0696766
+lane_route_4    lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      20,932 cells, 61.9%         9368de8
+top_cts_1       top    trunk and trees        n/a        n/a           n/a          n/a       n/a    lane pins at 372 ps         7e616fd
+top_cts_2       top    trunk and trees        -163.9     see record    n/a          n/a       n/a    groups at 706 to 729 ps     7e616fd
+top_cts_3       top    trunk, tree, repair    n/a        n/a           -539.5       n/a       n/a    5,458 hold endpoints        7e616fd
 ==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
 
 The top's figures from ``top_place_3`` on are read in the func mode with

@@ -105,6 +105,16 @@ what   = "constant_output"
 names  = ["axi_bresp", "axi_rresp"]
 reason = "every access gets the OKAY response"
 
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register or tap word is wider than 24 bits"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_rdata[25]", "axi_rdata[27]", "axi_rdata[29]", "axi_rdata[31]"]
+reason = "above bit 23 only the ID register reads back data, and its value 0x55 there has these bits low"
+
 # ----------------------------------------------------------------------------
 # Scan, inserted after synthesis
 # ----------------------------------------------------------------------------
@@ -114,6 +124,61 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's own chains are stitched after global placement and the lanes' chains come with their layout, so the functional netlist is compared with scan_en held low"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_chain_path.u_link_rx.u_write_pointer.gray", "u_chain_path.u_link_rx.u_retire_pointer.gray",
+          "u_chain_path.u_link_tx.u_ps_write_pointer.gray", "u_chain_path.u_link_tx.u_ps_read_pointer.gray",
+          "u_chain_path.u_link_tx.u_gram_write_pointer.gray", "u_chain_path.u_link_tx.u_gram_read_pointer.gray"]
+reason = "Gray-coded link buffer pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_chain_path.u_link_rx.drop_toggle", "u_slot_writer.busy", "u_slot_writer.marker", "u_slot_writer.marker_error"]
+reason = "single-bit toggles and levels that hold for several cycles of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_schedule.window"]
+reason = "uplink window level into adc_clk, held for the whole slot"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.slot_samples", "u_schedule.lane_enable"]
+to     = ["u_slot_writer.slot_length", "u_slot_writer.slot_lanes"]
+reason = "quasi-static settings, changed only with the window closed and taken when the synchronized window rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_chain_path.u_link_rx.tag"]
+to     = ["u_chain_path.u_link_rx.read_tag"]
+reason = "framing tags written with their word and read only after the synchronized write pointer shows it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_chain_path.u_link_tx.gram_tag", "u_chain_path.u_link_tx.ps_first"]
+to     = ["u_chain_path.u_link_tx.send_ctl"]
+reason = "transmit tags written with their word and read only after the synchronized write pointer shows it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_adc_n", "rst_chain_rx_n", "rst_chain_tx_n"]
+reason = "each raw reset is synchronized in its own domain and in the other side of each crossing it clears"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+to     = ["u_root_cluster.divide"]
+reason = "the divider flop alone is reset asynchronously, so that cfg_clk runs while the register unit is held in reset; its release is bounded to 2 ns and it starts on the first core_clk edge after it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+reason = "rst_core_n is synchronized into core_clk, cfg_clk and the other side of each crossing"
 
 # ----------------------------------------------------------------------------
 # Macros

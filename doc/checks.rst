@@ -1,0 +1,859 @@
+.. ============================================================================
+.. checks.rst  Project checks beyond the sign-off command
+.. ============================================================================
+
+=============================
+Niccolite-UCN project checks
+=============================
+
+1. Design
+=========
+
+The sign-off command judges each level of Niccolite-UCN alone. The top is
+timed with its eight lane copies (``u_lane0`` to ``u_lane7``) as Liberty
+abstracts, and neither level is simulated in scan shift or from an unknown
+start state. The project's checks described here cover what that leaves
+out. They read the final databases of both levels, and ``make signoff`` runs
+them after the sign-off runs of the lane and the top, followed by their
+self-tests.
+
+A check that cannot run must fail. A missing input, a missing tool, a tool
+error, a log line that does not parse and a run past its time limit each end
+a check with a failure. Each check has a self-test that feeds it bad inputs,
+and the self-test passes only when each bad input fails for its stated
+reason. Databases are copied, or written out as netlists, before they are
+read, because a flow run can rewrite them meanwhile.
+
+The checks are run by the make targets in the following table. Times for
+the top were measured before it was routed and will grow on the routed
+database.
+
+=======================  ===================================================  ============  ======================
+Target                   Runs                                                 Cores         Time
+=======================  ===================================================  ============  ======================
+``scan-sim``             Shift simulation of the lane                         1             14 s
+``scan-sim-top``         Shift simulation of the top, lane copies included    1             about 4 min, 3.4 GB
+``reset-sim``            Four-state reset simulation of the RTL               1             5 s
+``reset-sim-netlist``    The same on the synthesized netlists                 1
+``reset-sim-final``      The same on the newest stitched databases            1             about 3 min, 3.3 GB
+``checks-self-test``     Bad inputs of the scan and reset checks              1             6 s
+``flat-timing``          Flat timing of the routed top, four runs             1 (core 14)
+``flat-lane``            The lane alone, as reference for the lane paths      1 (core 14)
+``flat-timing-early``    Flat timing of a placed or clock-tree top            1 (core 14)   5 to 6 min a run
+``flat-self-test``       Bad inputs of the flat timing                        1 (core 14)   2 min
+``clock-reports``        Lane design report, then four clock reports          2 (12, 13)
+``design-reports``       Design reports of the lane and the top               2 (12, 13)
+``reports-self-test``    Bad inputs of the clock and design reports           2 (12, 13)
+=======================  ===================================================  ============  ======================
+
+2. Scan and reset
+=================
+
+2.1 Scan structure
+------------------
+
+Every functional flop of both levels is an SDFH scan flop, except the
+synchronizer stages, the divider flop and the reset synchronizers, which
+stay plain flops. The chains are stitched after global placement in
+placement order. Each chain lies in one clock domain on the balanced tree,
+so no lockup latches are used, and holds at most 500 flops. The stitcher
+writes the chain listing ``scan_chains.txt`` beside the databases of its
+level, with the ports, clock, flop count and inversions of each chain.
+
+The lane has eight chains on its own scan ports, as the following table
+shows.
+
+=======  ===================================  ===========================
+Chains   Ports                                Clock in shift
+=======  ===================================  ===========================
+0 to 6   ``scan_in[k]``, ``scan_out[k]``      core_clk (lane pin)
+7        ``scan_in[7]``, ``scan_out[7]``      adc_clk
+=======  ===================================  ===========================
+
+At the top, chain k of lane copy ``u_laneN`` reaches the top ports
+``scan_in[8N+k]`` and ``scan_out[8N+k]`` through buffers only. The top's
+sixteen chains of its own logic use ports 64 to 79. The chains of the top
+are listed in the following table.
+
+=============  =====================================================================
+Chains         Clock in shift
+=============  =====================================================================
+0 to 63        core_clk through lane N's regional gate (k = 0 to 6), adc_clk (k = 7)
+64 to 75       core_clk
+76             cfg_clk, which is core_clk through the divider bypass
+77             adc_clk
+78             chain_rx_clk
+79             chain_tx_clk
+=============  =====================================================================
+
+2.2 Scan shift simulation
+-------------------------
+
+The netlist of each level is written from its newest stitched database,
+taken in the order ``6_final``, ``5_route``, ``4_cts``, ``3_place``,
+``3_3_place_gp`` and ``3_2_place_iop``. The run names the stage it used
+when no ``6_final.odb`` exists. The top netlist holds the lanes as instances
+of ``ucn_lane``, so the lane netlist and the macro models are compiled
+beside it and the simulation is flat. LVT and SLVT cells are simulated with
+their RVT models, which have the same function. Icarus Verilog 13 or later
+is required, because version 12 leaves the delayed signals of the kit's flop
+and clock gate models undriven.
+
+The testbench holds ``test_mode`` and ``scan_en`` at 1, releases the resets
+and ties the other inputs to 0. Each clock is pulsed alone with a 10 ns
+period, so a chain stitched on the wrong clock does not shift. Each chain is
+loaded from its own 16-bit LFSR stream. From the cycle in which a chain is
+full, the state of each listed flop and the value at its ``scan_out`` are
+compared with the stream in each cycle, taking account of the inversions
+in the listing. The lane shifts 32 cycles beyond its longest chain and the
+top 8 cycles (``SCAN_TOP_MARGIN``), to keep the top run short. The
+simulation has a limit of 1800 s.
+
+A run passes only when all conditions in the following table hold. Any
+other outcome is a failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Condition
+     - Failure when
+   * - Listing
+     - A line does not parse, a position is out of order, or a chain's flop
+       count differs from its chain line
+   * - Ports and clocks
+     - A chain's ``scan_in``, ``scan_out`` or clock is not a port of the
+       netlist, or a ``scan_out`` bit ends no chain
+   * - Flops
+     - A listed flop is not a scan flop, a flop is in two chains, a scan flop
+       is in no chain, or a hardened block holding scan flops has no listing
+   * - Lane copies
+     - Chain k of ``u_laneN`` does not reach ``scan_in[8N+k]`` and
+       ``scan_out[8N+k]`` through buffers and inverters, or its clock pin is
+       not reached from a port through buffers and clock gates
+   * - Synchronizers
+     - A chain ends on the first stage of a synchronizer (section 2.3)
+   * - Shift
+     - A compared bit is X or differs from the stream
+   * - Run
+     - The simulator is missing or older than version 13, the compile fails,
+       the simulation stops or passes its time limit, or the count of
+       compared bits differs from the expected count
+
+2.3 Synchronizer rule
+---------------------
+
+A chain must not end on the first stage of a synchronizer, because the
+``scan_out`` port would then carry a flop that samples another clock domain
+in functional mode. A flop is taken as a first stage when a level of its
+instance name begins with ``meta`` (the data synchronizer's first register),
+or when its D input is driven through buffers and inverters only by a flop
+clocked from another clock port. Clocks are traced back through the clock
+tree, the regional gates, the divider and the cfg_clk mux, so cfg_clk flops
+count as core_clk. When the clock of a chain's last flop or of its source
+cannot be traced, the check fails. A first stage inside a chain is reported
+but does not fail.
+
+2.4 Four-state reset simulation
+-------------------------------
+
+A short Icarus simulation starts all flops and memories at X and asserts the
+four resets at their minimum lengths, which are given in the following
+table. The lane bench drives the lane's synchronized resets directly, for as
+many cycles as a 64 ns ``rst_core_n`` gives at the lane.
+
+======================================  =============================
+Reset                                   Asserted for
+======================================  =============================
+``rst_core_n``                          64 ns
+``rst_adc_n``                           100 ns
+``rst_chain_rx_n``, ``rst_chain_tx_n``  50 ns
+Lane ``core_rst``, ``adc_rst``          64 core_clk, 9 adc_clk cycles
+======================================  =============================
+
+The top runs for 2 us and the lane for 1 us. Each run is repeated with three
+seeds (``RESET_SIM_SEEDS``), each of which draws other clock phases, and has
+a limit of 600 s (``RESET_SIM_TIMEOUT``). The simulation runs on the RTL, on
+the synthesized netlists and on the newest stitched databases, where the top
+netlist runs with the lane netlist beside it.
+
+At the top, each control output is sampled once a nanosecond from 20 ns on,
+when each clock has had two edges with its reset asserted. The lane is
+sampled in the same way from the third core_clk edge of its reset. No
+sampled output may be X, and a handshake must also be 0 while the reset
+behind it is asserted. The checked outputs are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 64 26
+
+   * - Level
+     - Output
+     - Also 0 while asserted
+   * - Top
+     - ``est_ready``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
+       ``axi_arready``, ``axi_rvalid``
+     - ``rst_core_n``
+   * - Top
+     - ``link_tx_ctl`` (bit 0, valid)
+     - ``rst_core_n`` or ``rst_chain_tx_n``
+   * - Top
+     - ``cfg_phase``, ``axi_bresp``, ``axi_rresp``
+     -
+   * - Lane
+     - ``sample_ready``, ``lane_valid``, ``lane_first``
+     - ``core_rst``
+
+``est_valid`` is high from the start, so the Gram engine is offered a beat
+in its first cycle out of reset, and at least one beat must be taken after
+core reset. A held-low ``est_ready`` would otherwise pass. The data outputs
+(``link_tx_data``, ``axi_rdata``, ``lane_sum``) are read only with their
+valid signals and are not checked, and ``scan_out`` is read only in shift.
+
+A run passes only when the simulator ends normally, the log holds a
+``RESULT`` line with samples taken and no errors, no ``ERROR`` line and the
+line ``RESET PASS``.
+
+Note that the top simulation cannot fail on a shortened reset. Each reset is
+asserted asynchronously into each synchronizer it reaches and also clears
+the other side of each crossing, so even a 1 ns pulse gives each domain two
+clock edges of synchronized reset. A 1 ns pulse of ``rst_core_n`` alone, or
+of all four resets together, passes on the RTL. The minimum lengths rest on
+the gate wake-up and the handshakes, which a four-state simulation does not
+measure (the design specification, section 7.3). The lane bench does fail
+when its resets are shortened.
+
+2.5 Bad inputs
+--------------
+
+The scan shift simulation is run by ``make checks-self-test`` on the small
+netlists in ``tests/cases/scan_small`` and ``tests/cases/scan_hierarchy``.
+The cases ``good``, ``sync_inside`` and ``hierarchy`` must pass. The other
+cases must fail with the text given in the following table.
+
+=============================  ==================================================
+Case                           Expected failure line contains
+=============================  ==================================================
+``broken_chain``               ``bits differ``
+``wrong_polarity``             ``bits differ``
+``wrong_order``                ``bits differ``
+``wrong_clock``                ``bits differ``
+``missing_chain``              ``scan_out[1] ends no chain``
+``unparsed_line``              ``expected 0 or 1``
+``missing_chain_file``         ``No such file``
+``sync_end_named``             ``named as a synchronizer``
+``sync_end_traced``            ``D from u_core/count[3]``
+``sync_end_unknown_clock``     ``clock of u_adc/capture[0] or of its source``
+``hierarchy_crossed_ports``    ``ends at scan_out[3], expected scan_out[2]``
+``hierarchy_gate_closed``      ``bits differ``
+``hierarchy_no_alias``         ``clock cfg_clk is not a scalar input``
+``hierarchy_block_sync_end``   ``ends on synchronizer first stage u_block0/``
+``hierarchy_no_block_chains``  ``which has no chain file``
+``time_limit``                 ``simulation ran past 0 s``
+``missing_simulator``          ``iverilog not found``
+=============================  ==================================================
+
+The netlist step of ``make scan-sim`` is also run on two bad folders, which
+are given in the following table.
+
+=============================  ==================================================
+Case                           Expected failure line contains
+=============================  ==================================================
+No database in the folder      ``no stitched database``
+Text file as ``6_final.odb``   ``not an OpenDB``
+=============================  ==================================================
+
+The reset simulation must fail on each case in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Case
+     - Expected failure line
+   * - ``rst_core_n`` never asserted (``+core_ps=0``)
+     - ``ERROR ... est_ready is 0000x``
+   * - Lane resets of 2 core_clk and 1 adc_clk cycle
+     - ``ERROR ... sample_ready is x``
+   * - Log cut before its result
+     - ``no RESULT line``
+   * - Icarus missing from the path
+     - ``iverilog not found``
+   * - Gram engine with ``est_ready`` held low
+     - ``ERROR est_ready never high with est_valid high after core reset``
+   * - Lane netlist with an unreset ``sample_ready`` flop
+       (``tests/reset/ucn_lane_unreset.v``)
+     - ``ERROR ... sample_ready is x``
+   * - Top netlist that does not exist
+     - ``netlist ... absent_top.v not found``
+   * - Icarus 12 first in the path, where the machine has it
+     - ``iverilog 12 found, 13 or later needed``
+
+2.6 Limitations
+---------------
+
+The shift simulation uses zero-delay cell models, so hold on the scan paths
+is left to static timing in the shift mode. When the synchronizer rule looks
+for first stages at the top, a top flop whose D comes from a lane output is
+not traced into the lane. Every lane output is registered on core_clk and
+read on core_clk at the top, so no crossing is missed today. The copy number
+N of a lane is read from the end of its instance name.
+
+2.7 Results
+-----------
+
+The results for the lane as routed at commit 9368de8 (run ``lane_route_4``)
+are given in the following table.
+
+==========================  ==================================================  ======  ======
+Check                       Result                                              Time    Memory
+==========================  ==================================================  ======  ======
+``make scan-sim``           8 chains, 2,888 flops, longest 385 (chain 7 199),   12 s    0.4 GB
+                            97,878 bits compared
+Synchronizer rule           8 first stages, all plain flops, found by name
+                            and by structure
+``make reset-sim-final``    3 seeds, 0 errors
+==========================  ==================================================  ======  ======
+
+Results for the top are produced by ``make scan-sim-top`` and
+``make reset-sim-final`` and kept in the record of the sign-off run that
+made them under ``runs/``.
+
+3. Flat timing of the top
+=========================
+
+3.1 Runs
+--------
+
+A flat run reads the final netlists of the top and of the lane together in
+one OpenSTA process, with the top's SPEF and the lane's SPEF read once for
+each copy. The lanes' registers and clock trees are then timed behind the
+top's trunk, which sign-off at the top does not do. One run covers one
+corner and one mode, and the four runs are SS and FF, each in ``func``
+and ``shift``. The slow corner reads the SS Liberty of all three flavours
+(RVT, LVT, SLVT) and the fast corner the FF Liberty. The four kit macros
+have a typical view only, which the mode SDC derates by 10%, so figures that
+involve a macro are estimates.
+
+The script takes its inputs from the environment, as listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Variable
+     - Meaning
+     - Default
+   * - ``TOP_NETLIST``
+     - Final netlist of the top, with ``ucn_lane`` instances and no lane
+       module
+     - required
+   * - ``TOP_SPEF``
+     - SPEF of the top at the run's corner
+     - required
+   * - ``LANE_NETLIST``
+     - Final netlist of the lane, defining ``ucn_lane``
+     - required
+   * - ``LANE_SPEF``
+     - SPEF of the lane at the run's corner, read for each copy
+     - required
+   * - ``CORNER``, ``MODE``
+     - ``SS`` or ``FF``, ``func`` or ``shift``
+     - required
+   * - ``FLOW_HOME``
+     - ORFS flow folder, for the platform Liberty
+     - required
+   * - ``SDC``
+     - Mode constraints
+     - ``constraints/ucn_top/MODE.sdc``
+   * - ``LANES``
+     - Lane instances, or ``none`` for a level without lanes
+     - ``u_lane0`` to ``u_lane7``
+   * - ``TOP_DESIGN``
+     - Top module
+     - ``ucn_top``
+   * - ``EXTRA_SDC``
+     - Constraints read after the mode SDC, for the bad inputs
+     - none
+   * - ``FLAT_TIMEOUT``
+     - Time limit of one run
+     - 1800 s
+   * - ``FLAT_CPUS``
+     - Core the run is pinned to
+     - 14
+
+The kit has one set of extraction rules, so both corners read the same SPEF.
+The make fragment keeps a variable for each corner's file
+(``FLAT_TOP_SPEF_SS``, ``FLAT_TOP_SPEF_FF``, ``FLAT_LANE_SPEF_SS``,
+``FLAT_LANE_SPEF_FF``), so that corner extraction can be passed in later.
+
+3.2 Parasitics and constraints
+------------------------------
+
+The top SPEF is read first and each lane SPEF after it with
+``read_spef -path``. OpenSTA joins a lane's port net to the top's part of
+the same net when that part already exists, while a top file read afterwards
+replaces the whole net and drops the lane's part. The order was confirmed on
+a test net, where reading the lane first lost the lane's output wire.
+
+The mode SDC is read with ``::clock_tree_built`` set, so that its port
+budgets count from the mean register arrival of the flat design, lanes
+included. The SDC sets port loads after the parasitics are read, and
+OpenSTA ignores such a load until the SPEF is read again, so all SPEFs are
+read a second time in the same order.
+
+Two additions follow the SDC:
+
+* The lane's sample FIFO crossings are applied to each lane copy, because
+  the top's constraints do not reach inside a lane. The Gray pointers into
+  their synchronizers and the entries into core_clk are bounded to 1000 ps
+  without clock latency and cut for hold. A new exception in the lane SDC
+  must be added to the script as well.
+* In ``shift``, the ``test_mode`` case is moved from the port to the select
+  inputs of the cfg_clk mux (``u_root_cluster/u_cfg_mux/u_mux``, A2 at 1
+  and B2 at 0). OpenSTA passes no rising edge through an ICG whose SE pin
+  is held at 1, so the case at the port would leave every gated register,
+  the lanes included, without a clock.
+
+3.3 Path classes
+----------------
+
+Slack is reported for three classes of path, each from its own query, so
+that one class cannot hide another at a shared endpoint. The classes are
+given in the following table.
+
+============  ==============================================================
+Class         Paths
+============  ==============================================================
+``lane``      From a cell of one lane to a cell of the same lane, one query
+              for each lane
+``boundary``  Through any pin of a lane instance
+``top``       From a top cell or input port to a top cell or output port
+============  ==============================================================
+
+For each class the worst path to each endpoint is taken. The class figures
+are the worst slack with its start and end, the total negative slack over
+the endpoints and the number of failing endpoints. A fourth query without
+filters gives the worst slack of the block, which must equal the worst of
+the three classes. A difference of more than 0.05 ps fails the run,
+because some path would then lie in no class.
+
+3.4 Insertion delay and skew
+----------------------------
+
+Clock arrivals are the late arrival of the rising edge
+(``arrival_max_rise``) at the clock pin of each core_clk register, with the
+SDC's 5% derate. Registers behind the cfg_clk mux also see core_clk and are
+left out, as are the memories. Skew is the spread of these arrivals inside
+each lane, among the top's registers and across the whole block.
+
+3.5 Log lines and limits
+------------------------
+
+Each line of the run log has one of the forms in the following table.
+
+==============================================  ====================================================
+Form                                            Meaning
+==============================================  ====================================================
+``FIGURE name value unit``                      A measured figure
+``PASS name value ps limit <= x``               A figure within its limit (or ``>=``)
+``FAIL name value ps limit <= x``               A figure beyond its limit
+``FAIL name reason``                            A check that could not be made
+``PATH name start -> end``                      Start and end of the worst path of a class
+``INFO text``                                   Inputs, counts and elapsed time
+``REPORT flat PASS``, ``REPORT flat FAIL (n)``  Last line of the run
+==============================================  ====================================================
+
+OpenSTA warnings 1212 (the kit's Liberty) and 1010 (no common period between
+the asynchronous clocks, whose crossings the constraints bound) are the only
+tool lines accepted. Figure names end in the mode and corner (``_func_ss``).
+The figures and their limits are given in the following table.
+
+===========================================================  =========  ===========
+Figure                                                       Unit       Limit
+===========================================================  =========  ===========
+``flat_setup_slack_CLASS``, ``flat_hold_slack_CLASS``        ps         at least 0
+``flat_setup_tns_CLASS``, ``flat_hold_tns_CLASS``            ps
+``flat_setup_failing_CLASS``, ``flat_hold_failing_CLASS``    endpoints
+``flat_setup_slack``, ``flat_hold_slack`` (block)            ps
+``flat_core_insertion_min``, ``flat_core_insertion_mean``    ps
+``flat_core_insertion_max``                                  ps         at most 595
+``flat_core_skew_u_laneN``, ``flat_core_skew_top``           ps         at most 80
+``flat_core_skew_block``                                     ps         at most 100
+``flat_unannotated_drivers``, ``flat_partial_drivers``       drivers    0
+===========================================================  =========  ===========
+
+A flat run passes only when sta exits normally, each log line has one of the
+forms above, each required line is present, no line starts with ``FAIL`` and
+the last line is ``REPORT flat PASS``. The following also end a run with
+a failure:
+
+* A variable that is not set, a file that does not exist, a SPEF whose
+  header names another design, or a Liberty file of the corner that is not
+  found.
+* A lane instance that is missing, is another cell or is left a black box
+  by the link, or a time unit other than 1 ps.
+* A driver with a load but without parasitics or with partial parasitics,
+  or a line of the annotation report that cannot be read.
+* A class with no timed path, a core_clk register with no arrival, or a
+  partition with no core_clk register.
+* A time-out, or a Tcl or tool error.
+
+3.6 Before the top is routed
+----------------------------
+
+``make flat-timing-early`` makes the four runs on a placed or clock-tree
+database of the top (``FLAT_EARLY_ODB``, by default ``4_cts.odb``) against
+the routed lane. OpenROAD writes the top's netlist and SPEF with
+``estimate_parasitics -placement``, without the tap cells. The lane's
+Liberty view is left out of that step, because its pin capacitance would go
+into the top's estimated wires and then count again at the lane's input
+pins.
+
+Before the top has its clock tree, its clock nets, those that feed the
+lanes' ``core_clk`` and ``adc_clk`` pins included, are single estimated
+wires. The top and boundary classes and the block clock figures are then
+not meaningful and will fail. Only the lane class, which rests on each
+lane's routed tree, is compared with the lane alone at that stage.
+
+3.7 Bad inputs
+--------------
+
+``make flat-self-test`` first makes a clean run of the lane alone, which
+must pass. Each case in the following table must then fail with the line
+given. The cases run on the lane alone unless they need the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Case
+     - Input
+     - Expected failure line
+   * - ``spef_design``
+     - Top SPEF of another design (``ucn_registers``)
+     - ``FAIL spef_design``
+   * - ``spef_nets``
+     - SPEF naming ``ucn_lane`` but holding none of its nets
+     - ``FAIL annotation``
+   * - ``lane_spef_design``
+     - Lane SPEF of another design, read by path
+     - ``FAIL spef_design ... lane parasitics``
+   * - ``missing_lane``
+     - Lane netlist path that does not exist
+     - ``FAIL inputs LANE_NETLIST does not exist``
+   * - ``lane_module``
+     - Lane netlist that defines no ``ucn_lane``
+     - ``FAIL link``
+   * - ``lane_instance``
+     - Lane instance ``u_lane1``, which the top netlist does not hold
+     - ``FAIL link no instance u_lane1``
+   * - ``no_liberty``
+     - ``FLOW_HOME`` without the platform Liberty
+     - ``FAIL inputs no single AO RVT SS Liberty``
+   * - ``late_leaf``
+     - One core_clk leaf buffer derated by 4, about 120 ps late
+     - ``FAIL flat_core_skew_top``, ``FAIL flat_core_skew_block``
+   * - ``late_source``
+     - 400 ps of core_clk source latency
+     - ``FAIL flat_core_insertion_max``
+   * - ``tight_clock``
+     - 9000 ps setup and 500 ps hold uncertainty
+     - ``FAIL flat_setup_slack_top``, ``FAIL flat_hold_slack_top``
+   * - ``time_out``
+     - A limit of 5 s
+     - ``FAIL flat_run time-out``
+   * - ``short``
+     - Log of the clean run cut after 12 lines
+     - ``FAIL flat_log missing``
+   * - ``stray``
+     - Log of the clean run with an ``Error:`` line added
+     - ``FAIL flat_log unparsed line 11: Error``
+
+No input has been found that reaches the following checks, so they have not
+been seen to fail: the block's worst path lying in no class, a class with no
+timed path, a core_clk register without an arrival, a partition without a
+core_clk register, an unreadable annotation report, a lane instance of
+another cell and a time unit other than 1 ps.
+
+3.8 Limitations
+---------------
+
+Both corners read one extraction, since the kit has one set of rules. The
+port budgets count from the mean arrival of all registers, the lanes'
+included, while sign-off at the top counts only the top's registers, so
+port paths can differ from sign-off by the gap between the two means.
+Figures through the kit macros rest on typical views. The lane's crossing
+exceptions are repeated in the script for each copy.
+
+3.9 Results
+-----------
+
+``make flat-lane`` times the lane alone with its own mode SDC, in the same
+script with ``LANES=none``. For the lane as routed at commit 9368de8 (run
+``lane_route_4``), all four runs passed with the figures in the following
+table.
+
+==========  =====  =====  =====  ====================
+Run         Setup  Hold   Skew   Insertion min, mean,
+            (ps)   (ps)   (ps)   max (ps)
+==========  =====  =====  =====  ====================
+func SS     104.5  31.9   21.7   199.0, 208.0, 220.6
+func FF     361.0  8.5    15.9   112.7, 119.6, 128.6
+shift SS    659.9  31.9   21.7   199.0, 208.0, 220.6
+shift FF    836.9  8.5    15.9   112.7, 119.6, 128.6
+==========  =====  =====  =====  ====================
+
+Results for the top are written by ``make flat-timing`` to
+``build/flat/final`` and kept in the record of the sign-off run that made
+them under ``runs/``.
+
+4. Clock and design reports
+===========================
+
+4.1 Method
+----------
+
+Two OpenROAD scripts measure the clock and floorplan targets that the
+sign-off command does not judge. The clock report gives the trunk arrivals
+at the lane pins, the enable slacks of the regional gates, the insertion and
+skew of the top's registers and the share of core_clk flops behind a
+regional gate. The design report gives the SLVT share of cells, the
+utilization of the core and its regions, and the channels between lane
+columns. Gates 0 to 7 serve the lanes, gate 8 the Gram engine and gate 9 the
+chain path.
+
+Each run reads one database, the standard cells of one corner in all three
+Vt flavours with the kit memories, and for the clock report the lane view of
+that corner and the top's constraints of one mode (``func`` or ``shift``).
+Clocks are propagated and the 5% derates of the constraints apply.
+Parasitics come from the SPEF beside a routed database, or are estimated
+from placement otherwise. The lane's figures (cells, SLVT cells, core_clk
+flops, utilization) come from a design report of the lane database, which
+the top's reports read, so the lane's flop count is measured rather than
+typed in.
+
+4.2 Figures and limits
+----------------------
+
+The judged figures and their limits are given in the following table. Each
+limit applies at both corners and in both modes unless the table says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``trunk_spread``
+     - Latest late arrival less earliest early arrival of the core_clk
+       rising edge over the eight ``u_laneN/core_clk`` pins
+     - at most 30 ps
+   * - ``laneN_branch``
+     - ``u_laneN/core_clk`` is driven from gate N through repeaters with an
+       even number of inversions
+     - gate N
+   * - ``gateN_enable_slack``
+     - Setup slack at the ENA pin of gate N against the gate's clock, in
+       ``func`` only
+     - at least 0 ps
+   * - ``top_insertion``
+     - Latest late arrival at a core_clk register of the top
+     - at most 595 ps
+   * - ``top_skew``
+     - Latest less earliest late arrival over the core_clk registers of the
+       top
+     - at most 80 ps
+   * - ``gated_share``
+     - core_clk flops behind a regional gate over all core_clk flops, lanes
+       included
+     - at least 90%
+   * - ``lane_slvt_share``, ``top_slvt_share``, ``block_slvt_share``
+     - SLVT cells over logic cells of the lane, of the top, and of eight
+       lanes with the top
+     - at most 32%
+   * - ``channel_ROW_k``
+     - Gap between lane column k and column k+1 in the south or north row
+     - at most 12 um
+   * - ``channel_cells``
+     - Logic cells of the top whose centre lies in a channel
+     - 0
+
+Logic cells exclude taps, end caps, fillers, memories and lanes. The
+cfg_clk flops behind the divider are counted apart (``cfg_clk_flops``) and
+are not core_clk flops, and the share with them added is printed as
+``gated_share_with_cfg_clk``. A design report of the top also fails when it
+finds other than eight lane copies, a cell of no known Vt flavour or an
+unplaced logic cell. The lane's report fails on a flop clocked from other
+than its core_clk or adc_clk port, and the clock report on a flop whose
+clock root is not known.
+
+The reports also print figures without a limit. These are the early and
+late arrivals at each gate's CLK and GCLK pin, the late mismatch between the
+lane pins and the spread less the derate on the path that all lane gates
+share (where they hang on one net). For each gated region of the top they
+give the register count, the minimum, mean and maximum late arrival and the
+flop count behind the gate. The skew of latest late against earliest early
+arrival over the top's registers is printed beside ``top_skew``. The design report adds the utilization of
+the core, the rows, the spine, the east strip and the lane, the cells in
+the keep-out, and the cells and taps in each channel.
+
+4.3 Shift mode and cfg_clk
+--------------------------
+
+OpenSTA passes no rising edge through an ICG whose SE is held at 1, so with
+the shift constraints as written every gated region would have no clock. In
+``shift`` the clock report moves the ``test_mode`` case from the port to the
+two select inputs of the cfg_clk mux (``u_root_cluster/u_cfg_mux/u_mux``),
+which keeps the divider bypassed and leaves the SE pins free. The gates then
+pass core_clk as they do in silicon. The enable slacks are printed in
+``shift`` but not judged, because ``test_mode`` holds all gates open.
+
+The timer lists the cfg_clk registers behind the divider mux among the
+core_clk registers. Insertion and skew therefore take only registers whose
+clock pin leads through repeaters to the core_clk port or to a regional
+gate. The divider flop (``u_root_cluster/divide``) sits at the trunk root by
+design and makes cfg_clk, so its arrival is printed alone
+(``divider_clk_late``) and is left out of insertion and skew.
+
+Before the top has a clock tree, the trunk and insertion figures are
+computed on unbuffered clock nets and only show that the reports parse.
+
+4.4 Report lines
+----------------
+
+Each report writes one line per figure in one of the forms in the following
+table and ends with a ``REPORT`` line.
+
+=================================================  ===========================================================
+Form                                               Meaning
+=================================================  ===========================================================
+``SECTION name``                                   Start of a section
+``FIGURE name value unit``                         A measured figure without a limit
+``PASS name value unit limit <= x``                A judged figure within its limit (or ``>=``)
+``PASS name detail``                               A judged condition that holds, such as ``laneN_branch``
+``FAIL name value unit limit <= x``                A figure over its limit
+``FAIL name reason``                               A missing input or a section that could not be measured
+``INFO text``                                      Inputs used and notes
+``REPORT kind corner mode PASS (n failures)``      Final line, with ``FAIL`` when n is not 0
+=================================================  ===========================================================
+
+A missing input, an arrival line of the timer that does not parse, a lane
+figure file with a line that does not parse, a section that stops on an
+error and a section that prints no figure each add a failure, and the script
+then exits with status 1. The make fragment passes a report only when the
+tool log holds no ``[ERROR`` line, each report line has one of the forms
+above and the last line is a PASS with 0 failures.
+
+4.5 Running
+-----------
+
+The reports run on cores 12 and 13 with a limit of 1800 s each
+(``REPORT_TIMEOUT``), after which the run fails. ``make clock-reports``
+writes ``build/reports/clock_CORNER_MODE.rpt`` for SS and FF in ``func``
+and ``shift``. ``make design-reports`` writes
+``build/reports/lane_design.rpt`` and ``design_SS_func.rpt``, whose figures
+are structural and the same at each corner and in each mode. The inputs are
+set by the variables in the following table, and the databases are copied
+to ``build/reports/inputs/`` before each run.
+
+======================  ===============================================================
+Variable                Default
+======================  ===============================================================
+``TOP_ODB``             ``build/flow_top/results/asap7/ucn_top/base/6_final.odb``
+``TOP_SPEF``            The ``.spef`` beside ``TOP_ODB``, if there is one
+``LANE_ODB``            ``build/flow_lane/results/asap7/ucn_lane/base/6_final.odb``
+``REPORT_LANE_VIEW``    ``build/flow_top/lane_view/results/asap7/ucn_lane/base``
+``SELF_TEST_TOP_ODB``   ``build/flow_top/results/asap7/ucn_top/base/4_cts.odb``
+``SELF_TEST_LANE_ODB``  ``LANE_ODB``
+======================  ===============================================================
+
+The self-test needs the top with its clock tree, because every enable slack
+is negative before it and the enable case would then show nothing.
+
+4.6 Bad inputs
+--------------
+
+``make reports-self-test`` makes each bad database from copies of the top
+and lane databases by the case's recipe. Each case in the following table
+must make its report fail with the line given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 36 28
+
+   * - Case
+     - Report
+     - Input
+     - Expected failure line
+   * - ``missing_database``
+     - clock
+     - ``ODB`` names no file
+     - ``FAIL inputs``
+   * - ``truncated_database``
+     - design
+     - The first 1 MB of the top database
+     - ``FAIL inputs``
+   * - ``timed_out``
+     - clock
+     - The top database, with the run stopped after 10 s
+     - no final line
+   * - ``reports_garbled_figures``
+     - clock
+     - A lane figure file with a line that does not parse
+     - ``FAIL inputs unparsed line 5``
+   * - ``reports_garbled_figures``
+     - design
+     - The same file
+     - ``FAIL section_cells section missing``
+   * - ``reports_garbled_figures``
+     - make check
+     - The same file, which ends in a PASS line
+     - rejected
+   * - ``lane_as_top``
+     - clock
+     - The lane database
+     - ``FAIL section_trunk section missing``
+   * - ``reports_trunk_delay``
+     - clock
+     - Four HB4xp67 cells ahead of ``u_lane0/core_clk``
+     - ``FAIL trunk_spread``
+   * - ``reports_enable_delay``
+     - clock
+     - Ten HB4xp67 cells ahead of the ENA pin of gate 3
+     - ``FAIL gate3_enable_slack``
+   * - ``reports_lanes_ungated``
+     - clock
+     - Every lane clock pin on the ungated root net
+     - ``FAIL gated_share``
+   * - ``reports_slvt``
+     - design
+     - Every RVT cell of the top swapped to SLVT
+     - ``FAIL top_slvt_share``
+   * - ``reports_wide_channel``
+     - design
+     - Lanes 1 and 5 moved 2 um east
+     - ``FAIL channel_south_0``
+
+4.7 Results
+-----------
+
+The design report of the lane as routed at commit 0696766 gave the figures
+in the following table.
+
+=====================  ===========
+Figure                 Lane
+=====================  ===========
+Logic cells            19,899
+SLVT share             0.0%
+core_clk flops         2,697
+Utilization            57.5%
+=====================  ===========
+
+Results for the top are written by ``make clock-reports`` and
+``make design-reports`` to ``build/reports`` and kept in the record of the
+sign-off run that made them under ``runs/``.

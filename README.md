@@ -59,7 +59,7 @@ ideal clocks.
 | `flow/` | ORFS settings and hooks by level and stage |
 | `scripts/` | Project checks and CI steps |
 | `signoff/` | Sign-off configurations and the locked limits |
-| `doc/` | Interface and design specifications, integration notes, review, protocol models |
+| `doc/` | Interface and design specifications, integration notes, review, protocol models, project checks |
 | `runs/` | Run table, run records, pictures and report excerpts |
 
 ## Tools
@@ -73,9 +73,25 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants (signoff), four-state reset simulation, the lane through global placement with its floorplan check and scan shift simulation, the top's synthesis, and the early checks of both levels |
-| `make lane-place`, `make top-place` | Lane or top through global placement |
+| `make ci` | The test command: bench, coverage and mutants (signoff), four-state reset simulation, the checks' self-test, the lane through global placement with its floorplan check and scan shift simulation, the top's synthesis, and the early checks of both levels |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then the clock and design reports, flat timing, scan shift and reset simulations of the final netlists and the self-tests of those checks; prints `signoff: N passed, M failed` |
+| `make lane-place`, `make lane-final` | Lane through global placement, or to its routed database and GDS |
+| `make lane-views` | The lane's LEF and its slow, fast and typical Liberty views, each corner in a session of its own |
+| `make top-place`, `make top-cts`, `make top-final` | Top through global placement, the planned trunk and trees, or to its routed database and GDS |
 | `make top-image` | Placement picture of the top |
+| `make clock-reports`, `make design-reports` | Trunk arrivals and spread, gate enable slacks, insertion, skew and gated-flop share at SS and FF in both modes; SLVT share, utilization and channels |
+| `make flat-timing`, `make flat-lane` | Flat timing of both netlists with each lane copy's parasitics, at SS and FF in both modes; the lane alone as reference |
+| `make scan-sim`, `make scan-sim-top` | Scan shift simulation of every lane chain, or of all 80 chains of the top with the lane netlist |
+| `make reset-sim`, `make reset-sim-final` | Four-state reset simulation of the RTL, or of the newest databases of both levels |
+| `make checks-self-test`, `make reports-self-test`, `make flat-self-test` | Each project check run on bad inputs that it must fail |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
-| `make reset-sim`, `make scan-sim` | Four-state reset simulation, scan shift simulation of the stitched lane |
 | `make model` | Runs both protocol models (outside CI) |
+
+The project's own checks are described in the document *Niccolite-UCN project checks* under `doc/`.
+
+## RTL freeze
+
+The RTL under `rtl/` is frozen at commit fcf5c9e, the last commit that
+changed it, with line and branch coverage over 90% at both levels in CI.
+A later change to `rtl/` needs a reason from a report, a review or a failing
+test, named in its commit message and in the runs record that follows it.
