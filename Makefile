@@ -42,13 +42,16 @@ ci:
 	scripts/ci.sh
 
 # ----------------------------------------------------------------------------
-# Routed pictures for runs/, from the flow's final reports at half size
+# Routed pictures for runs/: the lane from the flow's final report at half
+# size, the top drawn from its GDS
 # ----------------------------------------------------------------------------
 
 .PHONY: pictures
 pictures:
 	convert $(BUILD)/flow_lane/reports/asap7/ucn_lane/base/final_all.webp.png -resize 50% -colors 256 runs/lane_route.png
-	convert $(BUILD)/flow_top/reports/asap7/ucn_top/base/final_all.webp.png -resize 50% -colors 256 runs/top_route.png
+	GDS=$(BUILD)/flow_top/results/asap7/ucn_top/base/6_final.gds IMAGE=$(BUILD)/top_route.png \
+	  $${PYTHON_EXE:-python3} scripts/gds_image.py
+	convert $(BUILD)/top_route.png -colors 256 runs/top_route.png
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -341,19 +341,20 @@ macros are listed in the following table.
 10.1 Lane
 ---------
 
-The lane's core is sized from its synthesized cell area, with each flop
-grown to the scan flop that replaces it, at a starting utilization of 58%
-and the plan's height-to-width ratio of 100:58. The derivation at the first
-synthesis (run ``lane_place_2``) is given in the following table.
+The lane's core is sized from its synthesized cell area without the
+synthesis buffers, which the floorplan stage removes, with each flop grown to
+the scan flop that replaces it, at a starting utilization of 58% and the
+plan's height-to-width ratio of 100:58. The derivation for the lane of run
+``lane_route_4`` is given in the following table.
 
 =============================  ==================
 Item                           Value
 =============================  ==================
-Synthesized cell area          2,996.5 um2
-Scan flops (growth each)       2,887 (0.0729 um2)
-Logic area with scan           3,206.9 um2
-Core at 58%                    56.70 x 97.74 um
-Die                            57.78 x 98.82 um
+Synthesized area, no buffers   2,686.3 um2
+Scan flops (growth each)       2,904 (0.0729 um2)
+Logic area with scan           2,898.0 um2
+Core at 58%                    54.00 x 92.88 um
+Die                            55.08 x 93.96 um
 =============================  ==================
 
 Every signal pin stands on the lane's north edge, which faces the spine. The
@@ -376,13 +377,13 @@ die follows from the lane outline as given in the following table.
 =============================  ==================
 Item                           Value
 =============================  ==================
-Lane outline                   57.78 x 98.82 um
+Lane outline                   55.08 x 93.96 um
 Channel between columns        12.00 um
 Spine                          32.40 um
-Lane array                     267.12 x 230.04 um
-East strip                     93.70 um (the facing Gram memories need 87.66)
-Die                            374.98 x 234.36 um (87,879 um2)
-Keep-out                       10% of the die at the south-east corner
+Lane array                     256.32 x 220.32 um
+East strip                     88.94 um (the facing Gram memories need 87.66)
+Die                            359.42 x 224.64 um (80,741 um2)
+Keep-out                       89.02 x 90.72 um, 10% of the die
 =============================  ==================
 
 The strip width is set by the 1.6:1 ratio once the lane array is fixed. It is
@@ -412,19 +413,19 @@ The planned figures and the measured ones are given in the following table.
 Measured figures come from placement with ideal clocks unless a run with a
 clock tree is named.
 
-===========================================  ===============  ==================  ==================
-Item                                         Planned          Limit               Measured
-===========================================  ===============  ==================  ==================
-Lane cells (synthesis)                       24,000           48,000 ceiling      21,579
-Top cells of its own (synthesis)             16,000           32,000 ceiling      44,417
-core_clk insertion at SS                     420 to 530 ps    595 ps              not yet built
-Trunk arrival spread at lane pins            under 30 ps      30 ps               not yet built
-Skew in a partition, across the block        under 80, 100    80 ps, 100 ps       lane 75 ps (stock tree)
-Flops behind a regional gate                 about 98%        90%                 not yet measured
-Chain pass-through, two words in each buffer 36.5 ns          40 ns               23.4 ns (RTL)
-SLVT share of cells                          repair only      32%                 0% (no SLVT used)
-Scan chain length                            about 450        500 flops           382 planned
-===========================================  ===============  ==================  ==================
+=============================================  ===============  ==============  ==============================
+Item                                           Planned          Limit           Measured (run)
+=============================================  ===============  ==============  ==============================
+Lane cells (synthesis)                         24,000           48,000 ceiling  20,790 (lane_route_4)
+Top cells of its own (synthesis)               16,000           32,000 ceiling  44,417 (top_route_1)
+core_clk insertion at SS                       420 to 530 ps    595 ps          952 ps at top registers (top_route_1)
+Trunk arrival spread at lane pins              under 30 ps      30 ps           90.8 ps (top_route_1)
+Skew in a partition                            under 80 ps      80 ps           lane 21.7 ps, top 324 ps (top_route_1)
+Flops behind a regional gate                   about 98%        90%             98.5% (top_route_1)
+Chain pass-through, two words in each buffer   36.5 ns          40 ns           23.4 ns (RTL bench)
+SLVT share of cells                            repair only      32%             0% (top_route_1)
+Scan chain length                              about 450        500 flops       451 (top_route_1)
+=============================================  ===============  ==============  ==============================
 
 The top's own logic exceeds the plan's estimate and its ceiling. The lane-sum
 chain (about 10,300 cells, with the 1,024 flops that hold each column's lane

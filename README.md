@@ -10,42 +10,57 @@ OpenROAD-flow-scripts and the project's own floorplan, pin, power-grid and
 scan hooks. The lane partition `ucn_lane` is hardened once and placed eight
 times in the top `ucn_top`, beside six SRAM macros.
 
-![Top-level placement](runs/top_place.png)
+![Routed top](runs/top_route.png)
 
-The picture shows the top after global placement (run `top_place_5`): the
-eight lanes in two rows about the spine, the east strip with the memories,
-and the keep-out at the south-east corner.
+The picture shows the routed top of run `top_route_1`, drawn from its GDS
+(metals M1 to M7): the eight lanes in two rows about the spine, the east
+strip with the memories, and the empty keep-out at the south-east corner.
+The routed lane of run `lane_route_4` is in `runs/lane_route.png`.
 
-**Status: not signed off.** The top has reached global placement. The lane,
-with its scan chains stitched, has been routed to GDS on the flow's stock
-clock tree, and its whole sign-off run is open on one setup endpoint
-(-8.7 ps). The planned clock trunk, the top's scan chains, the top's
-routing and GDS, and a whole sign-off run of both levels are open. Every open
-item is listed in `signoff/pending`. RTL freeze has not been declared.
+**Status: not signed off.** The lane is signed off: `signoff run` of
+`ucn_lane` gives SIGNOFF PASS (run `lane_route_4`, commit 9368de8). The top
+has been taken once through every stage to GDS on the lane's views, with its
+own scan chains and the planned clock trunk, and through the whole sign-off
+run in both modes (run `top_route_1`). That run is not a PASS. Its misses
+are listed in `signoff/pending` with their figures and causes: a ground
+rail cut off at the keep-out's edge (grid, IR drop, LVS), two routing
+violations at the same edge, setup and hold in and around the Gram engine,
+slew, clock arrivals at port registers, and the clock figures of the
+project's own reports (insertion, trunk spread, skew). RTL freeze is
+declared below.
 
 ## Targets and results
 
 The following table compares the specification's targets with the latest
-measured figures. Figures from placement are before the clock tree, with
-ideal clocks.
+measured figures, each with the run and commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 21,579 at TAPS = 6 | `lane_taps`, d81d3cc |
-| Top cells of its own (synthesis) | 16,000 estimate, 32,000 ceiling | 44,417 (over the ceiling, open) | `top_place_5`, 284b2da |
-| Top core_clk setup at SS, placed, func mode | WNS >= about -50 ps | -36.9 ps (own registers -20.5 ps) | `top_place_5`, 284b2da |
-| Lane core_clk setup at SS, placed | WNS >= about -50 ps | +112.6 ps | `lane_place_3`, bddde19 |
-| Lane utilization at start | 58% | 56.9% (57.5% with taps) | `lane_place_2`, d81d3cc |
-| Lane skew, stock tree | 80 ps | 75 ps (planned trunk not built) | `lane_cts_1`, d81d3cc |
-| Lane routed to GDS, flow's report | setup and hold >= 0 | setup +13.9 ps, hold +7.3 ps, 0 DRC after routing | `lane_route_2` |
-| Lane sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (DRC, LVS, IR, power, equivalence among them), setup -8.7 ps on one endpoint | `lane_route_2`, runs/signoff.csv |
+| Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 20,790 | `lane_route_4`, 9368de8 |
+| Top cells of its own | 16,000 estimate, 32,000 ceiling | 44,417 at synthesis, 48,814 placed (over the ceiling, open) | `top_route_1`, 2d12ae2 |
+| Lane utilization at start | 58% | 59.3% (CI floorplan check) | `lane_route_4`, 9368de8 |
+| Lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, setup +104.5 ps at SS, hold +8.5 ps at FF, 0 DRC | `lane_route_4`, 9368de8 |
+| Top sign-off run | SIGNOFF PASS | not passed: setup -355.1 ps at SS, hold -122.9 ps at FF, grid and LVS open on one ground rail, 2 routing violations; equivalence, RTL match, gate simulation, crossings, structure, power, constraints pass | `top_route_1`, 2d12ae2 |
+| core_clk insertion at SS | 595 ps | lanes' registers about 720 ps, top's registers up to 952 ps (open) | `top_route_1`, 2d12ae2 |
+| Trunk arrival spread at lane pins | 30 ps | 90.8 ps at SS, 41.0 ps over the unshared branches (open) | `top_route_1`, 2d12ae2 |
+| Skew in a partition, across the block | 80 ps, 100 ps | lane 21.7 ps; top 324.3 ps (open) | `lane_route_4`, `top_route_1` |
+| Gate enable setup against the gate's own clock | positive | all ten pass at SS and FF | `top_route_1`, 2d12ae2 |
+| core_clk flops behind a regional gate | 90% | 98.5% | `top_route_1`, 2d12ae2 |
+| SLVT share of cells | 32% | 0% | `top_route_1`, 2d12ae2 |
+| Channels between lane columns | 12 um, no logic | 11.976 um; 2,745 top cells in them (open) | `top_route_1`, 2d12ae2 |
+| Scan chains | 500 flops, one domain each | 80 chains, longest 451, all shifted in simulation of the final netlists | `top_route_1`, 2d12ae2 |
+| Four-state reset simulation, final netlists | no control output unknown | 0 errors on three seeds at each level | `top_route_1`, 2d12ae2 |
 | Round interval | 8 cycles | 8 | bench `+test=lanes` |
 | Gram beat interval | 5 cycles | 5.00 | bench `+test=workload` |
 | Chain pass-through | 40 ns | 23.4 ns | bench `+test=workload` |
 | RTL coverage, lines and branches | 90% | top 98.1% and 95.9%, lane 98.6% and 93.2% | signoff coverage, CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | signoff mutants, CI |
-| Scan chain length, lane | 500 flops | 387 (8 chains stitched, shift simulation passes) | `lane_place_3`, bddde19 |
-| core_clk insertion, skew, trunk spread, gate enables, gated share, SLVT, IR drop | see the specification | not yet built | |
+
+The top's sign-off checks and the project's own checks that stand in for
+what the command does not measure are described in the document
+*Niccolite-UCN project checks* under `doc/`. `make signoff` chains them all
+behind both flows. It has not been run end to end from a clean checkout in
+one go; each of its steps was run on its own for `top_route_1`.
 
 ## Layout of the repository
 
@@ -86,8 +101,6 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make checks-self-test`, `make reports-self-test`, `make flat-self-test` | Each project check run on bad inputs that it must fail |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both protocol models (outside CI) |
-
-The project's own checks are described in the document *Niccolite-UCN project checks* under `doc/`.
 
 ## RTL freeze
 
