@@ -74,8 +74,11 @@ core_clk.
 ====================
 
 core_clk enters on the south edge and runs the block's planned trunk. Its
-insertion delay to the registers is at most 595 ps, and the timing model of
-the lane carries the measured value. adc_clk enters on the south edge west of
+insertion delay to the registers is specified at most 595 ps. The first
+routed top (run ``top_route_1``) does not meet it: its registers are reached
+at about 720 ps on average and up to 952 ps at SS, which the chip's clock
+plan must allow for until a later run closes it. The lane's timing views
+carry the lane's own measured tree. adc_clk enters on the south edge west of
 the PLL keep-out. The link clocks enter on the east edge beside the link
 pins.
 

@@ -68,6 +68,40 @@ obstructions half a row below the keep-out's edge, and to keep the link
 clock pins clear of it. It needs a new floorplan and was not made in this
 run.
 
+Sign-off
+========
+
+The whole sign-off run (``signoff run signoff/ucn_top.toml --out
+build/signoff/ucn_top -j 8 --record``) took 24 minutes. Every check that
+the first pending list had marked as not built passed except these, whose
+rows now stand in ``signoff/pending``::
+
+    OPEN  grid         fail connected/VSS: 105 pins and shapes are cut off: PHY_EDGE_ROW_328_7_Left_5904/VSS, ...
+    OPEN  lvs          fail opens: 1 of 50958 nets open: VSS (u_chain_path/u_link_rx/_3096_/VSS on M1 at 316.683 90.720 um ...)
+    OPEN  ir           error drop/VSS: VSS is not in one piece; see the check grid
+    OPEN  routing      fail rules/Metal_Spacing/M4: 1 ..., fail rules/Short/M3: 1 ...
+    OPEN  slack        fail setup/func/SS: -0.35511 ns ... u_gram_engine/u_products/g_entry[3].u_multiplier/sum_rows[39]$_DFF_P_/QN to u_gram_engine/addend[245]$_DFFE_PP_/D; 346 of 13804 endpoints miss
+                       fail hold/func/FF: -0.12295 ns ... u_chain_path/u_link_rx/word_data[29]$_DFFE_PP_/QN to u_gram_engine/upstream_buffer[285]$_DFFE_PP_/D; 572 of 13763 endpoints miss
+    OPEN  clocks       fail port_skew/func/SS/core_clk: 0.087222 ns (at most 0.05) ...; fail slew/func/TT: 165.32 ps (at most 60) ...
+    OPEN  electrical   fail slew/func/SS: 111 pins over; worst u_gram_engine/u_products/_1009_/A 0.5481 ns (at most 0.32)
+
+DRC (on 166 of the die's 828 windows), equivalence with the synthesized
+netlist, the RTL match, gate-level simulation, structure, crossings,
+placement, macros, power (53.6 mW on the workload), corners, parasitics,
+constraints, exceptions, mutants and the lane level passed. The first
+verdict was SIGNOFF FAIL, because the earlier pending rows of the checks
+that now pass no longer matched a failure. Those rows were removed and the
+run was repeated without ``--record`` for the verdict given in the README.
+
+Every miss but the cut rail comes from two causes. The Gram engine does not
+fit the strip, so its cells spread into the channel between lanes 6 and 7,
+which stretches data nets (setup, slew) and the Gram tree (insertion,
+skew, port-register arrivals). The hold misses are on link receive data
+into the Gram upstream buffer, where the Gram tree's late leaves meet the
+chain tree's early ones, and the flow's last repair left them because its
+constraints mix both modes. Repair after global routing, which was skipped,
+would have taken part of the slew.
+
 Project reports
 ===============
 
@@ -81,8 +115,9 @@ Figure                         SS            FF            Limit
 Trunk spread                   90.8 ps       55.2 ps       30 ps
 Spread without common path     41.0 ps                     (figure)
 Late mismatch at lane pins     16.9 ps                     (figure)
-Worst gate enable slack        passes        passes        0 ps
-Top insertion, mean / max      724.5 / 952.0 ps  622.6 ps max  595 ps
+Worst gate enable slack        128.1 ps      507.3 ps      0 ps
+Top insertion, max             952.0 ps      622.6 ps      595 ps
+Top insertion, mean            724.5 ps                    (figure)
 Top skew                       324.3 ps      265.3 ps      80 ps
 Gated-flop share               98.5%         98.5%         90%
 SLVT share, top and block      0.0%                        32%
@@ -103,3 +138,30 @@ The scan shift simulation of the final netlists passed on all 80 chains
 (29,250 flops, longest 451, 1,445,540 bits compared, 214 s). The
 four-state reset simulation of the final netlists passed with 0 errors on
 three seeds at each level.
+
+Flat timing
+===========
+
+``make flat-timing`` timed both final netlists together, each lane copy
+with its own parasitics, at SS and FF in both modes. The lanes' own paths
+and the paths across the lane boundary hold at FF, and the top's own paths
+miss as in the sign-off run. The results are given in the following table.
+
+==============================  ============  ============  ==========
+Figure (func)                   SS            FF            Limit
+==============================  ============  ============  ==========
+Setup, inside lanes             +104.5 ps     +485.7 ps     0
+Setup, lane boundary            -37.1 ps      +408.7 ps     0
+Setup, top                      -355.1 ps     +126.2 ps     0
+Hold, inside lanes              +43.1 ps      +9.7 ps       0
+Hold, lane boundary             +47.8 ps      +13.2 ps      0
+Hold, top                       -97.1 ps      -122.9 ps     0
+Skew in each lane               21.7 ps                     80 ps
+Insertion, max                  952.0 ps      622.6 ps      595 ps
+Skew across the block           844.2 ps      558.7 ps      100 ps
+==============================  ============  ============  ==========
+
+Hold inside a lane is 9.7 ps at FF in the flat run, against 8.5 ps for the
+lane alone. The block skew counts the divider flop at the root (107.9 ps at
+SS) as a core_clk register, where the clock report leaves it out. The shift
+mode gives the same clock figures.

@@ -44,7 +44,7 @@ measured figures, each with the run and commit that made it.
 | core_clk insertion at SS | 595 ps | lanes' registers about 720 ps, top's registers up to 952 ps (open) | `top_route_1`, 2d12ae2 |
 | Trunk arrival spread at lane pins | 30 ps | 90.8 ps at SS, 41.0 ps over the unshared branches (open) | `top_route_1`, 2d12ae2 |
 | Skew in a partition, across the block | 80 ps, 100 ps | lane 21.7 ps; top 324.3 ps (open) | `lane_route_4`, `top_route_1` |
-| Gate enable setup against the gate's own clock | positive | all ten pass at SS and FF | `top_route_1`, 2d12ae2 |
+| Gate enable setup against the gate's own clock | positive | all ten pass, worst 128.1 ps at SS | `top_route_1`, 2d12ae2 |
 | core_clk flops behind a regional gate | 90% | 98.5% | `top_route_1`, 2d12ae2 |
 | SLVT share of cells | 32% | 0% | `top_route_1`, 2d12ae2 |
 | Channels between lane columns | 12 um, no logic | 11.976 um; 2,745 top cells in them (open) | `top_route_1`, 2d12ae2 |
