@@ -91,7 +91,9 @@ placement, macros, power (53.6 mW on the workload), corners, parasitics,
 constraints, exceptions, mutants and the lane level passed. The first
 verdict was SIGNOFF FAIL, because the earlier pending rows of the checks
 that now pass no longer matched a failure. Those rows were removed and the
-run was repeated without ``--record`` for the verdict given in the README.
+run was repeated without ``--record``, which gave::
+
+    SIGNOFF OPEN ucn_top (not signed off): 23 passed; open: grid, routing, ir, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 Every miss but the cut rail comes from two causes. The Gram engine does not
 fit the strip, so its cells spread into the channel between lanes 6 and 7,

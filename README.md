@@ -21,8 +21,8 @@ The routed lane of run `lane_route_4` is in `runs/lane_route.png`.
 `ucn_lane` gives SIGNOFF PASS (run `lane_route_4`, commit 9368de8). The top
 has been taken once through every stage to GDS on the lane's views, with its
 own scan chains and the planned clock trunk, and through the whole sign-off
-run in both modes (run `top_route_1`). That run is not a PASS. Its misses
-are listed in `signoff/pending` with their figures and causes: a ground
+run in both modes (run `top_route_1`): SIGNOFF OPEN, 23 checks pass and 7
+are open. The misses are listed in `signoff/pending` with their figures and causes: a ground
 rail cut off at the keep-out's edge (grid, IR drop, LVS), two routing
 violations at the same edge, setup and hold in and around the Gram engine,
 slew, clock arrivals at port registers, and the clock figures of the
@@ -40,7 +40,7 @@ measured figures, each with the run and commit that made it.
 | Top cells of its own | 16,000 estimate, 32,000 ceiling | 44,417 at synthesis, 48,814 placed (over the ceiling, open) | `top_route_1`, 2d12ae2 |
 | Lane utilization at start | 58% | 59.3% (CI floorplan check) | `lane_route_4`, 9368de8 |
 | Lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, setup +104.5 ps at SS, hold +8.5 ps at FF, 0 DRC | `lane_route_4`, 9368de8 |
-| Top sign-off run | SIGNOFF PASS | not passed: setup -355.1 ps at SS, hold -122.9 ps at FF, grid and LVS open on one ground rail, 2 routing violations; equivalence, RTL match, gate simulation, crossings, structure, power, constraints pass | `top_route_1`, 2d12ae2 |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 23 pass, 7 open: setup -355.1 ps at SS, hold -122.9 ps at FF, grid and LVS open on one ground rail, 2 routing violations; equivalence, RTL match, gate simulation, crossings, structure, power, constraints pass | `top_route_1`, 2d12ae2 |
 | core_clk insertion at SS | 595 ps | lanes' registers about 720 ps, top's registers up to 952 ps (open) | `top_route_1`, 2d12ae2 |
 | Trunk arrival spread at lane pins | 30 ps | 90.8 ps at SS, 41.0 ps over the unshared branches (open) | `top_route_1`, 2d12ae2 |
 | Skew in a partition, across the block | 80 ps, 100 ps | lane 21.7 ps; top 324.3 ps (open) | `lane_route_4`, `top_route_1` |
