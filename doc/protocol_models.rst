@@ -41,6 +41,25 @@ Slot and set tags              2 each  enough to tell adjacent slots and sets
 Resets per run                 1       core, chain_rx or adc, at any step
 =============================  ======  ========================================
 
+``make model`` also runs three variants of the message model, each made
+from the same source by changing the constants given in the following
+table, so that each stays within the five-minute limit.
+
+==========================  =================================  =========================================
+Variant                     Constants changed                  Covers
+==========================  =================================  =========================================
+``link_messages_tx``        only ``TX_RESETS``                 the transmit reset, once at any step
+``link_messages_overflow``  ``ALIGN_DEPTH`` 1                  a local record that finds the alignment
+                                                               buffer full, with the three other resets
+``link_messages_twice``     ``FAULTS`` 2, ``CHIPS`` 2, all     a second reset in a run, of any kind,
+                            four resets                        on the head or the second chip
+==========================  =================================  =========================================
+
+A transmit reset empties both rings of its chip at once, except the second
+word of a record whose first word has left, and resynchronizes the chip's
+pairing. The last chip's link goes to the baseband unit, so its transmit
+reset is not modelled.
+
 1.2 Environment
 ---------------
 
@@ -135,6 +154,10 @@ choices below.
   discards that set (rule 4) and drops nothing of the new set.
 * The engine accepts beats only in a fixed beat phase, and the row read and
   write of a beat are fixed at 4 and 6 cycles after it is accepted.
+* A transmit reset is one atomic step. Words offered for sending while it is
+  asserted are lost in the design, and the model loses only what the rings
+  hold at that step, because the gap it leaves on the link is of the same
+  kind.
 
 4. Results
 ==========
@@ -142,18 +165,29 @@ choices below.
 Both models pass. The times are on 2 threads of the project machine, with the
 verifier compiled by ``cc -O2 -mcx16 -pthread``.
 
-=================  ============  =============  ========  ========  =======
-Model              States        Rules fired    Time      Memory    Result
-=================  ============  =============  ========  ========  =======
-link_messages      26,025,769    119,721,197    171 s     3.2 GB    pass
-gram_pipeline      6,586         11,888         < 1 s     small     pass
-=================  ============  =============  ========  ========  =======
+==========================  ============  =============  ========  ========  =======
+Model                       States        Rules fired    Time      Memory    Result
+==========================  ============  =============  ========  ========  =======
+link_messages               26,025,769    119,721,197    176 s     3.2 GB    pass
+link_messages_tx            7,386,903     33,145,885     44 s                pass
+link_messages_overflow      8,937,257     41,257,223     59 s                pass
+link_messages_twice         1,230,993     5,951,896      6 s                 pass
+gram_pipeline               6,586         11,888         < 1 s     small     pass
+==========================  ============  =============  ========  ========  =======
 
 Every check was seen to fail. The counterexamples of section 5 came from the
 rules as first written, and each later fix was taken out again once to
 confirm that a counterexample comes back (P7 was found this way). The
 exception is P1, whose removal the final model accepts, because P2 and P3 then
 cover the same traces.
+
+The memory of the three variants was not measured. The variants found no
+counterexample. Their new branches were shown to be reached, each by a copy
+whose branch raised an error (a transmit reset with a record half sent, and
+a full alignment buffer), but no rule was taken out of them to see a check
+fail. A run with three resets on two chips also passes (2,516,119 states,
+14 s), while two resets of the first three kinds on three chips were cut by the
+time limit after 37,250,000 states with 1.37 million still queued.
 
 5. Counterexamples and Rules
 ============================
@@ -215,10 +249,15 @@ with two resets a run, ran past 300 s with 3 chips. The following are left
 out:
 
 * Software keeping a chip's uplink disabled for more than the current slot.
-* More than one reset in a run, and the transmit reset, whose effect on the
-  link (a record cut upstream) the head core reset already produces.
-* Alignment-buffer overflow. With the flush of P3 the buffer never holds more
-  than one slot, and the model's buffer is larger than its slot.
+* A second reset in a run with three chips, so a second reset is never seen
+  at a middle chip that both receives and forwards. Two resets are checked
+  only with the head and one more chip.
+* The transmit reset together with the other resets in one run of three
+  chips, and a transmit reset of some length. Each variant holds one kind of
+  run, so a transmit reset and an alignment-buffer overflow never meet.
+* Alignment-buffer overflow with the model's own sizes. With the flush of P3
+  the buffer never holds more than one slot, so overflow is checked only
+  with a buffer of one record, smaller than the slot.
 * Liveness. A progress property (frames and records keep reaching the last
   chip once resets stop) was proved too slowly even for 2 chips, so the
   message model checks for deadlock states only.
@@ -239,5 +278,7 @@ upstream operand a bin as complete when its last word arrives.
 
 The fragment installs Rumur from the Debian package when ``rumur`` is not on
 the path (``apt-get update && apt-get install -y rumur``) and builds into
-``build/protocol``. Each verifier must print ``No error found`` and exit 0
-within 300 s, or the target fails and prints the short trace.
+``build/protocol``. A variant's source is written there, and the target stops
+when one of its constants is not found exactly once. Each verifier must
+print ``No error found`` and exit 0 within 300 s, or the target fails and
+prints the short trace. The five runs take about 5.5 minutes in all.

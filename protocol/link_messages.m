@@ -16,7 +16,14 @@ const
   RX_DEPTH     : 2;
   TX_SUM_DEPTH : 2;
   TX_GRAM_DEPTH: 1;
+
+  -- Resets in a run and the kinds that may occur. make model runs the
+  -- variants that protocol/model.mk sets.
   FAULTS       : 1;
+  CORE_RESETS  : true;
+  RX_RESETS    : true;
+  ADC_RESETS   : true;
+  TX_RESETS    : false;
 
 type
   Chip      : 0..CHIPS-1;
@@ -124,9 +131,12 @@ begin
 end;
 
 procedure align_pop(c: Chip);
+var i: 0..ALIGN_DEPTH;
 begin
-  for i := 0 to ALIGN_DEPTH-2 do
-    chip[c].align[i] := chip[c].align[i+1];
+  i := 1;
+  while i < ALIGN_DEPTH do
+    chip[c].align[i-1] := chip[c].align[i];
+    i := i + 1;
   end;
   undefine chip[c].align[ALIGN_DEPTH-1];
   chip[c].align_fill := chip[c].align_fill - 1;
@@ -681,7 +691,7 @@ ruleset c: Chip do
 
   -- resets of one domain
   rule "core reset"
-    faults < FAULTS
+    CORE_RESETS & faults < FAULTS
   ==>
   begin
     faults := faults + 1;
@@ -689,7 +699,7 @@ ruleset c: Chip do
   end;
 
   rule "chain_rx reset"
-    faults < FAULTS & c > 0
+    RX_RESETS & faults < FAULTS & c > 0
   ==>
   begin
     faults := faults + 1;
@@ -703,11 +713,30 @@ ruleset c: Chip do
   end;
 
   rule "adc reset"
-    faults < FAULTS
+    ADC_RESETS & faults < FAULTS
   ==>
   begin
     faults := faults + 1;
     chip[c].in_slot := false;
+    resync(c);
+  end;
+
+  -- Both rings are emptied, except the second word of a record whose first
+  -- word has left, and pairing resyncs. The last chip's link goes to the
+  -- baseband unit and is not modelled.
+  rule "chain_tx reset"
+    TX_RESETS & faults < FAULTS & c < CHIPS - 1
+  ==>
+  var second: boolean;
+  begin
+    faults := faults + 1;
+    second := chip[c].tx_sum_fill > 0 & !chip[c].tx_sum[0].sor;
+    while chip[c].tx_sum_fill > (second ? 1 : 0) do
+      chip[c].tx_sum_fill := chip[c].tx_sum_fill - 1;
+      undefine chip[c].tx_sum[chip[c].tx_sum_fill];
+    end;
+    undefine chip[c].tx_gram;
+    chip[c].tx_gram_fill := 0;
     resync(c);
   end;
 

@@ -5,7 +5,13 @@
 MODEL_DIR     ?= build/protocol
 MODEL_THREADS ?= 2
 MODEL_SECONDS ?= 300
-MODELS        := link_messages gram_pipeline
+MODELS        := link_messages link_messages_tx link_messages_overflow link_messages_twice gram_pipeline
+
+# Variants of the message model, each the same source with the constants
+# given here
+link_messages_tx_SET       := CORE_RESETS=false RX_RESETS=false ADC_RESETS=false TX_RESETS=true
+link_messages_overflow_SET := ALIGN_DEPTH=1
+link_messages_twice_SET    := FAULTS=2 CHIPS=2 TX_RESETS=true
 
 RUMUR         ?= rumur
 MODEL_CC      ?= cc -O2 -mcx16 -pthread
@@ -23,6 +29,19 @@ model-tools:
 
 $(MODEL_DIR)/%.c: protocol/%.m | model-tools
 	@mkdir -p $(MODEL_DIR)
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off --output $@ $<
+
+# Each constant must be found exactly once, so a renamed one stops the run
+$(MODEL_DIR)/link_messages_%.m: protocol/link_messages.m
+	@mkdir -p $(MODEL_DIR)
+	cp $< $@
+	@for pair in $(link_messages_$*_SET); do \
+	  name=$${pair%%=*}; value=$${pair#*=}; \
+	  [ "$$(grep -cE "^  $$name *:" $@)" = 1 ] || { echo "model: constant $$name not found once in $<"; rm -f $@; exit 1; }; \
+	  sed -i -E "s/^(  $$name *: *)[^;]*;/\1$$value;/" $@; \
+	done
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m | model-tools
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off --output $@ $<
 
 $(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c

@@ -6,6 +6,7 @@
 # Usage:
 #   scripts/reset_sim.sh rtl
 #   scripts/reset_sim.sh netlist LANE_NETLIST [TOP_NETLIST]
+#   scripts/reset_sim.sh search
 #   scripts/reset_sim.sh self-test
 #
 # Without TOP_NETLIST, the netlist run places the lane netlist in the top
@@ -27,7 +28,13 @@ case $out in
   *)  out=$root/$out ;;
 esac
 seeds=${RESET_SIM_SEEDS:-3}
+alone_seeds=${RESET_SIM_ALONE_SEEDS:-$seeds}
 time_limit=${RESET_SIM_TIMEOUT:-600}
+
+# Minimum lengths of the interface specification, section 8, in ps
+resets=(core adc rx tx)
+declare -A minimum_ps=([core]=64000 [adc]=100000 [rx]=50000 [tx]=50000)
+search_floor_ps=${RESET_SIM_SEARCH_FLOOR:-200}
 
 fail() {
   echo "RESET_SIM FAIL: $*"
@@ -148,12 +155,19 @@ run() {
   return "${PIPESTATUS[0]}"
 }
 
-# Each seed draws other clock phases
+# Each seed draws other clock phases. The four resets come together at
+# power-up, then each alone at its minimum length.
 seed_runs() {
   local name=$1
-  local seed failed=0
+  local seed reset failed=0
   for seed in $(seq 1 "$seeds"); do
     run "$name" "$name.seed$seed" "+seed=$seed" || failed=1
+  done
+  [[ $name == lane_* || $name == bad_lane* ]] && return $failed
+  for reset in "${resets[@]}"; do
+    for seed in $(seq 1 "$alone_seeds"); do
+      run "$name" "$name.$reset.seed$seed" "+seed=$seed" "+alone=$reset" || failed=1
+    done
   done
   return $failed
 }
@@ -184,13 +198,44 @@ mode_netlist() {
 
   if [[ -n $top_netlist ]]; then
     rvt_copy "$top_netlist" "$out/top_netlist.v"
-    compile top_netlist ucn_reset_tb "$out/top_netlist.v" "$out/lane_netlist.v" "$root"/macros/*.sv "${cell_models[@]}" "$root/tests/reset/ucn_reset_tb.sv"
+    compile top_netlist ucn_reset_tb -DRESET_NETLIST "$out/top_netlist.v" "$out/lane_netlist.v" "$root"/macros/*.sv "${cell_models[@]}" "$root/tests/reset/ucn_reset_tb.sv"
     seed_runs top_netlist || failed=1
   else
     load_rtl rtl/ucn_lane.sv
     compile top_lane_netlist ucn_reset_tb "${rtl[@]}" "$out/lane_netlist.v" "$root"/macros/*.sv "${cell_models[@]}" "$root/tests/reset/ucn_reset_tb.sv"
     seed_runs top_lane_netlist || failed=1
   fi
+  return $failed
+}
+
+# Halves each reset alone from its minimum length until a pulse fails on
+# some seed or the floor is reached, and prints the shortest that passed
+mode_search() {
+  local reset length shortest failed=0 seed passed
+  load_rtl
+  compile top_rtl ucn_reset_tb "${rtl[@]}" "$root"/macros/*.sv "${cell_models[@]}" "$root/tests/reset/ucn_reset_tb.sv"
+  for reset in "${resets[@]}"; do
+    length=${minimum_ps[$reset]}
+    shortest=
+    while (( length >= search_floor_ps )); do
+      passed=1
+      for seed in $(seq 1 "$seeds"); do
+        run top_rtl "search.$reset.$length.seed$seed" "+seed=$seed" "+alone=$reset" "+${reset}_ps=$length" \
+          >/dev/null || passed=0
+      done
+      (( passed )) || break
+      shortest=$length
+      length=$(( length / 2 ))
+    done
+    if [[ -z $shortest ]]; then
+      echo "SEARCH $reset: the minimum of ${minimum_ps[$reset]} ps fails"
+      failed=1
+    elif (( length >= search_floor_ps )); then
+      echo "SEARCH $reset: minimum ${minimum_ps[$reset]} ps, shortest passing $shortest ps, $length ps fails"
+    else
+      echo "SEARCH $reset: minimum ${minimum_ps[$reset]} ps, shortest passing $shortest ps, none shorter tried"
+    fi
+  done
   return $failed
 }
 
@@ -214,7 +259,47 @@ mode_self_test() {
     failed=1
   fi
 
+  # rst_adc_n alone left unasserted, so the adc domain keeps its power-up
+  # state
+  if run top_rtl bad_top_adc_unasserted +seed=1 +alone=adc +adc_ps=0; then
+    echo "self-test: a top whose rst_adc_n never asserted passed"
+    failed=1
+  fi
+  grep -q 'ERROR reset net adc_rst never asserted' "$out/bad_top_adc_unasserted.log" || {
+    echo "self-test: the unasserted rst_adc_n failed for another reason"
+    failed=1
+  }
+
+  # A receive synchronizer that asserts only on a chain_rx_clk edge, so a
+  # 0.3 ns pulse between two edges is too short to clear its domain, while
+  # the minimum length still passes
+  local top=$root/rtl/ucn_top.sv
+  local clocked=$out/clocked_rx
+  mkdir -p "$clocked"
+  sed -E 's/^  ucn_reset_sync u_rx_rst_sync /  ucn_reset_sync_clocked u_rx_rst_sync /' "$top" >"$clocked/ucn_top.sv"
+  sed -E -e 's/^module ucn_reset_sync \(/module ucn_reset_sync_clocked (/' \
+    -e 's/always_ff @\(posedge clk or negedge rst_n_in\)/always_ff @(posedge clk)/' \
+    "$root/rtl/ucn_reset_sync.sv" >"$clocked/ucn_reset_sync_clocked.sv"
+  if cmp -s "$top" "$clocked/ucn_top.sv" || ! grep -q 'always_ff @(posedge clk) begin' "$clocked/ucn_reset_sync_clocked.sv"; then
+    echo "self-test: receive synchronizer not found in $top or rtl/ucn_reset_sync.sv"
+    failed=1
+  else
+    load_rtl rtl/ucn_top.sv
+    compile top_clocked_rx ucn_reset_tb "${rtl[@]}" "$clocked/ucn_top.sv" "$clocked/ucn_reset_sync_clocked.sv" \
+      "$root"/macros/*.sv "${cell_models[@]}" "$root/tests/reset/ucn_reset_tb.sv"
+    run top_clocked_rx good_top_clocked_rx +seed=1 +alone=rx || failed=1
+    if run top_clocked_rx bad_top_short_rx +seed=1 +alone=rx +rx_ps=300 +pulse_ps=301000; then
+      echo "self-test: a 0.3 ns receive reset missed by its synchronizer passed"
+      failed=1
+    fi
+    grep -q 'ERROR reset net rx_rst never asserted' "$out/bad_top_short_rx.log" || {
+      echo "self-test: the short receive reset failed for another reason"
+      failed=1
+    }
+  fi
+
   # A log cut before its result
+  load_rtl
   run top_rtl good_top +seed=1 || failed=1
   grep -v -e '^RESULT' -e '^RESET' "$out/good_top.log" >"$out/bad_cut.log"
   if judge "$out/bad_cut.log"; then
@@ -286,6 +371,7 @@ check_tools
 
 case $mode in
   rtl)       mode_rtl && status=0 || status=1 ;;
+  search)    mode_search && status=0 || status=1 ;;
   netlist)   mode_netlist "$@" && status=0 || status=1 ;;
   self-test) mode_self_test && status=0 || status=1 ;;
   *)         fail "unknown mode $mode" ;;

@@ -50,6 +50,7 @@ step flat_timing make --no-print-directory flat-timing
 step scan_shift_lane make --no-print-directory scan-sim
 step scan_shift_top make --no-print-directory scan-sim-top
 step reset_four_state make --no-print-directory reset-sim reset-sim-final
+step bench_misses make --no-print-directory bench-misses
 
 # Each check on its bad inputs
 step checks_self_test make --no-print-directory checks-self-test

@@ -132,6 +132,7 @@ module ucn_tb;
   real   core_period = 1.000;
   real   adc_period = 8.138;
   real   link_period = 2.560;
+  real   tx_period = 2.560;
 
   logic [31:0]  config_words [0:31];
   logic [23:0]  tap_words [0:2047];
@@ -210,6 +211,11 @@ module ucn_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
+
+    // The lanes run sends on a transmit clock of the core period at a fixed
+    // phase, so that every record takes the same time from its round start
+    // to link_tx and the record spacing there is the round spacing.
+    if (test_name == "lanes") tx_period = core_period;
   end
 
   initial begin
@@ -229,7 +235,7 @@ module ucn_tb;
 
   initial begin
     #(0.61 + 0.07 * real'(seed % 13));
-    forever #(link_period / 2.0) chain_tx_clk = ~chain_tx_clk;
+    forever #(tx_period / 2.0) chain_tx_clk = ~chain_tx_clk;
   end
 
   longint core_cycles = 0;
@@ -560,12 +566,24 @@ module ucn_tb;
   endtask
 
   // A record in flight when the transmit reset asserts is completed, so
-  // link_tx may carry three more words before it falls idle.
-  int tx_reset_cycles = 0;
+  // link_tx may carry three more words before it falls idle. After the pin
+  // rises, the first word may leave in the first cycle after the release is
+  // seen, three chain_tx_clk cycles later.
+  int  tx_reset_cycles = 0;
+  real tx_release_time = -1.0e9;
+
+  always @(posedge rst_chain_tx_n) tx_release_time = $realtime;
 
   always @(negedge chain_tx_clk) begin
+    real launch;
+    launch = $realtime - tx_period / 2.0;
     tx_reset_cycles <= rst_chain_tx_n ? 0 : tx_reset_cycles + 1;
     if (checks_on && tx_reset_cycles >= 3 && link_tx_ctl !== 5'b0) fail($sformatf("link_tx ctl %b in transmit reset", link_tx_ctl));
+    if (checks_on && launch > tx_release_time && launch < tx_release_time + 3.0 * tx_period - 0.01 &&
+        link_tx_ctl !== 5'b0) begin
+      fail($sformatf("link_tx ctl %b %0.2f ns after the transmit reset released", link_tx_ctl,
+                     launch - tx_release_time));
+    end
     if (checks_on) begin
       if (link_tx_ctl[0] !== 1'b1) begin
         if (link_tx_ctl[0] !== 1'b0 || link_tx_data !== 64'b0) begin
@@ -578,7 +596,7 @@ module ucn_tb;
           have_word0 = 1'b1;
           word0 = link_tx_data;
           word0_frame = link_tx_ctl[3];
-          word0_time = $realtime - link_period / 2.0;
+          word0_time = $realtime - tx_period / 2.0;
         end else if (!have_word0) begin
           if (!loose_now()) fail("partial-sum word without start of record");
         end else begin
@@ -648,6 +666,7 @@ module ucn_tb;
   // ==========================================================================
 
   bit  samples_busy = 1'b0;
+  real sample_time [0:1023];
   real marker_at = 0.0;
   real marker_time = 0.0;
   int  upstream_delay = 150;
@@ -682,6 +701,19 @@ module ucn_tb;
       marker_at += real'(slot_cycles) * core_period;
     end
   endtask
+
+  real adc_rise_time = 0.0;
+
+  always @(posedge adc_clk) adc_rise_time = $realtime;
+
+  // First adc_clk rising edge at or after the given time, while the sample
+  // clock keeps its period
+  function automatic real next_adc_rise(input real at);
+    real edge_time;
+    edge_time = adc_rise_time;
+    while (edge_time < at - 0.001) edge_time += 2.0 * adc_half;
+    return edge_time;
+  endfunction
 
   // Reset pulse inside the next slot, counted from its marker
   int  slot_reset_kind = -1;
@@ -745,6 +777,7 @@ module ucn_tb;
     end
     for (int n = 0; n < slot_samples; n++) begin
       drive_line(first_line + n);
+      sample_time[first_line + n] = $realtime + adc_half;
       @(negedge adc_clk);
     end
     sample_valid = 8'h00;
@@ -938,10 +971,52 @@ module ucn_tb;
   // Lanes: enables, tap load to a disabled lane, head chip
   // ==========================================================================
 
+  // Round starts are not visible at the ports. A head chip sends each local
+  // record as it is formed, and with the transmit clock locked to core_clk
+  // every record leaves link_tx a fixed time after its round starts, so the
+  // spacing of records there is the spacing of round starts.
+  //
+  // A round that started as soon as its sample could be seen gives the
+  // shortest time from sample edge to record. The FIFO crossing adds at most
+  // one core cycle more, so a sample written at least that time plus one
+  // cycle before the previous round is 8 cycles old was already waiting when
+  // its round could start. Slot 3 sends a sample every 7 ns, so nearly every
+  // round of that slot counts.
+  task automatic measure_rounds();
+    real latency;
+    real ready_bound;
+    real spacing;
+    int  cycles;
+    int  counted;
+    int  longest;
+    latency = 1.0e9;
+    for (int n = 0; n < 3 * slot_samples; n++) begin
+      if (n % slot_samples != 0 && record_time[n] - sample_time[n] < latency) begin
+        latency = record_time[n] - sample_time[n];
+      end
+    end
+    ready_bound = latency + core_period;
+    counted = 0;
+    longest = 0;
+    for (int n = 1; n < 4 * slot_samples; n++) begin
+      spacing = record_time[n] - record_time[n - 1];
+      cycles = $rtoi(spacing / core_period + 0.5);
+      if (n % slot_samples == 0) continue;
+      if (spacing - real'(cycles) * core_period > 0.01 || real'(cycles) * core_period - spacing > 0.01) begin
+        fail($sformatf("records %0d and %0d are %0.3f ns apart, not whole core cycles", n - 1, n, spacing));
+      end
+      if (sample_time[n] + ready_bound <= record_time[n - 1] + 8.0 * core_period) begin
+        counted++;
+        if (cycles > longest) longest = cycles;
+      end
+    end
+    $display("rounds with the sample waiting: %0d, sample to record at least %0.3f ns", counted, latency);
+    if (counted < slot_samples / 2) fail($sformatf("only %0d rounds found their sample waiting", counted));
+    $display("FIGURE round_cycles %0d", longest);
+  endtask
+
   task automatic run_lanes();
     logic [7:0] lanes [0:3];
-    real        round_ns;
-    int         fast_first;
     for (int slot = 0; slot < 4; slot++) lanes[slot] = slot_words[slot][47:40];
     start_uplink(0, 1'b1, lanes[0]);
     fork
@@ -971,16 +1046,7 @@ module ucn_tb;
     run_slot(3);
     wait_records(record_count, 2000.0);
 
-    // Rounds are not visible at the ports, so round_cycles comes from the
-    // spacing of records at link_tx. A head chip sends each local record as
-    // it comes, and in slot 3 the sample clock runs faster than one sample
-    // a round, so after the first rounds every round finds its sample
-    // waiting. Rounds start on core cycles, so the mean spacing over many
-    // records is rounded to whole cycles to drop the link clock's steps.
-    fast_first = 3 * slot_samples;
-    round_ns = (record_time[fast_first + slot_samples - 1] - record_time[fast_first + 8]) /
-               real'(slot_samples - 9);
-    $display("FIGURE round_cycles %0d", $rtoi(round_ns / core_period + 0.5));
+    measure_rounds();
     finish_run(6000.0);
   endtask
 
@@ -1199,8 +1265,51 @@ module ucn_tb;
   // Resets: each alone in mid-traffic
   // ==========================================================================
 
+  // A write and a read offered together during core reset. Each must be
+  // taken in the first cycle in which its ready shows, and both complete.
+  task automatic first_accesses();
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    axi_lock();
+    cfg_tick();
+    axi_awaddr = REG_SLOT_CYCLES;
+    axi_wdata = 32'h0000_0ABC;
+    axi_wstrb = 4'hF;
+    axi_araddr = REG_ID;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_arvalid = 1'b1;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    {aw_done, w_done, ar_done, b_done, r_done} = '0;
+    while (!(b_done && r_done)) begin
+      if (axi_bvalid === 1'b1 && aw_done && w_done) begin
+        if (axi_bresp !== 2'b00) fail($sformatf("first write after core reset answers %b", axi_bresp));
+        b_done = 1'b1;
+      end
+      if (axi_rvalid === 1'b1 && ar_done) begin
+        if (axi_rdata !== ID_VALUE) fail($sformatf("first read after core reset gives %h", axi_rdata));
+        r_done = 1'b1;
+      end
+      if (axi_awvalid && axi_awready === 1'b1) aw_done = 1'b1;
+      if (axi_wvalid && axi_wready === 1'b1) w_done = 1'b1;
+      if (axi_arvalid && axi_arready === 1'b1) ar_done = 1'b1;
+      cfg_tick();
+      if (aw_done) axi_awvalid = 1'b0;
+      if (w_done) axi_wvalid = 1'b0;
+      if (ar_done) axi_arvalid = 1'b0;
+      if (b_done) axi_bready = 1'b0;
+      if (r_done) axi_rready = 1'b0;
+    end
+    axi_busy = 1'b0;
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
+    real         adc_release;
     start_uplink(0, 1'b1, 8'hFF);
 
     // Slot 0 with Gram set 0
@@ -1245,14 +1354,12 @@ module ucn_tb;
     repeat (2) @(negedge core_clk);
     fork
       send_beats(2 * BINS, BINS);
-      begin
-        axi_read(REG_ID, data);
-        if (data !== ID_VALUE) fail($sformatf("first read after core reset gives %h", data));
-      end
+      first_accesses();
     join_none
     #(80.0);
     rst_core_n = 1'b1;
     #(300.0);
+    axi_expect(REG_SLOT_CYCLES, 32'h0000_0ABC, 32'hFFFFFFFF);
     push_frame(2, 0, GRAM_FRAME);
     start_uplink(0, 1'b0, 8'hFF);
     run_slot(3);
@@ -1270,7 +1377,31 @@ module ucn_tb;
     fork
       send_beats(3 * BINS + BINS / 2, BINS / 2);
     join_none
-    run_slot(4);
+
+    // Sample reset of the minimum length with the lanes gated. The pin
+    // rises 0.3 ns before an adc_clk edge, so the first cycle after the
+    // release is seen is the cycle before the marker, inside the window and
+    // with sample_valid low, and the marker rule takes the next sample.
+    // The design loses this slot, so the sign-off runs leave the case out
+    // with +skip_first_sample and make bench-misses runs it as a listed miss.
+    if ($test$plusargs("skip_first_sample")) begin
+      run_slot(4);
+    end else begin
+      align_marker();
+      adc_release = next_adc_rise(marker_at) - 4.0 * adc_period - 0.3;
+      fork
+        begin
+          #(adc_release - 100.0 - $realtime);
+          rst_adc_n = 1'b0;
+          #(100.0);
+          rst_adc_n = 1'b1;
+        end
+      join_none
+      run_slot(4);
+      if (marker_time - adc_release < 4.0 * adc_period + 0.29 || marker_time - adc_release > 4.0 * adc_period + 0.31) begin
+        fail($sformatf("marker %0.2f ns after the sample reset released", marker_time - adc_release));
+      end
+    end
     finish_run(6000.0);
   endtask
 

@@ -16,7 +16,8 @@ SCAN_OUT        ?= $(BUILD)/scan_shift
 SCAN_TOP_MARGIN ?= 8
 RESET_FINAL_OUT ?= $(BUILD)/reset_sim_final
 
-.PHONY: reset-sim reset-sim-netlist reset-sim-final scan-sim scan-sim-top checks-self-test
+.PHONY: reset-sim reset-sim-netlist reset-sim-final reset-sim-search reset-sim-self-test scan-sim scan-sim-top \
+        checks-self-test
 
 # ============================================================================
 # Netlists from the flow databases
@@ -50,12 +51,16 @@ reset-sim:
 reset-sim-netlist:
 	BUILD=$(BUILD) scripts/reset_sim.sh netlist $(RESET_LANE_NETLIST) $(RESET_TOP_NETLIST)
 
+# Halving search of each reset alone below its minimum length, on the RTL
+reset-sim-search:
+	BUILD=$(BUILD) RESET_SIM_OUT=$(BUILD)/reset_sim_search scripts/reset_sim.sh search
+
 # The top netlist holds the lanes as instances, so the lane's own netlist
-# is compiled beside it
+# is compiled beside it. Each reset alone runs with one seed there.
 reset-sim-final:
 	$(call write_netlist,$(CHECK_LANE_RESULTS),$(RESET_FINAL_OUT)/ucn_lane.v)
 	$(call write_netlist,$(CHECK_TOP_RESULTS),$(RESET_FINAL_OUT)/ucn_top.v)
-	BUILD=$(BUILD) RESET_SIM_OUT=$(RESET_FINAL_OUT) \
+	BUILD=$(BUILD) RESET_SIM_OUT=$(RESET_FINAL_OUT) RESET_SIM_ALONE_SEEDS=1 \
 	  scripts/reset_sim.sh netlist $(RESET_FINAL_OUT)/ucn_lane.v $(RESET_FINAL_OUT)/ucn_top.v
 
 # ============================================================================
@@ -86,8 +91,10 @@ scan-sim-top:
 # with one that OpenROAD cannot read, must stop the netlist step
 SELF_TEST_OUT := $(BUILD)/checks_self_test
 
-checks-self-test:
+reset-sim-self-test:
 	BUILD=$(BUILD) scripts/reset_sim.sh self-test
+
+checks-self-test: reset-sim-self-test
 	BUILD=$(BUILD) python3 scripts/scan_shift_sim.py --self-test
 
 	mkdir -p $(SELF_TEST_OUT)/empty $(SELF_TEST_OUT)/unreadable
@@ -103,3 +110,27 @@ checks-self-test:
 	grep -q 'not an OpenDB' $(SELF_TEST_OUT)/unreadable.log
 
 	echo "CHECKS PASS (self-test)"
+
+# ============================================================================
+# Listed bench misses
+# ============================================================================
+
+# Bench cases that the design fails, each with its row in signoff/pending.
+# The target passes while every case still fails as listed, and stops once
+# one passes, so that its row is removed.
+MISS_OUT  := $(BUILD)/bench_misses
+MISS_ARGS ?=
+MISS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: bench-misses
+bench-misses:
+	test -n "$(MISS_RTL)"
+	mkdir -p $(MISS_OUT)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(MISS_OUT)/obj --top-module ucn_tb -o bench -j 4 \
+	  -Itb -Irtl tb/kit_cells.sv $(wildcard macros/*.sv) $(MISS_RTL) tb/ucn_tb.sv > $(MISS_OUT)/build.log 2>&1
+	$(MISS_OUT)/obj/bench +test=resets $(MISS_ARGS) +period_ns=1 > $(MISS_OUT)/first_sample.log 2>&1 || true
+	if grep -q '^BENCH PASS' $(MISS_OUT)/first_sample.log; then \
+	  echo "FAIL  first_sample passes now: remove bench_first_sample from signoff/pending"; exit 1; fi
+	grep -q 'only 128 of 160 records arrived' $(MISS_OUT)/first_sample.log
+	echo "MISS  first_sample  fails as listed (bench_first_sample in signoff/pending)"

@@ -104,8 +104,22 @@ module ucn_reset_tb;
   int rx_ps   = 50000;
   int tx_ps   = 50000;
 
-  // Outputs are judged from this time on, once every clock has had two edges
-  // with its reset asserted
+  // With +alone=core, adc, rx or tx only that reset is pulsed. Otherwise the
+  // four are asserted together at power-up.
+  localparam int TOGETHER   = 0;
+  localparam int CORE_ALONE = 1;
+  localparam int ADC_ALONE  = 2;
+  localparam int RX_ALONE   = 3;
+  localparam int TX_ALONE   = 4;
+
+  int alone = TOGETHER;
+
+  // A reset other than rst_core_n alone starts here, after the core reset
+  // of the power-up has cleared the rest of the block
+  int pulse_ps = 300000;
+
+  // Ports of a reset asserted together at power-up are judged from this
+  // time, once every clock has had two edges with its reset asserted
   int settle_ps = 20000;
   int run_ps    = 2000000;
   int seed      = 1;
@@ -122,11 +136,23 @@ module ucn_reset_tb;
   int rx_phase;
   int tx_phase;
 
+  localparam int ADC_PERIOD_PS  = 8138;
+  localparam int LINK_PERIOD_PS = 2560;
+
+  // From this time on every control output and lane output must be known
+  // and every reset net released
+  int judge_ps;
+
   initial begin
     void'($value$plusargs("core_ps=%d", core_ps));
     void'($value$plusargs("adc_ps=%d", adc_ps));
     void'($value$plusargs("rx_ps=%d", rx_ps));
     void'($value$plusargs("tx_ps=%d", tx_ps));
+    if ($test$plusargs("alone=core")) alone = CORE_ALONE;
+    if ($test$plusargs("alone=adc")) alone = ADC_ALONE;
+    if ($test$plusargs("alone=rx")) alone = RX_ALONE;
+    if ($test$plusargs("alone=tx")) alone = TX_ALONE;
+    void'($value$plusargs("pulse_ps=%d", pulse_ps));
     void'($value$plusargs("run_ps=%d", run_ps));
     void'($value$plusargs("est_valid_ps=%d", est_valid_ps));
     void'($value$plusargs("seed=%d", seed));
@@ -136,9 +162,28 @@ module ucn_reset_tb;
     adc_phase  = $urandom % 8138;
     rx_phase   = $urandom % 2560;
     tx_phase   = $urandom % 2560;
-    $display("SETUP seed %0d, resets core %0d adc %0d rx %0d tx %0d ps, phases %0d %0d %0d %0d ps",
-             seed, core_ps, adc_ps, rx_ps, tx_ps, core_phase, adc_phase, rx_phase, tx_phase);
+
+    // The release is seen three cycles of the slowest clock that the reset
+    // reaches after the pin rises (interface specification, section 8)
+    case (alone)
+      TOGETHER:   judge_ps = 1 + max_length() + 3 * ADC_PERIOD_PS;
+      CORE_ALONE: judge_ps = 1 + core_ps + 3 * ADC_PERIOD_PS;
+      ADC_ALONE:  judge_ps = pulse_ps + adc_ps + 3 * ADC_PERIOD_PS;
+      RX_ALONE:   judge_ps = pulse_ps + rx_ps + 3 * LINK_PERIOD_PS;
+      default:    judge_ps = pulse_ps + tx_ps + 3 * LINK_PERIOD_PS;
+    endcase
+    $display("SETUP seed %0d, alone %0d, resets core %0d adc %0d rx %0d tx %0d ps, phases %0d %0d %0d %0d ps",
+             seed, alone, core_ps, adc_ps, rx_ps, tx_ps, core_phase, adc_phase, rx_phase, tx_phase);
   end
+
+  function automatic int max_length();
+    int longest;
+    longest = core_ps;
+    if (adc_ps > longest) longest = adc_ps;
+    if (rx_ps > longest) longest = rx_ps;
+    if (tx_ps > longest) longest = tx_ps;
+    return longest;
+  endfunction
 
   // ==========================================================================
   // Clocks
@@ -169,42 +214,109 @@ module ucn_reset_tb;
   end
 
   // ==========================================================================
-  // Resets
+  // Resets asserted together
   // ==========================================================================
 
   // Every reset falls from unknown 1 ps after power-up, because an
   // asynchronous reset in RTL acts only on its falling edge. A length of 0
   // leaves that reset released from the start.
-  initial begin
-    #1ps;
+  task automatic pulse_together();
     rst_core_n = (core_ps == 0);
     rst_adc_n = (adc_ps == 0);
     rst_chain_rx_n = (rx_ps == 0);
     rst_chain_tx_n = (tx_ps == 0);
-  end
+    fork
+      #(core_ps * 1ps) rst_core_n = 1'b1;
+      #(adc_ps * 1ps) rst_adc_n = 1'b1;
+      #(rx_ps * 1ps) rst_chain_rx_n = 1'b1;
+      #(tx_ps * 1ps) rst_chain_tx_n = 1'b1;
+    join
+  endtask
 
-  initial begin
-    #1ps;
-    #(core_ps * 1ps);
+  // ==========================================================================
+  // Each reset alone
+  // ==========================================================================
+
+  // rst_core_n also reaches the adc, receive and transmit domains through
+  // synchronizers of its own. For the power-up core reset that precedes a
+  // reset alone, the copy in the tested domain is held released, so that
+  // the domain keeps its unknown power-up state until its own reset comes.
+  // Icarus cannot force a variable that a port drives, so the RTL run holds
+  // the synchronizer's stages and a netlist run the net that they drive.
+`ifdef RESET_NETLIST
+  task automatic isolate(input bit hold);
+    case (alone)
+      ADC_ALONE: if (hold) force dut.core_rst_adc = 1'b0; else release dut.core_rst_adc;
+      RX_ALONE:  if (hold) force dut.core_rst_rx = 1'b0; else release dut.core_rst_rx;
+      TX_ALONE:  if (hold) force dut.core_rst_tx = 1'b0; else release dut.core_rst_tx;
+      default: ;
+    endcase
+  endtask
+`else
+  task automatic isolate(input bit hold);
+    case (alone)
+      ADC_ALONE: if (hold) force dut.u_core_rst_adc_sync.stage = 2'b00; else release dut.u_core_rst_adc_sync.stage;
+      RX_ALONE:  if (hold) force dut.u_core_rst_rx_sync.stage = 2'b00; else release dut.u_core_rst_rx_sync.stage;
+      TX_ALONE:  if (hold) force dut.u_core_rst_tx_sync.stage = 2'b00; else release dut.u_core_rst_tx_sync.stage;
+      default: ;
+    endcase
+  endtask
+`endif
+
+  task automatic pulse_alone();
+    int length;
     rst_core_n = 1'b1;
-  end
-
-  initial begin
-    #1ps;
-    #(adc_ps * 1ps);
     rst_adc_n = 1'b1;
-  end
-
-  initial begin
-    #1ps;
-    #(rx_ps * 1ps);
     rst_chain_rx_n = 1'b1;
-  end
+    rst_chain_tx_n = 1'b1;
+    if (alone == CORE_ALONE) begin
+      rst_core_n = 1'b0;
+      #(core_ps * 1ps);
+      rst_core_n = 1'b1;
+      return;
+    end
+
+    isolate(1'b1);
+    rst_core_n = 1'b0;
+    #(64000 * 1ps);
+    rst_core_n = 1'b1;
+    #((pulse_ps - 64000 - 20000) * 1ps);
+    isolate(1'b0);
+    #(20000 * 1ps - 1ps);
+
+    // A length of 0 leaves the tested reset unasserted
+    case (alone)
+      ADC_ALONE: begin
+        length = adc_ps;
+        if (length > 0) begin
+          rst_adc_n = 1'b0;
+          #(length * 1ps);
+          rst_adc_n = 1'b1;
+        end
+      end
+      RX_ALONE: begin
+        length = rx_ps;
+        if (length > 0) begin
+          rst_chain_rx_n = 1'b0;
+          #(length * 1ps);
+          rst_chain_rx_n = 1'b1;
+        end
+      end
+      default: begin
+        length = tx_ps;
+        if (length > 0) begin
+          rst_chain_tx_n = 1'b0;
+          #(length * 1ps);
+          rst_chain_tx_n = 1'b1;
+        end
+      end
+    endcase
+  endtask
 
   initial begin
     #1ps;
-    #(tx_ps * 1ps);
-    rst_chain_tx_n = 1'b1;
+    if (alone == TOGETHER) pulse_together();
+    else pulse_alone();
   end
 
   // Zero beats, never the last of a set
@@ -279,9 +391,11 @@ module ucn_reset_tb;
     return int'($realtime * 1000.0);
   endfunction
 
-  // Sampled every 1 ns, faster than any output clock
+  // Ports are judged from settle_ps when the resets come together, and
+  // from judge_ps when one comes alone, since the tested domain is unknown
+  // until its reset. Sampled every 1 ns, faster than any output clock.
   always @(negedge core_clk) begin
-    if (now_ps() >= settle_ps) begin
+    if (now_ps() >= (alone == TOGETHER ? settle_ps : judge_ps)) begin
       samples++;
       for (int port = 0; port < PORTS; port++) begin
         logic [4:0] value;
@@ -296,6 +410,129 @@ module ucn_reset_tb;
           $display("ERROR %0d ps: %s is %b while in reset", now_ps(), port_name(port), value);
           errors++;
         end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lane outputs and reset nets
+  // ==========================================================================
+
+  // The lanes are kept as instances in every netlist, so their outputs are
+  // watched as well. Their FIFO crossings hide behind disabled lanes at the
+  // top ports.
+  logic [7:0] lanes_ready;
+  logic [7:0] lanes_valid;
+  logic [7:0] lanes_first;
+
+  assign lanes_ready = {dut.u_lane7.sample_ready, dut.u_lane6.sample_ready, dut.u_lane5.sample_ready,
+                        dut.u_lane4.sample_ready, dut.u_lane3.sample_ready, dut.u_lane2.sample_ready,
+                        dut.u_lane1.sample_ready, dut.u_lane0.sample_ready};
+  assign lanes_valid = {dut.u_lane7.lane_valid, dut.u_lane6.lane_valid, dut.u_lane5.lane_valid,
+                        dut.u_lane4.lane_valid, dut.u_lane3.lane_valid, dut.u_lane2.lane_valid,
+                        dut.u_lane1.lane_valid, dut.u_lane0.lane_valid};
+  assign lanes_first = {dut.u_lane7.lane_first, dut.u_lane6.lane_first, dut.u_lane5.lane_first,
+                        dut.u_lane4.lane_first, dut.u_lane3.lane_first, dut.u_lane2.lane_first,
+                        dut.u_lane1.lane_first, dut.u_lane0.lane_first};
+
+  // Every synchronized reset and each side of the two-clock buffers, by the
+  // net names that the netlists keep
+  localparam int RESET_NETS = 17;
+
+  logic [RESET_NETS-1:0] reset_nets;
+
+  assign reset_nets = {dut.core_rst, dut.cfg_rst, dut.core_rst_adc, dut.core_rst_rx, dut.core_rst_tx,
+                       dut.adc_rst, dut.adc_rst_core, dut.rx_rst, dut.rx_rst_core, dut.tx_rst,
+                       dut.tx_rst_core, dut.lane_core_rst, dut.lane_adc_rst, dut.rx_write_rst,
+                       dut.rx_read_rst, dut.tx_write_rst, dut.tx_read_rst};
+
+  function automatic string reset_net_name(int bit_index);
+    case (bit_index)
+      16:      return "core_rst";
+      15:      return "cfg_rst";
+      14:      return "core_rst_adc";
+      13:      return "core_rst_rx";
+      12:      return "core_rst_tx";
+      11:      return "adc_rst";
+      10:      return "adc_rst_core";
+      9:       return "rx_rst";
+      8:       return "rx_rst_core";
+      7:       return "tx_rst";
+      6:       return "tx_rst_core";
+      5:       return "lane_core_rst";
+      4:       return "lane_adc_rst";
+      3:       return "rx_write_rst";
+      2:       return "rx_read_rst";
+      1:       return "tx_write_rst";
+      default: return "tx_read_rst";
+    endcase
+  endfunction
+
+  // Status that the adc and receive domains send to core_clk, and the
+  // chain path and Gram engine busy flags that open their gates
+  logic [3:0] domain_nets;
+
+  assign domain_nets = {dut.writer_busy, dut.rx_not_empty, dut.chain_busy, dut.gram_busy};
+
+  int lane_errors = 0;
+  int reset_errors = 0;
+  int domain_errors = 0;
+
+  // The nets that the tested reset must assert, bit for bit as reset_nets.
+  // A pulse that a synchronizer misses never shows on its net.
+  logic [RESET_NETS-1:0] expected_nets;
+  logic [RESET_NETS-1:0] seen_nets = '0;
+
+  initial begin
+    expected_nets = '1;
+    case (alone)
+      ADC_ALONE:  expected_nets = '0 | (1 << 11) | (1 << 10) | (1 << 5) | (1 << 4);
+      RX_ALONE:   expected_nets = '0 | (1 << 9) | (1 << 8) | (1 << 3) | (1 << 2);
+      TX_ALONE:   expected_nets = '0 | (1 << 7) | (1 << 6) | (1 << 1) | (1 << 0);
+      CORE_ALONE: expected_nets = '1 & ~((1 << 11) | (1 << 10) | (1 << 9) | (1 << 8) | (1 << 7) | (1 << 6));
+      default:    ;
+    endcase
+  end
+
+  task automatic watch_nets();
+    if (now_ps() >= (alone == TOGETHER || alone == CORE_ALONE ? 2 : pulse_ps) && now_ps() < judge_ps) begin
+      for (int net = 0; net < RESET_NETS; net++) begin
+        if (reset_nets[net] === 1'b1) seen_nets[net] = 1'b1;
+      end
+    end
+  endtask
+
+  always @(negedge core_clk) watch_nets();
+  always @(negedge adc_clk) watch_nets();
+  always @(negedge chain_rx_clk) watch_nets();
+  always @(negedge chain_tx_clk) watch_nets();
+
+  always @(negedge core_clk) begin
+    if (now_ps() >= judge_ps) begin
+      if (^{lanes_ready, lanes_valid, lanes_first} === 1'bx) begin
+        if (lane_errors == 0) begin
+          $display("ERROR %0d ps: lane outputs unknown, sample_ready %b lane_valid %b lane_first %b",
+                   now_ps(), lanes_ready, lanes_valid, lanes_first);
+        end
+        lane_errors++;
+      end
+      if (^domain_nets === 1'bx) begin
+        if (domain_errors == 0) begin
+          $display("ERROR %0d ps: writer_busy %b rx_not_empty %b chain_busy %b gram_busy %b", now_ps(),
+                   domain_nets[3], domain_nets[2], domain_nets[1], domain_nets[0]);
+        end
+        domain_errors++;
+      end
+      if (reset_nets !== '0) begin
+        if (reset_errors == 0) begin
+          for (int net = 0; net < RESET_NETS; net++) begin
+            if (reset_nets[net] !== 1'b0) begin
+              $display("ERROR %0d ps: reset net %s is %b after the release", now_ps(), reset_net_name(net),
+                       reset_nets[net]);
+            end
+          end
+        end
+        reset_errors++;
       end
     end
   end
@@ -318,6 +555,17 @@ module ucn_reset_tb;
       $display("ERROR est_ready never high with est_valid high after core reset");
       errors++;
     end
+    if (judge_ps + 100000 > run_ps) begin
+      $display("ERROR run of %0d ps ends before the outputs are judged from %0d ps", run_ps, judge_ps);
+      errors++;
+    end
+    for (int net = 0; net < RESET_NETS; net++) begin
+      if (expected_nets[net] && !seen_nets[net]) begin
+        $display("ERROR reset net %s never asserted", reset_net_name(net));
+        errors++;
+      end
+    end
+    errors += lane_errors + reset_errors + domain_errors;
     $display("RESULT ports %0d samples %0d beats %0d errors %0d", PORTS, samples, beats, errors);
     for (int port = 0; port < PORTS; port++) begin
       if (first_unknown[port] >= 0) begin
