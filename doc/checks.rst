@@ -33,10 +33,12 @@ Target                   Runs                                                 Co
 =======================  ===================================================  ============  ======================
 ``scan-sim``             Shift simulation of the lane                         1             14 s
 ``scan-sim-top``         Shift simulation of the top, lane copies included    1             about 4 min, 3.4 GB
-``reset-sim``            Four-state reset simulation of the RTL               1             5 s
+``reset-sim``            Four-state reset simulation of the RTL               1             16 s
 ``reset-sim-netlist``    The same on the synthesized netlists                 1
-``reset-sim-final``      The same on the newest stitched databases            1             about 3 min, 3.3 GB
-``checks-self-test``     Bad inputs of the scan and reset checks              1             6 s
+``reset-sim-final``      The same on the newest stitched databases            1             11.4 min
+``reset-sim-search``     Shortest passing pulse of each reset alone           1             96 s
+``reset-sim-self-test``  Bad inputs of the reset check                        1             5 s
+``checks-self-test``     Bad inputs of the scan and reset checks              1             11 s
 ``flat-timing``          Flat timing of the routed top, four runs             1 (core 14)
 ``flat-lane``            The lane alone, as reference for the lane paths      1 (core 14)
 ``flat-timing-early``    Flat timing of a placed or clock-tree top            1 (core 14)   5 to 6 min a run
@@ -157,10 +159,11 @@ but does not fail.
 2.4 Four-state reset simulation
 -------------------------------
 
-A short Icarus simulation starts all flops and memories at X and asserts the
-four resets at their minimum lengths, which are given in the following
-table. The lane bench drives the lane's synchronized resets directly, for as
-many cycles as a 64 ns ``rst_core_n`` gives at the lane.
+A short Icarus simulation starts all flops and memories at X. The top is run
+first with the four resets asserted together at power-up and then with each
+reset alone, every run at the minimum lengths given in the following table.
+The lane bench drives the lane's synchronized resets directly, for as many
+cycles as a 64 ns ``rst_core_n`` gives at the lane.
 
 ======================================  =============================
 Reset                                   Asserted for
@@ -171,25 +174,41 @@ Reset                                   Asserted for
 Lane ``core_rst``, ``adc_rst``          64 core_clk, 9 adc_clk cycles
 ======================================  =============================
 
-The top runs for 2 us and the lane for 1 us. Each run is repeated with three
-seeds (``RESET_SIM_SEEDS``), each of which draws other clock phases, and has
-a limit of 600 s (``RESET_SIM_TIMEOUT``). The simulation runs on the RTL, on
-the synthesized netlists and on the newest stitched databases, where the top
-netlist runs with the lane netlist beside it.
+``rst_core_n`` alone is asserted at power-up with the other three held
+released, since it reaches every domain. ``rst_adc_n``, ``rst_chain_rx_n``
+and ``rst_chain_tx_n`` alone come at 300 ns (``+pulse_ps``), after a
+power-up core reset has cleared the rest of the block. ``rst_core_n`` also
+reaches the tested domain through a synchronizer of its own, so during that
+core reset the synchronizer's output (``core_rst_adc``, ``core_rst_rx`` or
+``core_rst_tx``) is forced low and released 20 ns before the tested pulse.
+The tested domain then keeps its unknown power-up state until its own reset.
+The RTL run forces the synchronizer's two stages, because Icarus cannot
+force a variable that a port drives, and a netlist run
+(``-DRESET_NETLIST``) forces the net.
 
-At the top, each control output is sampled once a nanosecond from 20 ns on,
-when each clock has had two edges with its reset asserted. The lane is
-sampled in the same way from the third core_clk edge of its reset. No
-sampled output may be X, and a handshake must also be 0 while the reset
-behind it is asserted. The checked outputs are listed in the following
-table.
+The top runs for 2 us and the lane for 1 us. Each run is repeated with three
+seeds (``RESET_SIM_SEEDS``, ``RESET_SIM_ALONE_SEEDS`` for the runs of one
+reset), each of which draws other clock phases, and has a limit of 600 s
+(``RESET_SIM_TIMEOUT``). The simulation runs on the RTL, on the synthesized
+netlists and on the newest stitched databases, where the top netlist runs
+with the lane netlist beside it and each reset alone with one seed.
+
+Outputs are judged from the time at which the last release is seen, three
+cycles of the slowest clock that the reset reaches after its pin rises
+(adc_clk for ``rst_core_n`` and ``rst_adc_n``, the link clock for the link
+resets). When the four come together, the top's ports are judged from 20 ns
+on, when each clock has had two edges with its reset asserted. The lane is
+judged from the third core_clk edge of its reset. Every judged signal is
+sampled once a nanosecond and must not be X, and a handshake must also be 0
+while the reset behind it is asserted. The judged signals are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 64 26
+   :widths: 12 62 26
 
    * - Level
-     - Output
+     - Signal
      - Also 0 while asserted
    * - Top
      - ``est_ready``, ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
@@ -201,9 +220,32 @@ table.
    * - Top
      - ``cfg_phase``, ``axi_bresp``, ``axi_rresp``
      -
+   * - Top, inside
+     - ``sample_ready``, ``lane_valid`` and ``lane_first`` of each lane
+       copy, and the nets ``writer_busy``, ``rx_not_empty``, ``chain_busy``
+       and ``gram_busy``
+     -
    * - Lane
      - ``sample_ready``, ``lane_valid``, ``lane_first``
      - ``core_rst``
+
+The tested domain must also leave reset. Each of the 17 reset nets of the
+top (the synchronizer outputs and the reset of each side of the two-clock
+buffers, which every netlist keeps by name) must be 0 from the judging time
+on, and each net that the tested reset drives must have been seen at 1
+between its pulse and that time. The nets that each reset alone must raise
+are given in the following table.
+
+==================  ================================================================
+Reset alone         Nets seen at 1
+==================  ================================================================
+``rst_core_n``      ``core_rst``, ``cfg_rst``, ``core_rst_adc``, ``core_rst_rx``,
+                    ``core_rst_tx``, ``lane_core_rst``, ``lane_adc_rst`` and the
+                    four buffer-side resets
+``rst_adc_n``       ``adc_rst``, ``adc_rst_core``, ``lane_core_rst``, ``lane_adc_rst``
+``rst_chain_rx_n``  ``rx_rst``, ``rx_rst_core``, ``rx_write_rst``, ``rx_read_rst``
+``rst_chain_tx_n``  ``tx_rst``, ``tx_rst_core``, ``tx_write_rst``, ``tx_read_rst``
+==================  ================================================================
 
 ``est_valid`` is high from the start, so the Gram engine is offered a beat
 in its first cycle out of reset, and at least one beat must be taken after
@@ -215,14 +257,26 @@ A run passes only when the simulator ends normally, the log holds a
 ``RESULT`` line with samples taken and no errors, no ``ERROR`` line and the
 line ``RESET PASS``.
 
-Note that the top simulation cannot fail on a shortened reset. Each reset is
-asserted asynchronously into each synchronizer it reaches and also clears
-the other side of each crossing, so even a 1 ns pulse gives each domain two
-clock edges of synchronized reset. A 1 ns pulse of ``rst_core_n`` alone, or
-of all four resets together, passes on the RTL. The minimum lengths rest on
-the gate wake-up and the handshakes, which a four-state simulation does not
-measure (the design specification, section 7.3). The lane bench does fail
-when its resets are shortened.
+``make reset-sim-search`` halves the length of each reset alone from its
+minimum, with three seeds at each length, until a length fails on some seed
+or the length falls below 200 ps (``RESET_SIM_SEARCH_FLOOR``). The results
+on the RTL are given in the following table, and the design specification,
+section 7.3, states the margin that follows.
+
+==================  ========  ==================  ======================
+Reset alone         Minimum   Shortest passing    Shorter
+==================  ========  ==================  ======================
+``rst_core_n``      64 ns     4 ns                2 ns fails on 2 seeds
+``rst_adc_n``       100 ns    0.39 ns             not tried
+``rst_chain_rx_n``  50 ns     0.39 ns             not tried
+``rst_chain_tx_n``  50 ns     0.39 ns             not tried
+==================  ========  ==================  ======================
+
+A 2 ns ``rst_core_n`` fails because the read side of the receive buffer
+leaves reset before the first chain_rx_clk edge has cleared the write
+pointer, so ``rx_not_empty`` is X. Every synchronizer asserts at once and
+holds its reset for two edges of its own clock after the release, so the
+other three clear their domains with any pulse that the simulation resolves.
 
 2.5 Bad inputs
 --------------
@@ -265,6 +319,8 @@ Text file as ``6_final.odb``   ``not an OpenDB``
 =============================  ==================================================
 
 The reset simulation must fail on each case in the following table.
+``make reset-sim-self-test`` runs them alone, and ``make checks-self-test``
+runs them with the scan cases.
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +332,12 @@ The reset simulation must fail on each case in the following table.
      - ``ERROR ... est_ready is 0000x``
    * - Lane resets of 2 core_clk and 1 adc_clk cycle
      - ``ERROR ... sample_ready is x``
+   * - ``rst_adc_n`` alone never asserted (``+alone=adc +adc_ps=0``)
+     - ``ERROR reset net adc_rst never asserted``
+   * - ``rst_chain_rx_n`` alone for 0.3 ns between two chain_rx_clk edges, on
+       a copy of the top whose receive synchronizer asserts only on a clock
+       edge (the same copy passes at 50 ns)
+     - ``ERROR reset net rx_rst never asserted``, with ``rx_not_empty x``
    * - Log cut before its result
      - ``no RESULT line``
    * - Icarus missing from the path
@@ -300,6 +362,16 @@ not traced into the lane. Every lane output is registered on core_clk and
 read on core_clk at the top, so no crossing is missed today. The copy number
 N of a lane is read from the end of its instance name.
 
+The reset simulation runs with no traffic. After core reset every lane is
+disabled and its gate closed, so a lane's FIFO crossing is judged only
+through the lane outputs. In RTL an ``if`` on an X condition takes its else
+branch, so part of an unknown domain reads as known (``link_tx_ctl`` is 0
+before the transmit reset alone), and only the reset nets show that such a
+domain was reset. A netlist run forces the named net of the isolated
+synchronizer, so a load that synthesis or repair fed from another copy of
+that net would still be cleared by the power-up core reset. The length
+search has been run on the RTL only.
+
 2.7 Results
 -----------
 
@@ -319,6 +391,31 @@ Synchronizer rule           8 first stages, all plain flops, found by name
 Results for the top are produced by ``make scan-sim-top`` and
 ``make reset-sim-final`` and kept in the record of the sign-off run that
 made them under ``runs/``.
+
+``make reset-sim-final`` on the final databases of run ``top_route_1``, with
+each reset alone, gave the results in the following table. It fails.
+
+===========================  ==================================================
+Run                          Result
+===========================  ==================================================
+Lane, 3 seeds                pass
+Top, four together, 3 seeds  pass
+``rst_core_n`` alone         pass
+``rst_chain_tx_n`` alone     pass
+``rst_adc_n`` alone          fail, ``lane_valid``, ``lane_first`` and
+                             ``chain_busy`` unknown from the judging time
+``rst_chain_rx_n`` alone     fail, ``chain_busy``, ``gram_busy`` and
+                             ``link_tx_ctl`` unknown from the judging time
+===========================  ==================================================
+
+The RTL passes the same runs. In the netlist the unknown state of the
+isolated domain reaches core_clk logic through the crossings during the
+236 ns between the end of the core reset and the tested pulse (the writer
+status and lane FIFOs for adc_clk, the receive buffer's wake monitor and the
+chain gate for chain_rx_clk), and the tested reset does not clear what took
+it in. The cause has not been traced further. In the block a core reset
+always clears these domains too, so the failure may come from the isolation
+rather than from the design.
 
 3. Flat timing of the top
 =========================
@@ -446,8 +543,11 @@ because some path would then lie in no class.
 Clock arrivals are the late arrival of the rising edge
 (``arrival_max_rise``) at the clock pin of each core_clk register, with the
 SDC's 5% derate. Registers behind the cfg_clk mux also see core_clk and are
-left out, as are the memories. Skew is the spread of these arrivals inside
-each lane, among the top's registers and across the whole block.
+left out, as are the memories and the divider flop, which is clocked at the
+trunk root by design and makes cfg_clk (its arrival is printed as
+``flat_divider_clk_late``). Skew is the spread of these arrivals inside
+each lane, among the top's registers and across the whole block, counted as
+in the clock report.
 
 3.5 Log lines and limits
 ------------------------
@@ -630,7 +730,8 @@ Vt flavours with the kit memories, and for the clock report the lane view of
 that corner and the top's constraints of one mode (``func`` or ``shift``).
 Clocks are propagated and the 5% derates of the constraints apply.
 Parasitics come from the SPEF beside a routed database, or are estimated
-from placement otherwise. The lane's figures (cells, SLVT cells, core_clk
+from placement otherwise, with clock wires as M5 as in the balance step of
+the flow. The lane's figures (cells, SLVT cells, core_clk
 flops, utilization) come from a design report of the lane database, which
 the top's reports read, so the lane's flop count is measured rather than
 typed in.
@@ -651,7 +752,10 @@ otherwise.
      - Limit
    * - ``trunk_spread``
      - Latest late arrival less earliest early arrival of the core_clk
-       rising edge over the eight ``u_laneN/core_clk`` pins
+       rising edge over the eight ``u_laneN/core_clk`` pins, less the
+       pessimism (late less early arrival) at the output that drives the
+       eight lane gates, as clock reconvergence pessimism removal gives it.
+       The report fails when the lane gates do not share one such output
      - at most 30 ps
    * - ``laneN_branch``
      - ``u_laneN/core_clk`` is driven from gate N through repeaters with an
@@ -666,7 +770,7 @@ otherwise.
      - at most 595 ps
    * - ``top_skew``
      - Latest less earliest late arrival over the core_clk registers of the
-       top
+       top, the divider flop left out
      - at most 80 ps
    * - ``gated_share``
      - core_clk flops behind a regional gate over all core_clk flops, lanes
@@ -676,8 +780,9 @@ otherwise.
      - SLVT cells over logic cells of the lane, of the top, and of eight
        lanes with the top
      - at most 32%
-   * - ``channel_ROW_k``
-     - Gap between lane column k and column k+1 in the south or north row
+   * - ``channel_ROW_k``, ``channel_ROW_strip``
+     - Gap between lane column k and column k+1 in the south or north row,
+       and between column 3 and the strip's west edge
      - at most 12 um
    * - ``channel_cells``
      - Logic cells of the top whose centre lies in a channel
@@ -694,8 +799,9 @@ clock root is not known.
 
 The reports also print figures without a limit. These are the early and
 late arrivals at each gate's CLK and GCLK pin, the late mismatch between the
-lane pins and the spread less the derate on the path that all lane gates
-share (where they hang on one net). For each gated region of the top they
+lane pins, the pessimism of the path that all lane gates share
+(``trunk_common_pessimism``) and the spread with it counted
+(``trunk_spread_with_common``). For each gated region of the top they
 give the register count, the minimum, mean and maximum late arrival and the
 flop count behind the gate. The skew of latest late against earliest early
 arrival over the top's registers is printed beside ``top_skew``. The design report adds the utilization of

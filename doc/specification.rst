@@ -108,7 +108,11 @@ given in the interface specification, section 3.3.
 
 Every enabled lane starts its rounds together. The schedule starts a round in
 every enabled lane when each of them holds a sample and at least 8 cycles have
-passed since the previous start. The first round of a slot clears the delay
+passed since the previous start. The bench measures ``round_cycles`` at
+``link_tx`` of a head chip whose chain_tx_clk is locked to core_clk, so that
+each record leaves a fixed time after its round start, as the longest record
+spacing over the rounds whose sample had crossed the FIFO by the time the
+previous round was 8 cycles old. The first round of a slot clears the delay
 line before its sample is shifted in, so that samples of an earlier slot never
 reach an output.
 
@@ -285,6 +289,72 @@ gates, and 3 x 8.1 ns to clear the write side, 52 ns in all, which the
 100 ns minimum covers with margin. For the link resets it is about 3 x 2.6 ns
 twice plus 3 ns, 19 ns against the 50 ns minimum. The core reset must also
 restart cfg_clk and clear the register unit, about 10 ns, against 64 ns.
+In the four-state reset simulation of the RTL, each reset alone clears its
+domain from an unknown state at every length down to 4 ns for ``rst_core_n``
+and down to 0.39 ns, the shortest tried, for the other three, so the
+minimum lengths keep at least 60 ns over the shortest passing pulse of
+``rst_core_n`` and at least 49.6 ns over those of the others.
+
+7.4 Clock trunk
+---------------
+
+core_clk enters at the foot of the centre channel and runs up the channel as
+bare wire to one BUFx16f at the root in the middle of the spine. The root net
+drives the divider, the cfg_clk mux, the Gram and chain gates, the ungated
+trunk and one shared lane root buffer, which drives the eight lane gates.
+Each lane gate drives its own branch of two BUFx16f stages, one beside the
+gate and one at the node of its half of the H, midway between the two columns
+of that half, which drives the lane's clock pin. The eight branches have the
+same length, cells and layers, and carry no delay padding.
+
+The Gram, chain, register and ungated groups are each split into taps by
+the positions of their clock pins, as few taps as keep 90% of a tap's pins
+within 25 um of its centre and at most 600 pins a tap. The chain gate's
+lane-sum flops in the spine and its chain path flops in the strip so get
+taps of their own. Each tap has its own trunk from the root, east along the
+spine and then north or south to the tap's centre, with a BUFx16f at least
+every 100 um, moved back along the route where it would fall on a memory.
+The tree builder grows each tap's leaf tree from the trunk's last buffer,
+with clusters of at most 16 sinks within 20 um, and gives each lane's
+adc_clk pin a buffer of its own. Clock nets are routed on M4 to M7. The
+balance step and the clock reports estimate clock wires from placement as
+M5, and sign-off reads extracted parasitics.
+
+The lane registers arrive about 170 ps after their lane's clock pin (the
+clock tree path of the lane's timing view). The top's taps are balanced to
+that arrival, not to each other: a tap whose mean arrival is earlier than
+the lanes' mean register arrival is delayed by BUFx4 stages at the head of
+its trunk, and a tap that is later is reported and left as it is. The
+planned arrivals at the slow corner are given in the following table.
+
+================================  =============
+Point                             Late arrival
+================================  =============
+Root buffer output                about 40 ps
+Lane gate output                  about 130 ps
+Lane clock pin                    about 280 ps
+Lane registers                    about 450 ps
+Top registers                     about 450 ps
+================================  =============
+
+The clock targets are defined as follows, and the clock report and the flat
+timing script measure them in the same way at SS and FF in both modes.
+
+* Insertion is the late arrival of the rising core_clk edge at a register's
+  clock pin, counted from the core_clk port. It is at most 595 ps at SS at
+  every core_clk register.
+* The trunk spread is the latest late arrival less the earliest early
+  arrival over the eight lane clock pins, with the derate of the path that
+  all eight share (the feed, the root buffer and the lane root buffer)
+  removed at its last common pin, as clock reconvergence pessimism removal
+  does in every check between two lanes. It is at most 30 ps. The spread with
+  the shared path counted is reported beside it.
+* Skew is the latest less the earliest late arrival of the rising core_clk
+  edge over the flops of a partition (one lane, or the top's own flops), or
+  of the whole block. Memories and cfg_clk registers are left out, and so is
+  the divider flop, which is clocked at the root by design and is the source
+  of cfg_clk. Skew is at most 80 ps in a partition and 100 ps across the
+  block.
 
 8. Modes and test
 =================
@@ -367,34 +437,59 @@ M6.
 
 The die is a 1.6:1 rectangle. The lanes stand in two rows of four about a
 horizontal spine, with lanes 0 to 3 in the south row and lanes 4 to 7 in the
-north row, west to east, so that column k holds lanes k and k+4. The east
-strip holds, from north to south, the two Gram memories by the estimate and
-AXI pins with the Gram engine and registers below them, the tap store and the
-alignment buffer at the spine's east end, and the two register files against
-the east edge by the link pins. The keep-out fills the strip's south end. The
-die follows from the lane outline as given in the following table.
+north row, west to east, so that column k holds lanes k and k+4. The spine
+holds the root cluster, the lane-sum chain, the slot writer and the tap bus.
+East of the lane array lies the strip for the rest of the top, whose south
+end is the keep-out.
+
+The strip is sized from the synthesized area of the units placed there, the
+Gram engine and the chain path, with each flop grown to the scan flop that
+replaces it and 15% added for the hold cells at the memory inputs, the tree
+and repair, at a local utilization of 58%, plus the six memories with their
+2 um halos. The die grows at 1.6:1 in steps of two rows from the lane array's
+height until the strip above the keep-out holds that area, and the height
+that the ratio adds goes to the spine. The floorplan script prints the
+derivation, which is given for the synthesized top in the following table.
 
 =============================  ==================
 Item                           Value
 =============================  ==================
+Gram engine, with growth       3,299.2 um2 (2,778 flops)
+Chain path, with growth        1,369.9 um2 (1,467 flops)
+Strip logic at 58%             8,050.3 um2
+Memories with halos            6,967.6 um2
 Lane outline                   55.08 x 93.96 um
-Channel between columns        12.00 um
-Spine                          32.40 um
-Lane array                     256.32 x 220.32 um
-East strip                     88.94 um (the facing Gram memories need 87.66)
-Die                            359.42 x 224.64 um (80,741 um2)
-Keep-out                       89.02 x 90.72 um, 10% of the die
+Channel between partitions     12.00 um
+Lane array                     256.32 x 230.04 um (spine 42.12 um)
+East strip above the keep-out  102.34 x 147.96 um (8,174.1 um2 free, 57.1%)
+Keep-out                       104.57 x 84.24 um, 10.0% of the die
+Die                            374.98 x 234.36 um (87,879 um2)
 =============================  ==================
 
-The strip width is set by the 1.6:1 ratio once the lane array is fixed. It is
-wider than the two Gram memories with their pin edges facing each other and
-the logic between them. The keep-out takes the strip's full width, and its
-height gives 10% of the die. It holds a placement blockage and routing
-obstructions on M1 to M7, and no rows. Halos in the strip are at most 5 um.
-Sample pins stand on the west edge at the spine's height, link pins and the
-link clocks on the east edge, AXI and estimate pins on the north edge, and
-core_clk, adc_clk (west of the keep-out), resets, test and scan pins and
-``cfg_phase`` on the south edge under the lane array.
+The strip holds, from north to south, the two Gram memories at the north
+edge with their pin edges about 36 um apart and the Gram engine between and
+below them, the tap store at the spine's east end with the alignment buffer
+beside it on the keep-out's north edge, the chain path east of the
+alignment buffer, and the two link register files against the east edge
+beside the link pins. The register unit, the schedule and the tap loader
+stand at the spine's east end by the tap store. The estimate and AXI pins
+stand on the north edge over the gap between the Gram memories, so that no
+pin pulls its registers onto a memory.
+
+Every channel between partitions, between lane columns and between the lane
+array and the strip, holds a placement blockage and no rows, so no cell,
+tap or endcap stands in a channel. The south pins stand at the foot of the
+channels, and each of them is buffered once where its channel opens into the
+spine. The core_clk feed runs up the centre channel as bare wire.
+
+The keep-out takes the strip's full width from the die's south edge, and its
+height gives 10% of the die. It holds a placement blockage of its full height
+and no rows. Its routing obstructions on M1 to M7 end half a row below its
+north edge, so that the rail on that edge keeps its vias to the grid. Pins
+keep four rows clear of the edge. Sample pins stand on the west edge at the
+spine's height, link pins and the link clocks on the east edge, and
+core_clk, adc_clk, resets, test and scan pins and ``cfg_phase`` on the south
+edge under the lane array.
 
 11. Power grid
 ==============

@@ -53,7 +53,7 @@ foreach name $settings {
 }
 
 set target_utilization 58.0
-set tolerance 2.0
+set tolerance 0.5
 set top_layer M6
 set chain_limit 500
 
@@ -78,24 +78,38 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 
-# Utilization at start
-set logic_area 0.0
-set tap_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-    set tap_area [expr {$tap_area + $area}]
-  } elseif {![$master isBlock]} {
-    set logic_area [expr {$logic_area + $area}]
+# Utilization at start, on the floorplan that the sizing script sized
+proc logic_utilization {block} {
+  set logic_area 0.0
+  set tap_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      set tap_area [expr {$tap_area + $area}]
+    } elseif {![$master isBlock]} {
+      set logic_area [expr {$logic_area + $area}]
+    }
   }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  return [list [expr {100.0 * $logic_area / $core_area}] [expr {100.0 * ($logic_area + $tap_area) / $core_area}] \
+    [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
 }
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set utilization [expr {100.0 * $logic_area / $core_area}]
-verdict [expr {abs($utilization - $target_utilization) <= $tolerance}] utilization \
-  [format "%.1f%% logic, %.1f%% with taps, core %.2f x %.2f um (%.0f +/- %.0f%%)" \
-    $utilization [expr {100.0 * ($logic_area + $tap_area) / $core_area}] \
-    [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]] $target_utilization $tolerance]
+
+set floorplan_odb [file join [file dirname $::env(CHECK_ODB)] 2_floorplan.odb]
+if {![file exists $floorplan_odb]} {
+  verdict 0 utilization "no floorplan database $floorplan_odb"
+} else {
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $floorplan_odb
+  lassign [logic_utilization [[$floorplan_db getChip] getBlock]] utilization with_taps core_x core_y
+  verdict [expr {abs($utilization - $target_utilization) <= $tolerance}] utilization \
+    [format "%.1f%% logic at the floorplan, %.1f%% with taps, core %.2f x %.2f um (%.0f +/- %.1f%%)" \
+      $utilization $with_taps $core_x $core_y $target_utilization $tolerance]
+}
+lassign [logic_utilization $block] placed_utilization
+puts [format "INFO  %-22s %.1f%% logic after global placement" placed_utilization $placed_utilization]
 
 # Signal pins on the north edge
 set signal_pins 0

@@ -63,9 +63,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   }
   info_line "parasitics from [file tail $::env(SPEF)]"
 } else {
+  # Clock wires as the balance step estimates them
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  info_line "parasitics estimated from placement"
+  info_line "parasitics estimated from placement, clock wires as M5"
 }
 
 # Gate pins by index, so that a missing or doubled gate is caught
@@ -125,27 +127,27 @@ run_section trunk {
   set highest_late [tcl::mathfunc::max {*}$latest]
   set spread [expr {$highest_late - [tcl::mathfunc::min {*}$earliest]}]
   figure trunk_late_mismatch [expr {$highest_late - $lowest_late}] ps
-  judge trunk_spread $spread ps <= $spread_limit
 
-  # The judged spread keeps the derate on the path that all lanes share.
-  # Where the eight lane gates hang on one net, its driver is the last
-  # common point, and the spread without that pessimism is shown beside.
+  # The spread is judged as the timer judges a path between two lanes:
+  # latest late less earliest early, with the derate of the path that all
+  # eight share removed at its last common pin, the output that feeds the
+  # eight lane gates. The spread with that path counted is shown beside.
   set feeds {}
   for {set index 0} {$index < 8} {incr index} {
     lappend feeds [[[sta::sta_to_db_pin [dict get $clk_pins $index]] getNet] getName]
   }
-  if {[llength [lsort -unique $feeds]] == 1} {
-    set driver [get_pins -of_objects [get_nets [lindex $feeds 0]] -filter "direction == output"]
-    if {[llength $driver] == 1} {
-      lassign [clock_arrival $driver core_clk] early late
-      figure trunk_common_pessimism [expr {$late - $early}] ps
-      figure trunk_spread_without_common [expr {$spread - ($late - $early)}] ps
-    } else {
-      info_line "lane gates share net [lindex $feeds 0] without a single driver pin"
-    }
-  } else {
-    info_line "lane gates are fed from [llength [lsort -unique $feeds]] nets, no common point shown"
+  if {[llength [lsort -unique $feeds]] != 1} {
+    error "lane gates are fed from [llength [lsort -unique $feeds]] nets, so they have no common pin"
   }
+  set driver [get_pins -of_objects [get_nets [lindex $feeds 0]] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    error "lane gates share net [lindex $feeds 0] without a single driver pin"
+  }
+  lassign [clock_arrival $driver core_clk] early late
+  info_line "common pin [get_full_name $driver], early $early ps, late $late ps"
+  figure trunk_common_pessimism [expr {$late - $early}] ps
+  figure trunk_spread_with_common $spread ps
+  judge trunk_spread [expr {$spread - ($late - $early)}] ps <= $spread_limit
 }
 
 # ============================================================================

@@ -311,6 +311,18 @@ if {$level eq "ucn_top"} {
       }
     }
 
+    # The strip starts at the keep-out's west edge
+    set strip_left ""
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box yMin] == [$die yMin] && [$box xMax] == [$die xMax]} {
+        set strip_left [$box xMin]
+      }
+    }
+    if {$strip_left eq ""} {
+      error "no keep-out blockage at the south-east corner"
+    }
+
     set channels [dict create]
     dict for {row lanes} $rows {
       if {[llength $lanes] != 4} {
@@ -325,6 +337,9 @@ if {$level eq "ucn_top"} {
         dict set channels ${row}_$column [list $west_right [expr {max($west_bottom, $east_bottom)}] \
                                                $east_left [expr {min($west_top, $east_top)}]]
       }
+      lassign [lindex $lanes 3] - west_bottom west_right west_top
+      judge channel_${row}_strip [um [expr {$strip_left - $west_right}]] um <= $channel_limit
+      dict set channels ${row}_strip [list $west_right $west_bottom $strip_left $west_top]
     }
 
     set logic_count 0

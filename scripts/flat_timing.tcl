@@ -453,13 +453,18 @@ foreach {check side} {setup max hold min} {
 
 # Late arrival of the rising edge at every core_clk register, lanes
 # included. Registers behind the cfg_clk mux also see core_clk and are left
-# out, as are the memories.
+# out, as are the memories. The divider flop is clocked at the trunk root by
+# design and makes cfg_clk, so it is kept out as in the clock report.
 set arrivals [dict create]
 set cfg_registers 0
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set name [get_full_name $pin]
   set cell [get_cells -of_objects $pin]
   if {[string match fake* [get_property $cell ref_name]]} {
+    continue
+  }
+  if {[string match u_root_cluster/divide* $name]} {
+    figure flat_divider_clk_late_$suffix [get_property $pin arrival_max_rise] ps
     continue
   }
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]

@@ -37,3 +37,9 @@ uncertainty_ns = [0.008, 0.300]
 [[goal]]
 figure = "bench_round_cycles"
 max    = 8.0
+
+# Outline at 58% starting utilization of the frozen lane's logic (about
+# 5,290 um2), with 2% for row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max    = 5400.0

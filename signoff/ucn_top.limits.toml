@@ -95,3 +95,10 @@ max    = 5.0
 [[goal]]
 figure = "bench_passthrough_ns"
 max    = 40.0
+
+# Outline at 1.6:1: eight lanes at their 58% outline with 12 um channels,
+# the spine, and an east strip that holds the memories with their halos and
+# the top's own logic at 58% above the 10% keep-out (about 388 x 242 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 94000.0

@@ -90,9 +90,9 @@ proc mean_arrival {iterms} {
 # ============================================================================
 
 # Delay buffers go between a trunk's source and its first buffer, so the
-# leaf tree below is unchanged. The eight lanes form one group, padded ahead
-# of their shared root buffer, so the branches stay matched. The lanes'
-# arrival is taken at their registers, past the pin.
+# leaf tree below is unchanged. The eight lanes form one group whose arrival
+# is taken at their registers, past the pin. They set the target and are
+# never padded.
 proc insert_delay {first name count} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
@@ -127,12 +127,21 @@ if {$lane_heads eq "NULL"} {
   utl::error FLW 32 "Balance: shared lane root buffer not found."
 }
 dict set groups lanes [list $lane_heads $lane_pins $lane_latency]
+# Each tap of a regional trunk is a group of its own, headed by the first
+# buffer of its route
 foreach trunk {trunk_gram trunk_chain trunk_cfg trunk_ungated} {
-  set head [$block findInst ${trunk}_1]
-  if {$head eq "NULL"} {
+  set found 0
+  for {set index 0} {$index < 40} {incr index} {
+    set head [$block findInst ${trunk}_${index}_1]
+    if {$head eq "NULL"} {
+      continue
+    }
+    dict set groups ${trunk}_$index [list [list $head] [clock_leaves [[$head findITerm Y] getNet]] 0.0]
+    incr found
+  }
+  if {!$found} {
     utl::error FLW 32 "Balance: trunk $trunk not found."
   }
-  dict set groups $trunk [list [list $head] [clock_leaves [[$head findITerm Y] getNet]] 0.0]
 }
 
 proc group_arrival {group} {
@@ -145,7 +154,7 @@ proc group_arrival {group} {
 }
 
 # ============================================================================
-# Padding to the latest group
+# Padding to the lanes
 # ============================================================================
 
 estimate_parasitics -placement
@@ -153,13 +162,22 @@ set before [dict create]
 dict for {name group} $groups {
   dict set before $name [group_arrival $group]
 }
-set target [tcl::mathfunc::max {*}[dict values $before]]
+set target [dict get $before lanes]
 puts [format "Balance: lane tree %.1f ps past the pin, target %.1f ps" $lane_latency $target]
 
 # Each round inserts what the shortfall calls for at the last measured
-# delay a buffer, rounded down, so no group passes the target.
+# delay a buffer, rounded down, so no group passes the target. A group that
+# arrives after the lanes is reported and left as it is.
 dict for {name group} $groups {
   set arrival [dict get $before $name]
+  if {$name eq "lanes"} {
+    continue
+  }
+  if {$arrival > $target} {
+    puts [format "Balance: %-14s %4d clock pins, %6.1f ps, %.1f ps after the lanes" $name \
+      [llength [lindex $group 1]] $arrival [expr {$arrival - $target}]]
+    continue
+  }
   set step $::env(TRUNK_DELAY_STEP)
   set added 0
   for {set round 0} {$round < 4} {incr round} {
@@ -216,6 +234,9 @@ for {set round 0} {$round < 6 && $slack < $::env(HOLD_SLACK_MARGIN)} {incr round
   estimate_parasitics -placement
   set previous $slack
   set slack [get_property [get_pins $phase_flop/D] slack_min]
+  if {$slack - $previous < 1.0} {
+    utl::error FLW 35 "Balance: the divider phase line gained [format %.1f [expr {$slack - $previous}]] ps in a round."
+  }
   set step [expr {max(5.0, ($slack - $previous) / $count)}]
 }
 puts [format "Balance: divider phase      hold %6.1f ps to %6.1f ps with %d delay buffers" $before $slack $added]

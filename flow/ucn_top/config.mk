@@ -71,6 +71,14 @@ export TOP_EDGE            = 2.16
 export TOP_ASPECT          = 1.6
 export TOP_KEEPOUT_PERCENT = 10
 
+# Units placed in the east strip and their local utilization there. The
+# register unit, schedule and tap loader stand at the spine's east end by
+# the tap store. The growth allows for hold cells at the memory inputs,
+# tree buffers and repair, about 15% in the first routed top.
+export TOP_STRIP_UNITS       = u_gram_engine u_chain_path
+export TOP_STRIP_UTILIZATION = 58
+export TOP_STRIP_GROWTH      = 15
+
 # Lanes, memories and the keep-out
 export MACRO_PLACEMENT_TCL = $(UCN_FLOW)/ucn_top/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
@@ -93,9 +101,16 @@ export UCN_FLOW
 export POST_GLOBAL_PLACE_TCL = $(UCN_FLOW)/ucn_top/place_repair.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
-# At 0.60 the placement without pins diverged (GPL-0305) once the lanes
-# shrank to their 59% outline. 0.55 diverged as well, 0.65 converged.
-export PLACE_DENSITY        = 0.65
+# The strip is planned at 58% and is walled in by its memories, the
+# keep-out and the blocked channels, so it cannot shed cells to the spine.
+# A target density at or just above its fill (0.55, 0.60) diverged at
+# about 15% overflow, and 0.68 converged.
+export PLACE_DENSITY        = 0.68
+
+# Global placement stops at 10% overflow, which can leave a cell over a
+# memory whose sides face a blocked channel, 29 um from the nearest row. The
+# legalizer's default reach is 27 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 40}
 
 # The top's own chains follow the lanes' 64 on ports 64 to 79: twelve on
 # core_clk, then one each on cfg_clk, adc_clk and the two link clocks, as
@@ -113,9 +128,13 @@ export PRE_CTS_TCL            = $(UCN_FLOW)/ucn_top/trunk.tcl
 export POST_CTS_TCL           = $(UCN_FLOW)/ucn_top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC
-export TRUNK_BUFFER           = BUFx16f_ASAP7_75t_R
-export TRUNK_SPACING          = 60
-export TRUNK_LANE_STUB        = 3.0
+export TRUNK_BUFFER           = BUFx16f_ASAP7_75t_L
+export TRUNK_LANE_BUFFER      = BUFx16f_ASAP7_75t_R
+export TRUNK_REGION_GATE      = ICGx5_ASAP7_75t_L
+export TRUNK_TREE_BUFFERS     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export TRUNK_SPACING          = 130
+export TRUNK_TAP_RADIUS       = 20
+export TRUNK_TAP_SIZE         = 400
 export TRUNK_DELAY_BUFFER     = BUFx4_ASAP7_75t_R
 export TRUNK_DELAY_STEP       = 30
 
@@ -129,8 +148,4 @@ LANE_GDS ?= $(UCN_ROOT)/build/flow_lane/results/asap7/ucn_lane/base/6_final.gds
 export ADDITIONAL_GDS  = $(LANE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Repair after global routing put wire buffers on nets that cross the
-# lanes, where no row lies within the legalizer's reach (DPL-0036). Timing
-# is repaired after the tree, and what global routing changes is read at
-# sign-off.
-export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(UCN_FLOW)/ucn_top/global_route.tcl

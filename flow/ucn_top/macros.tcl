@@ -28,6 +28,34 @@ proc top_instances {master_name} {
   return [lsort -dictionary $found]
 }
 
+# Rows that cross a box keep only their parts outside it
+proc cut_rows {x_min y_min x_max y_max} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [dbu $y_max] || [$box yMax] <= [dbu $y_min] \
+        || [$box xMax] <= [dbu $x_min] || [$box xMin] >= [dbu $x_max]} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set orientation [$row getOrient]
+    odb::dbRow_destroy $row
+    set west_sites [expr {([dbu $x_min] - [$box xMin]) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orientation HORIZONTAL \
+        $west_sites $site_width
+    }
+    set east_start [expr {$site_width * int(ceil(double([dbu $x_max] - [$box xMin]) / $site_width)) + [$box xMin]}]
+    set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start [$box yMin] $orientation HORIZONTAL \
+        $east_sites $site_width
+    }
+  }
+}
+
 proc master_size {master_name} {
   set master [[ord::get_db] findMaster $master_name]
   return [list [um [$master getWidth]] [um [$master getHeight]]]
@@ -123,8 +151,15 @@ set keepout_height [expr {0.27 * ceil($keepout_area / $keepout_width / 0.27)}]
 
 set keepout [list [dbu $strip_left] 0 [dbu $die_width] [dbu $keepout_height]]
 odb::dbBlockage_create $block {*}$keepout
+
+# The first row above the keep-out has its rail on the keep-out's edge. The
+# layer obstructions stop half a row short of that edge, so the rail keeps
+# its vias to the grid.
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set obstruction_top [expr {$keepout_height - $row_height / 2}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [dbu $strip_left] 0 [dbu $die_width] [dbu $obstruction_top]
 }
 
 # Rows end at the keep-out, so that no tap or endcap lands inside it
@@ -143,8 +178,9 @@ foreach row [$block getRows] {
     $sites [dbu $site_width]
 }
 
-puts [format "  keep-out %.2f x %.2f um at %.2f 0, %.1f%% of the die" $keepout_width $keepout_height \
-  $strip_left [expr {100.0 * $keepout_width * $keepout_height / ($die_width * $die_height)}]]
+puts [format "  keep-out %.2f x %.2f um at %.2f 0, %.1f%% of the die, obstructions to %.3f um" \
+  $keepout_width $keepout_height $strip_left \
+  [expr {100.0 * $keepout_width * $keepout_height / ($die_width * $die_height)}] $obstruction_top]
 if {$keepout_height > $spine_bottom} {
   utl::warn FLW 3 "Keep-out reaches the spine, so the trunk cannot pass above it."
 }
@@ -191,3 +227,33 @@ foreach name [top_instances fakeregfile_64x64] {
     place_fixed $name $regfile_left $transmit_bottom R0 -1 1
   }
 }
+
+# ============================================================================
+# Channel blockages
+# ============================================================================
+
+# Channels between lane columns, and between the array and the strip, take
+# no cells and have no rows, so that no tap or endcap stands under the
+# blockage. The spine stays open from the west edge to the strip.
+set spine_top [expr {$spine_bottom + $spine}]
+set channel_edges {}
+foreach name [top_instances ucn_lane] {
+  regexp {(\d+)$} $name -> index
+  if {$index < 4} {
+    set box [[$block findInst $name] getBBox]
+    lappend channel_edges [list [um [$box xMin]] [um [$box xMax]]]
+  }
+}
+set channel_edges [lsort -real -index 0 $channel_edges]
+lappend channel_edges [list $strip_left $strip_left]
+set channel_count 0
+for {set column 0} {$column < 4} {incr column} {
+  set west [lindex $channel_edges $column 1]
+  set east [lindex $channel_edges [expr {$column + 1}] 0]
+  foreach {bottom top} [list $core_bottom $spine_bottom $spine_top $core_top] {
+    odb::dbBlockage_create $block [dbu $west] [dbu $bottom] [dbu $east] [dbu $top]
+    cut_rows $west $bottom $east $top
+    incr channel_count
+  }
+}
+puts "  $channel_count channel blockages"

@@ -120,10 +120,15 @@ set_io_pin_constraint -pin_names [top_pin_names {sample_data*}] -region [span le
 # North edge, over the strip
 # ============================================================================
 
-# Estimates over the western Gram memory, registers over the eastern one
-set north_middle [expr {($strip_left + $die_width) / 2}]
-set_io_pin_constraint -pin_names [top_pin_names {est_*}] -region [span top $strip_left $north_middle]
-set_io_pin_constraint -pin_names [top_pin_names {axi_*}] -region [span top $north_middle $die_width]
+# Estimates and registers over the gap between the Gram memories, where the
+# Gram engine and the register unit stand. Pins over a memory pull their
+# registers onto it, and global placement diverged pushing them off.
+set gram_boxes [lsort -real -index 0 [master_boxes fakeram7_64x256]]
+set gap_left  [lindex $gram_boxes 0 2]
+set gap_right [lindex $gram_boxes 1 0]
+set gap_middle [expr {($gap_left + $gap_right) / 2}]
+set_io_pin_constraint -pin_names [top_pin_names {est_*}] -region [span top $gap_left $gap_middle]
+set_io_pin_constraint -pin_names [top_pin_names {axi_*}] -region [span top $gap_middle $gap_right]
 
 # ============================================================================
 # East edge, link above the keep-out
@@ -131,9 +136,12 @@ set_io_pin_constraint -pin_names [top_pin_names {axi_*}] -region [span top $nort
 
 # Receive pins beside the receive buffer, transmit pins above them. The
 # register files stand against the edge, so their spans are left free.
-set link_middle [expr {($keepout_top + $gram_bottom) / 2}]
+# Pins keep four rows clear of the keep-out's edge, where its obstructions
+# end
+set link_bottom [expr {$keepout_top + 1.08}]
+set link_middle [expr {($link_bottom + $gram_bottom) / 2}]
 set_io_pin_constraint -pin_names [top_pin_names {chain_rx_clk link_rx_*}] \
-  -region [span right $keepout_top $link_middle]
+  -region [span right $link_bottom $link_middle]
 set_io_pin_constraint -pin_names [top_pin_names {chain_tx_clk link_tx_*}] \
   -region [span right $link_middle $gram_bottom]
 
@@ -143,5 +151,12 @@ foreach box [master_boxes fakeregfile_64x64] {
 }
 
 # No pin under the keep-out's routing blockage
-lappend excluded -exclude [span right 0 $keepout_top] -exclude [span bottom $strip_left $die_width]
+lappend excluded -exclude [span right 0 $link_bottom] -exclude [span bottom [expr {$strip_left - 1.08}] $die_width]
 set ::env(PLACE_PINS_ARGS) $excluded
+
+# ============================================================================
+# Port buffers for the south pins
+# ============================================================================
+
+set ::channel_port_direction INPUT
+source $::env(UCN_FLOW)/ucn_top/channel_ports.tcl

@@ -2,6 +2,10 @@
 # place_repair.tcl  Functional setup repair after global placement
 # ============================================================================
 
+# Output buffers of the south pins to the spine end of their channels
+set ::channel_port_direction OUTPUT
+source $::env(UCN_FLOW)/ucn_top/channel_ports.tcl
+
 # Root cluster released for legalization
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match u_root_cluster/* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {

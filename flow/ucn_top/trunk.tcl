@@ -56,7 +56,7 @@ proc trunk_flatten {net} {
       if {[string match INV* $master]} {
         utl::error FLW 26 "Trunk: inverter [$inst getName] on clock net [$net getName]."
       }
-      if {![string match BUF* $master]} {
+      if {![string match BUF* $master] || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
@@ -88,9 +88,12 @@ proc trunk_xy {iterm} {
 
 # One buffer on a new net, placed at x y. The buffer takes its input from
 # the net given and drives the new net, which is returned.
-proc trunk_buffer {name input_net x y} {
+proc trunk_buffer {name input_net x y {master ""}} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $::trunk_master $name]
+  if {$master eq ""} {
+    set master $::trunk_master
+  }
+  set inst [odb::dbInst_create $block $master $name]
   set output_net [odb::dbNet_create $block "${name}_net"]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
@@ -129,6 +132,7 @@ proc trunk_route {name net sinks path} {
       }
       set distance [expr {$distance - $span}]
     }
+    lassign [trunk_clear_point $points $x $y] x y
     set driven [trunk_buffer "${name}_$stage" $driven $x $y]
   }
   foreach sink $sinks {
@@ -137,6 +141,132 @@ proc trunk_route {name net sinks path} {
   }
   puts [format "  %-14s %2d buffers over %6.1f um to %d sinks" $name [expr {$stages + 1}] $length [llength $sinks]]
   return $driven
+}
+
+# A stage point that falls on a memory or its halo moves back along the
+# path until it is clear, since no row lies under a memory
+proc trunk_clear_point {segments x y} {
+  set blocked [trunk_memory_at $x $y]
+  if {$blocked eq ""} {
+    return [list $x $y]
+  }
+  set path {}
+  foreach segment $segments {
+    lassign $segment xa ya xb yb
+    set span [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    for {set step 0} {$step <= int($span)} {incr step} {
+      set fraction [expr {$span > 0 ? double($step) / $span : 0.0}]
+      lappend path [list [expr {$xa + $fraction * ($xb - $xa)}] [expr {$ya + $fraction * ($yb - $ya)}]]
+    }
+  }
+  set nearest ""
+  set best 1e9
+  foreach point $path {
+    lassign $point px py
+    if {[trunk_memory_at $px $py] ne ""} {
+      continue
+    }
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $point
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 28 "Trunk: no clear point near $x $y."
+  }
+  return $nearest
+}
+
+proc trunk_memory_at {x y} {
+  foreach box $::trunk_memories {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+set ::trunk_memories {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "ucn_lane"} {
+    set box [$inst getBBox]
+    set halo 2.5
+    lappend ::trunk_memories [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+      [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
+  }
+}
+
+# Sinks split into taps by k-means on their clock pins, as few as keep
+# every tap within its radius and size, each tap grown into its own tree
+proc trunk_taps {sinks radius size} {
+  set points [lmap sink $sinks { trunk_xy $sink }]
+  set count [llength $points]
+  for {set taps [expr {max(1, int(ceil(double($count) / $size)))}]} {$taps <= 16} {incr taps} {
+    # Seeds spread along x, where the groups are long
+    set order [lsort -real -index 0 $points]
+    set centres {}
+    for {set k 0} {$k < $taps} {incr k} {
+      lappend centres [lindex $order [expr {int(($k + 0.5) * $count / $taps)}]]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+      set members [lrepeat $taps {}]
+      set index 0
+      foreach point $points {
+        lassign $point x y
+        set best 0
+        set best_distance 1e18
+        set k 0
+        foreach centre $centres {
+          lassign $centre cx cy
+          set distance [expr {($x - $cx) ** 2 + ($y - $cy) ** 2}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $k
+          }
+          incr k
+        }
+        lset members $best [concat [lindex $members $best] $index]
+        incr index
+      }
+      set centres [lmap group $members centre $centres {
+        if {![llength $group]} { set centre } else {
+          set sx 0.0
+          set sy 0.0
+          foreach index $group {
+            lassign [lindex $points $index] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+          }
+          list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+        }
+      }]
+    }
+    # Every tap's 90th percentile distance within the radius
+    set fits 1
+    foreach group $members centre $centres {
+      lassign $centre cx cy
+      set distances [lsort -real [lmap index $group {
+        lassign [lindex $points $index] x y
+        expr {abs($x - $cx) + abs($y - $cy)}
+      }]]
+      if {[llength $distances] && [lindex $distances [expr {int(0.9 * ([llength $distances] - 1))}]] > $radius} {
+        set fits 0
+      }
+    }
+    if {$fits || $taps == 16} {
+      break
+    }
+  }
+  set result {}
+  foreach group $members {
+    if {[llength $group]} {
+      lappend result [lmap index $group { lindex $sinks $index }]
+    }
+  }
+  return $result
 }
 
 proc trunk_centroid {sinks} {
@@ -253,7 +383,15 @@ foreach sink [trunk_sinks $port_net] {
 if {[llength $root_sinks] != 12} {
   utl::error FLW 24 "Trunk: [llength $root_sinks] of the 12 root pins are on the core_clk net."
 }
-set root_net [trunk_route trunk_feed $port_net $root_sinks [list $port_x $port_y $port_x $root_y $root_x $root_y]]
+# The feed runs up the centre channel as bare wire, since the channels hold
+# no cells, and is buffered once at the root
+set root_net [trunk_buffer trunk_feed_1 $port_net $root_x $root_y]
+foreach sink $root_sinks {
+  $sink disconnect
+  $sink connect $root_net
+}
+puts [format "  %-14s  1 buffer after %6.1f um of channel to %d sinks" trunk_feed \
+  [expr {abs($root_y - $port_y) + abs($root_x - $port_x)}] [llength $root_sinks]]
 
 # The eight lane gates share one buffer of their own at the root. The delay
 # that balances the lanes to the other groups goes there, ahead of the
@@ -272,10 +410,10 @@ dict for {index gate} $gates {
 # Lane branches
 # ============================================================================
 
-# Every branch has the same three buffers: one beside its gate, one at the
-# node of its half of the H, and one on the spine at its lane's pin. The
-# nodes lie midway between the two columns of each half, so that the eight
-# routes have the same length.
+# Every branch has the same two buffers: one beside its gate and one at the
+# node of its half of the H, which drives the lane's pin. The nodes lie
+# midway between the two columns of each half, so that the eight routes have
+# the same length.
 set lane_pins [dict create]
 dict for {index gate} $gates {
   if {$index > 7} {
@@ -289,6 +427,11 @@ dict for {index gate} $gates {
   dict set lane_pins $index [lindex $sinks 0]
 }
 
+# The lane branches use the regular-Vt buffer, which brings the lane
+# registers to the plan's arrival, and the long regional trunks the low-Vt
+# one, so that they reach the strip about as early
+set lane_master [$db findMaster $::env(TRUNK_LANE_BUFFER)]
+
 set column_x [dict create]
 dict for {index pin} $lane_pins {
   lassign [trunk_xy $pin] x y
@@ -297,7 +440,6 @@ dict for {index pin} $lane_pins {
 set west_node [expr {([tcl::mathfunc::max {*}[dict get $column_x 0]] + [tcl::mathfunc::max {*}[dict get $column_x 1]]) / 2}]
 set east_node [expr {([tcl::mathfunc::max {*}[dict get $column_x 2]] + [tcl::mathfunc::max {*}[dict get $column_x 3]]) / 2}]
 
-set branch_stub $::env(TRUNK_LANE_STUB)
 dict for {index pin} $lane_pins {
   set gate [dict get $gates $index]
   lassign [trunk_xy $pin] pin_x pin_y
@@ -306,13 +448,11 @@ dict for {index pin} $lane_pins {
   lassign [trunk_xy [$gate findITerm GCLK]] gate_x gate_y
 
   set net [[$gate findITerm GCLK] getNet]
-  set stub_y [expr {$pin_y + ($index < 4 ? $branch_stub : -$branch_stub)}]
-  set near [trunk_buffer trunk_lane${index}_1 $net $gate_x [expr {$gate_y + $offset}]]
-  set node [trunk_buffer trunk_lane${index}_2 $near $node_x [expr {$root_y + $offset}]]
-  set last [trunk_buffer trunk_lane${index}_3 $node $pin_x $stub_y]
+  set near [trunk_buffer trunk_lane${index}_1 $net $gate_x [expr {$gate_y + $offset}] $lane_master]
+  set last [trunk_buffer trunk_lane${index}_2 $near $node_x [expr {$root_y + $offset}] $lane_master]
   $pin disconnect
   $pin connect $last
-  puts [format "  %-14s  3 buffers over %6.1f um to u_lane%d" trunk_lane$index \
+  puts [format "  %-14s  2 buffers over %6.1f um to u_lane%d" trunk_lane$index \
     [expr {abs($node_x - $gate_x) + abs($pin_x - $node_x) + abs($pin_y - $root_y)}] $index]
 }
 
@@ -320,9 +460,18 @@ dict for {index pin} $lane_pins {
 # Regional trunks
 # ============================================================================
 
-# The Gram, chain and register clocks run east along the spine and then
-# north or south to their logic. The ungated branch runs the same way to
-# its own flops. The tree builder grows each leaf tree from the last buffer.
+# The Gram, chain and register clocks and the ungated branch run east along
+# the spine and then north or south to their logic. Each group is split into
+# taps, with a trunk of its own from the root to each tap, so that the
+# chain gate's lane-sum flops in the spine and chain path flops in the strip
+# get trees of their own. The tree builder grows each leaf tree from the
+# tap's last buffer.
+# The Gram and chain gates each drive a trunk to every tap of their region,
+# and take a stronger gate cell than the lane gates
+foreach index {8 9} {
+  [dict get $gates $index] swapMaster [$db findMaster $::env(TRUNK_REGION_GATE)]
+}
+
 set leaf_nets {}
 set regional [list \
   trunk_gram    [[[dict get $gates 8] findITerm GCLK] getNet] \
@@ -335,8 +484,31 @@ foreach {name net} $regional {
   } else {
     set sinks [trunk_sinks $net]
   }
-  lassign [trunk_centroid $sinks] end_x end_y
-  lappend leaf_nets [[trunk_route $name $net $sinks [list $root_x $root_y $end_x $root_y $end_x $end_y]] getName]
+
+  # Memories are kept off the leaf trees, where the tree builder would give
+  # them a tree of their own, clocked well before the registers. Each gets
+  # a trunk that ends beside its clock pin.
+  set registers {}
+  set memories {}
+  foreach sink $sinks {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      lappend memories $sink
+    } else {
+      lappend registers $sink
+    }
+  }
+
+  set index 0
+  foreach tap [trunk_taps $registers $::env(TRUNK_TAP_RADIUS) $::env(TRUNK_TAP_SIZE)] {
+    lassign [trunk_centroid $tap] end_x end_y
+    lappend leaf_nets [[trunk_route ${name}_$index $net $tap [list $root_x $root_y $end_x $root_y $end_x $end_y]] getName]
+    incr index
+  }
+  foreach memory $memories {
+    lassign [trunk_xy $memory] end_x end_y
+    trunk_route ${name}_$index $net [list $memory] [list $root_x $root_y $end_x $root_y $end_x $end_y]
+    incr index
+  }
 }
 
 # ============================================================================
@@ -345,9 +517,23 @@ foreach {name net} $regional {
 
 # Only the leaf nets and the other clocks' pin nets get a tree. The trunk
 # nets above are left as built.
-foreach port {adc_clk chain_rx_clk chain_tx_clk} {
+foreach port {chain_rx_clk chain_tx_clk} {
   lappend leaf_nets [[[$block findBTerm $port] getNet] getName]
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $leaf_nets]
+
+# adc_clk starts from its port buffer at the spine end of the centre channel
+set adc_buffer [$block findInst port_adc_clk]
+if {$adc_buffer eq "NULL"} {
+  utl::error FLW 27 "Trunk: no port buffer on adc_clk."
+}
+lappend leaf_nets [[[$adc_buffer findITerm Y] getNet] getName]
+# Leaf clusters of at most 16 flops within 20 um load a leaf buffer with
+# about 10 fF of clock pins and 15 fF of wire. The tree builder's defaults
+# are 20 sinks within 50 um. Each lane's adc_clk pin gets a buffer of its
+# own, since clusters of lane pins spanned up to 188 um.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 20 -macro_clustering_size 1 -macro_clustering_max_diameter 5 \
+  -buf_list $::env(TRUNK_TREE_BUFFERS) -root_buf $::env(TRUNK_BUFFER) \
+  -repair_clock_nets -clk_nets $leaf_nets]
 puts "  $::trunk_count trunk buffers, trees on: $leaf_nets"
 set_wire_rc -clock -layer M5
