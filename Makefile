@@ -8,7 +8,7 @@ BUILD        ?= build
 CORES        ?= 8
 SIGNOFF      ?= signoff
 
-.PHONY: all ci function model cases signoff clean
+.PHONY: all ci function model cases signoff clean views top-eco
 
 all: ci
 
@@ -18,6 +18,8 @@ all: ci
 -include tests/checks.mk
 -include flow/reports.mk
 -include flow/flat.mk
+-include flow/views.mk
+-include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Function checks on the RTL
@@ -49,7 +51,7 @@ ci:
 .PHONY: pictures
 pictures:
 	convert $(BUILD)/flow_lane/reports/asap7/ucn_lane/base/final_all.webp.png -resize 50% -colors 256 runs/lane_route.png
-	GDS=$(BUILD)/flow_top/results/asap7/ucn_top/base/6_final.gds IMAGE=$(BUILD)/top_route.png \
+	GDS=$(BUILD)/flow_top_eco/6_final.gds IMAGE=$(BUILD)/top_route.png \
 	  $${PYTHON_EXE:-python3} scripts/gds_image.py
 	convert $(BUILD)/top_route.png -colors 256 runs/top_route.png
 

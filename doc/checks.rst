@@ -963,3 +963,227 @@ Utilization            57.5%
 Results for the top are written by ``make clock-reports`` and
 ``make design-reports`` to ``build/reports`` and kept in the record of the
 sign-off run that made them under ``runs/``.
+
+5. Hand-off views
+=================
+
+5.1 Checks
+----------
+
+``make views`` writes the views of the block (*Niccolite-UCN integration
+notes*, section 7) and checks each of them. ``make views-self-test`` then feeds
+every check a bad input made from the views just built. The targets are
+given in the following table, with their times on a copy of the databases
+of run ``top_route_1``.
+
+=======================  ===================================================  ============  ==========
+Target                   Runs                                                 Cores         Time
+=======================  ===================================================  ============  ==========
+``views-lef``            Abstract of the top, checked against its database    1 (core 14)   6 s
+``views-gds``            Check of the merged GDS                              1 (core 14)   4 s
+``views-lib``            Timing model at SS, FF and TT, one session each      1 (core 14)   14.3 min
+``views-compare``        Each model against flat timing at its corner         1 (core 14)   11.5 min
+``views-sdc``            Chip constraints, read on the slow and fast models   1 (core 14)   2 s
+``views-clock``          Clock report in four runs, then the clock tables     1 (core 14)   2.8 min
+``views``                All of the above                                     1 (core 14)   28.9 min
+``views-self-test``      Bad inputs of every views check                      1 (core 14)   27 s
+=======================  ===================================================  ============  ==========
+
+Every tool session but the clock reports runs through ``scripts/views/run.sh``,
+which pins it to one core, stops it after ``VIEWS_TIMEOUT`` (3600 s), and
+passes it only when the tool ends normally, each log line is a report line (``INFO``, ``PASS``, ``FAIL``,
+``FIGURE``) or OpenSTA's warning 1010 for a clock pair without a common
+period, no line starts with ``FAIL`` and the last line is a ``REPORT`` line
+with ``PASS``.
+
+5.2 Timing model against flat timing
+------------------------------------
+
+The comparison reads both final netlists in one OpenSTA session, with the
+top's parasitics and each lane copy's, as the flat timing does, and sets the
+conditions under which the model is written: the functional constraints
+without a driving cell, ``scan_en`` free, no derate, no port delay, and
+outputs loaded with 10 fF before the parasitics are read. It then measures
+every arc from the block's own paths:
+
+* Setup and hold margins of the inputs come from the slack at each input
+  after one timing update for each capturing clock. The inputs are launched
+  by a virtual twin of that clock, which no exception names, with false
+  paths to the other clocks. The margin is the relation between the two
+  clocks less the slack. The reset inputs, whose bound from the port is a
+  path delay, and one input of each interface are measured from path
+  queries instead, and a margin of those five inputs that differs by more
+  than 0.05 ps between the two methods fails the run.
+* Clock-to-output arcs are the latest arrival at each output by launching
+  clock edge, at 10 fF.
+* Clock tree paths are the earliest and latest arrival of each clock edge
+  at the clock pins of the registers and memories it reaches.
+
+cfg_clk arcs count at the core_clk pin, as in the model. Each arc is keyed
+by its kind, pin, clock pin, clock edge and data transition, and the model's
+arcs are read from the Liberty file with output tables taken at 10 fF. An
+arc agrees when the model lies within 1% or 2 ps of the measurement,
+whichever is larger. A run fails on any of the following:
+
+* An arc that the block's paths give and the model lacks, or one that the
+  model holds and the paths do not give.
+* An arc outside its tolerance, or a model whose library is of another
+  corner.
+* A Liberty line that the reader does not know, a timing type or table that
+  the views do not use, or an arc given twice.
+* A measured arcs file that lacks its header or ``END`` line, or holds a
+  line that does not parse.
+* An input that reaches an output without a register, which would need a
+  combinational arc.
+* A missing input file, a SPEF of another design, a lane instance that is
+  missing, a time unit other than 1 ps, a time-out or a tool error.
+
+The measured arcs are written to ``build/views/arcs_CORNER.txt`` and the
+mean clock arrivals at the top's registers to ``arrivals_CORNER.txt``, from
+which the chip constraints are written.
+
+5.3 Layout views
+----------------
+
+The LEF check reads the abstract and the routed database of the top. It
+fails when the macro or its size differs from the database, when a port of
+either has no counterpart, when a pin's direction, use or layer differs
+from the database, when a signal pin lies on another edge than the plan
+gives its interface or inside the keep-out, when a supply pin is not on M7,
+when any of M1 to M7 is not obstructed over the whole die and the keep-out,
+or when M8 or M9 is obstructed. The keep-out is the placement blockage in
+the database's south-east corner.
+
+The GDS check reads the merged GDS in KLayout. It fails when the top cell is
+not ``ucn_top`` alone, when the layout does not span the die of the
+abstract, when a lane or memory is placed another number of times than the
+design places it, when the lane's cell holds no layout, when any cell other
+than the kit's memories is empty, and when metal of M1 to M7 reaches more
+than 0.1 um into the keep-out. The empty memory cells are reported with a
+``FIGURE`` line.
+
+5.4 Chip constraints
+--------------------
+
+The chip constraints of each mode are read in OpenSTA on the slow model with
+the slow corner's arrivals, and on the fast model with the fast corner's.
+The model stands alone in a wrapper whose ports carry the block's names,
+and the clocks are propagated. The check fails on any tool warning while they are read
+and on a port that has arcs in the model but no budget. Ports held
+constant in the mode are left out. The worst setup and hold slack of each
+interface is printed.
+
+5.5 Clock tables
+----------------
+
+The clock tables are written from the four clock reports (section 4). They
+fail when a report is missing, holds a line that does not parse, has no
+final ``REPORT`` line, fails for another reason than a limit, or lacks a
+figure that the tables need.
+
+5.6 Bad inputs
+--------------
+
+Each case in the following table must make its check fail with the line
+given. A clean comparison of the slow model with its measured arcs must pass
+first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Case
+     - Input
+     - Expected failure line
+   * - ``wrong_corner``
+     - Fast model against the arcs of the slow corner
+     - ``FAIL library_ss``, ``FAIL arc``
+   * - ``missing_arc``
+     - Slow model without the first timing group of ``est_valid``
+     - ``FAIL missing_arc ... est_valid``
+   * - ``shifted_arc``
+     - Slow model with 20 ps added to the first arc of ``est_ready``, 2% of it
+     - ``FAIL arc clock_to_output est_ready``
+   * - ``unparsed_view``
+     - Slow model with a line that is not Liberty
+     - ``FAIL liberty ... unparsed line 2``
+   * - ``short_arcs``
+     - Measured arcs cut after 100 lines
+     - ``FAIL measured_arcs no END line``
+   * - ``missing_corner``
+     - A model file that does not exist
+     - ``FAIL inputs no view file``
+   * - ``stray_line``
+     - Comparison log with an ``Error:`` line added
+     - ``FAIL views_log unparsed line 4: Error``
+   * - ``lef_obstruction``
+     - Abstract without its M7 obstruction
+     - ``FAIL obstruction M7``
+   * - ``lef_pin_layer``
+     - Abstract with ``core_clk`` on M4
+     - ``FAIL pin_layer core_clk``
+   * - ``gds_lane_only``
+     - The lane's GDS in place of the block's
+     - ``FAIL top_cell``
+   * - ``gds_keepout``
+     - A keep-out moved west over the lane array
+     - ``FAIL keepout_M1``
+   * - ``sdc_budget``
+     - Chip constraints without the ``est_ready`` budget
+     - ``FAIL unconstrained est_ready``
+   * - ``sdc_arrivals``
+     - Fast arrivals without cfg_clk
+     - ``FAIL chip_sdc ... no arrival of cfg_clk``
+   * - ``clock_short``
+     - A clock report cut after 30 lines
+     - ``FAIL clock_tables ... no REPORT line``
+   * - ``clock_inputs``
+     - A clock report with a ``FAIL inputs`` line
+     - ``FAIL clock_tables ... another reason than a limit``
+
+No input has been found that reaches the following checks, so they have not
+been seen to fail: the disagreement of the two margin methods, the
+combinational path from an input to an output, a SPEF of another design or
+a lane instance that is missing in the views session, and a tool warning
+while the chip constraints are read.
+
+5.7 Limitations
+---------------
+
+* The cfg_clk arcs of the inputs are written and compared by the same slack
+  method, so the comparison checks their transfer into the file but not the
+  method itself. The path queries on ``axi_wdata[0]`` and ``scan_in[76]``
+  check the method on two of them.
+* The output tables are written by the project's own timing at each load,
+  and the comparison checks them at 10 fF only, which lies between two
+  points of the table.
+* Both the model and the comparison leave out input slew, derates and the
+  shortest clock-to-output path, as ``write_timing_model`` does.
+* The bad inputs are made from the views by recipes in ``flow/views.mk`` and
+  ``scripts/views/bad_view.tcl`` instead of being kept under ``tests/``.
+* The chip constraints are read on the model but their port slacks are not
+  compared with the block's own sign-off.
+
+5.8 Results
+-----------
+
+``make views`` was run on copies of the databases of run ``top_route_1``
+and of the lane of run ``lane_route_4``, with the sign-off run's
+parasitics, and passed. Each OpenSTA session held about 2.1 GB. The
+comparison gave the results in the following table.
+
+========  ==========  ==============  ================================================
+Corner    Arcs        Worst (ps)      Arc
+========  ==========  ==============  ================================================
+SS        2,394       +0.445          clock-to-output of ``scan_out[28]``, rise
+FF        2,394       -0.231          clock-to-output of ``axi_rdata[23]``, rise
+TT        2,394       +0.297          clock-to-output of ``axi_rdata[2]``, rise
+========  ==========  ==============  ================================================
+
+The same comparison of the file that ``write_timing_model`` wrote at SS,
+before the project's own parts were added, failed with 542 failures. The
+258 arcs of cfg_clk were missing, and 284 others lay outside their
+tolerance, the worst a clock-to-output arc 98.2 ps short at
+``scan_out[57]``.
+
+``make views-self-test`` passed every case of section 5.6.

@@ -13,7 +13,9 @@ The architecture plan was reviewed before design work by reviewers who had
 only the requirements and the plan. Each finding below is a failing case that
 they worked through the plan, with the fix now in the design and the test or
 run that covers it. A second review of the plan added the cases of section 3.
-The protocol models added the cases of section 4. Bench runs are named by
+The protocol models added the cases of section 4. A review of the top's
+second floorplan and clock trunk, before their first full run, added the
+cases of section 5. Bench runs are named by
 their ``+test`` value.
 
 2. First review
@@ -199,72 +201,72 @@ listed in the following table, with the fix and the run that covers it.
      - The chain gate clocks 976 lane-sum flops in the spine and 930 chain path flops in the strip, and one tree from their common centroid reaches them at 583 to 931 ps
      - serious
      - Every regional group is split into taps by the positions of its clock pins, each with its own trunk and tree
-     - Run ``top_route_2``, clock report
+     - Run ``top_route_3``, clock report
    * - T2
      - The Gram trunk (247 um, six stages) ends at 340 to 364 ps and a tree over 82 x 86 um adds 270 to 330 ps, so Gram flops arrive at 612 to 786 ps
      - serious
-     - Taps of at most 600 pins within 25 um, trunk stages every 100 um instead of 60 um
-     - Run ``top_route_2``, clock report
+     - Taps of at most 400 pins within 20 um, low-Vt trunk stages every 130 um instead of 60 um, memories on trunks of their own, and an ICGx5 for the Gram and chain gates
+     - Run ``top_route_3``, clock report
    * - T3
      - Every top group arrives after the lanes' 460 ps, so balancing to the lanes inserts nothing and the top's skew stays at 320 to 380 ps
      - serious
      - The taps of T1 and T2 shorten the late groups. The lanes are not padded, as the specification asks. What remains is reported as a miss
-     - Run ``top_route_2``, clock report and flat timing
+     - Run ``top_route_3``, clock report and flat timing
    * - T4
      - The planned arrivals of section 7.4 are low: root output 119 to 138 ps, gate output 161 to 210 ps, top registers 612 to 931 ps
      - moderate
      - The table is replaced by the arrivals measured on the routed top
-     - Run ``top_route_2``
+     - Run ``top_route_3``
    * - T5
      - The bare feed presents 22 fF to the chip's driver and reaches the root buffer with a 154 ps slew, which costs 25 to 40 ps
      - moderate
      - Kept, because a buffer at the channel's foot would be a cell in a channel. The cost is in the insertion figures
-     - Run ``top_route_2``, clock report
+     - Run ``top_route_3``, clock report
    * - T6
      - Clock pin slew at TT is over 60 ps on 3,435 of 6,273 register clock pins, and the tree builder clusters up to four lane adc_clk pins within 188 um
      - serious
      - Each lane's adc_clk pin gets a buffer of its own. Leaf clusters stay at 16 sinks within 20 um
-     - Run ``top_route_2``, sign-off clocks check
+     - Run ``top_route_3``, sign-off clocks check
    * - T7
      - Legalization fails on a wire buffer over lane 3 (``scan_out[74]``) and an inverter over a Gram memory, and global routing overflows over the lanes on the south output nets
      - serious
      - South port nets are left untouched with their buffers fixed at the spine end of the channels, and the legalizer's reach is raised at the placement stage
-     - Run ``top_route_2``, placement and global route logs
+     - Run ``top_route_3``, placement and global route logs
    * - T8
      - Only 2,963 um2 of rows lie within 25 um of the Gram memories' pins against 4,946 um2 needed at 58%, so the Gram engine spreads over 82 x 86 um
      - moderate
      - No region was added. The taps of T2 follow the spread instead
-     - Run ``top_route_2``, design report
+     - Run ``top_route_3``, design report
    * - T9
      - The strip sizing counts the register unit, schedule and tap loader, which are placed in the spine, and leaves out hold cells, tree and repair growth
      - moderate
      - The strip is sized from the Gram engine and the chain path with 15% growth, and the sizing loop fails when no die fits
-     - Floorplan log of ``top_route_2``
+     - Floorplan log of ``top_route_3``
    * - T10
      - The cfg_phase flop and the ``est_valid`` monitor arrive 83 to 85 ps from the mean core_clk arrival, against 50 ps
      - moderate
      - The ungated group is split into taps as in T1
-     - Run ``top_route_2``, sign-off clocks check
+     - Run ``top_route_3``, sign-off clocks check
    * - T11
      - The enable registers hang on a tree centred 90 um east of the root and keep only 78 to 89 ps of enable slack at two lane gates
      - moderate
      - The ungated taps put the root cluster's enable registers on a tap of their own at the root
-     - Run ``top_route_2``, clock report
+     - Run ``top_route_3``, clock report
    * - T12
      - The divider's delay line can keep adding buffers when a round gains nothing
      - minor
      - The balance step stops with an error when a round gains less than 1 ps
-     - Balance log of ``top_route_2``
+     - Balance log of ``top_route_3``
    * - T13
      - A trunk stage can land on the tap store or the alignment buffer
      - minor
      - Stage points on a memory or its halo move back along the route
-     - Tree log of ``top_route_2``
+     - Tree log of ``top_route_3``
    * - T14
      - The lane spread with the shared path removed is about 22 ps against 30 ps, and branches on M4 or M6 could add 5 to 10 ps
      - minor
      - Measured on extracted parasitics after routing
-     - Run ``top_route_2``, clock report
+     - Run ``top_route_3``, clock report
    * - T15
      - The rail on the keep-out's edge is VDD, not the ground rail that the earlier text named
      - minor

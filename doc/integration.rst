@@ -93,3 +93,179 @@ link reset. After ``rst_core_n``, software writes the slot registers and then
 The south-east corner of the block, 10% of its area, holds no cells and no
 routing on M1 to M7. The sampling PLL and its regulator are placed there by
 the chip team.
+
+7. Hand-off views
+=================
+
+7.1 Views
+---------
+
+``make views`` writes the views of the block from the routed databases of
+both levels into ``build/views``. Where the sign-off run extracted the same
+databases, its parasitics of each corner are used, and otherwise the run
+stops unless ``VIEWS_PARASITICS=flow`` names the flow's own extraction. The
+kit has one set of extraction rules, so the files of the three corners hold
+the same parasitics. The views are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``ucn_top.gds``
+     - Layout of the whole block, with the eight lane copies merged from the
+       lane's routed GDS. The kit ships its four memories (fakeram_256x128,
+       fakeram7_64x256, fakeram7_256x32, fakeregfile_64x64) as LEF and
+       Liberty only. Their cells in the GDS are therefore empty, and the
+       chip must take their layout from elsewhere.
+   * - ``ucn_top.lef``
+     - Abstract with every signal pin on the edge and layer of the routed
+       top, VDD and VSS on the 33 M7 straps each, and an obstruction over
+       the whole die on M1 to M7, which holds the keep-out. M8 and M9 are
+       free for the chip.
+   * - ``ucn_top_slow.lib``, ``ucn_top_fast.lib``, ``ucn_top_typical.lib``
+     - Timing model at SS, FF and TT (section 7.2)
+   * - ``ucn_top.v``, ``ucn_lane.v``
+     - Final netlists. The top's netlist holds the lanes as instances of
+       ``ucn_lane``.
+   * - ``ucn_top_SS.spef``, ``ucn_lane_SS.spef`` and the same for FF and TT
+     - Parasitics of each level. Every lane copy reads the lane's file by
+       its instance path, after the top's file.
+   * - ``func.sdc``, ``shift.sdc``
+     - Constraints of each mode as the chip sees the block (section 7.3)
+   * - ``clock_tables.txt``
+     - Clock tables of the routed top (section 8)
+   * - ``MANIFEST.txt``
+     - Checksums of the views and of the databases and parasitics they come
+       from
+
+The netlists, parasitics, GDS and the views written from them are not
+committed. The chip constraints are committed under ``constraints/chip/``,
+and ``make views-constraints`` writes them there again from a new run.
+
+7.2 Timing model
+----------------
+
+Each corner's model is written in an OpenSTA session of its own, from both
+final netlists with the top's parasitics and each lane copy's parasitics.
+The block's functional constraints are read without their driving cell,
+which the model would otherwise count into every arc, and with ``scan_en``
+left free, so that the scan arcs stay in the model. Derates and port delays
+are left out. ``write_timing_model`` gives the setup and hold arcs at the
+clock pins, the clock-to-output arcs and the clock tree paths. Two parts are
+then written by the project's own measurements:
+
+* cfg_clk is made inside the block, and ``write_timing_model`` leaves out
+  every path that it captures or launches. Its rising edges are core_clk
+  rising edges, so the AXI inputs and ``scan_in[76]`` get setup and hold
+  arcs at the core_clk pin, and the AXI outputs get clock-to-output arcs
+  from it. A port that reaches both clocks keeps the larger margin.
+* Every output is timed again at each load of the kit's template, from
+  1.44 to 92.16 fF. The tables of ``write_timing_model`` leave out the
+  block's own port wire, which made them up to 98 ps short at 10 fF on the
+  scan outputs.
+
+The clock tree paths give the earliest and latest arrival of each clock at
+its registers and memories, as the following table shows. The earliest
+core_clk register is the divider flop at the trunk root, and the latest is
+in the Gram engine.
+
+======================  ===============  ===============  ===============
+Rising edge, ps         SS min, max      FF min, max      TT min, max
+======================  ===============  ===============  ===============
+``core_clk``            87.3, 895.1      52.7, 587.7      65.3, 705.8
+``adc_clk``             224.4, 288.2     141.1, 192.1     172.6, 229.6
+``chain_rx_clk``        179.3, 365.6     112.7, 278.5     137.2, 311.2
+``chain_tx_clk``        109.5, 126.5     65.5, 76.6       81.5, 95.0
+======================  ===============  ===============  ===============
+
+The model is used as follows:
+
+* It must be timed with propagated clocks. With ideal clocks OpenSTA takes
+  the clock tree paths out of the arcs again, the shortest one at capture.
+* The setup and hold arcs are scalars for an input slew of zero.
+* Each clock-to-output table holds the longest path, and a hold check uses
+  the same table. The shortest path to an output is up to 54 ps earlier at
+  SS (``views_output_hold_gap`` in the comparison).
+* The AXI arcs at the core_clk pin hold at the core_clk edges that are
+  cfg_clk rising edges, which ``cfg_phase`` marks (section 4).
+* The model is written with ``test_mode`` at 0. In shift the divider is
+  bypassed, so the cfg_clk registers are reached without the divider flop
+  and their arcs are one flop delay early, at a 10 ns shift period.
+
+7.3 Constraints that the chip sees
+----------------------------------
+
+``func.sdc`` and ``shift.sdc`` under ``constraints/chip/`` are written by
+``scripts/views/write_chip_sdc.tcl`` and give the block's clocks at its
+pins, the case analysis of ``test_mode`` and ``scan_en``, and the port
+budgets of the interface specification. In func, cfg_clk is put on the
+core_clk pin as a clock divided by two, because the model times the AXI
+ports from that pin, and each port is then timed in its own clock alone. In
+shift every clock runs at 10 ns and the AXI ports run on core_clk.
+
+Each budget counts from the mean arrival of its clock at the block's own
+registers, the lanes and memories left out, as the block's own constraints
+count it. The clocks of the chip constraints stand at the block's pins, so
+each input delay is the budget plus that mean, and each output delay the
+budget less it. The mean depends on the corner, so the constraints hold it
+for each corner and take the one named by the Tcl variable
+``ucn_top_corner`` (``SS``, ``FF`` or ``TT``, by default ``SS``), which the
+chip sets to the corner of the model it times before it reads them. The
+means of run ``top_route_1`` are given in the following table.
+
+======================  ========  ========  ========
+Mean arrival, ps        SS        FF        TT
+======================  ========  ========  ========
+``core_clk``            678.4     413.5     511.6
+``cfg_clk``             669.3     366.8     477.2
+``adc_clk``             255.5     166.8     200.7
+``chain_rx_clk``        285.6     206.6     236.2
+``chain_tx_clk``        123.6     73.3      91.8
+======================  ========  ========  ========
+
+Read this way on the slow and the fast model, with propagated clocks and
+without uncertainty or derate, the worst port slacks of run ``top_route_1``
+are those in the following table.
+
+======================  =======================  =======================
+Ports                   SS setup, hold (ps)      FF setup, hold (ps)
+======================  =======================  =======================
+``axi_*``               287.9, 123.4             617.8, 71.0
+``est_*``               264.7, 61.3              363.8, 15.2
+``cfg_phase``           232.6, 258.6             387.7, 112.2
+``sample_*``            4324.6, 41.0             4376.6, 28.7
+``link_rx_*``           1380.0, 59.4             1437.1, -0.3
+``link_tx_*``           1316.3, 136.3            1447.6, 63.6
+``scan_*`` (func)       416.0, 38.3              608.0, 29.3
+``rst_*_n``             1839.0                   1915.8
+======================  =======================  =======================
+
+7.4 Agreement with flat timing
+------------------------------
+
+Every arc of each model was compared with flat timing of both netlists at
+its corner, as *Niccolite-UCN project checks*, section 5, describes. The results on the databases of
+run ``top_route_1`` are given in the following table.
+
+========  ==============  ==================================================
+Corner    Arcs            Worst difference
+========  ==============  ==================================================
+SS        2,394           +0.45 ps, clock-to-output of ``scan_out[28]``
+FF        2,394           -0.23 ps, clock-to-output of ``axi_rdata[23]``
+TT        2,394           +0.30 ps, clock-to-output of ``axi_rdata[2]``
+========  ==============  ==================================================
+
+8. Clock tables
+===============
+
+``make views-clock`` runs the project's clock report on the routed top with
+the sign-off extraction and the lane views, at SS and FF in func and shift,
+and writes ``build/views/clock_tables.txt`` from the four reports. The
+tables give the early and late arrival of the core_clk rising edge at the
+eight lane clock pins and at the CLK pins of the ten regional gates, the
+spread of each group, and the setup slack of each gate enable against the
+gate's own clock. A figure over its limit is shown as it is, with ``over``
+or ``fails`` beside it, and the record of the run that made the tables
+keeps them under ``runs/``.

@@ -7,7 +7,9 @@ FLOW_HOME ?= /opt/orfs/flow
 
 REPORTS          ?= $(UCN_ROOT)/build/reports
 REPORT_CPUS      ?= 12-13
-TOP_ODB          ?= $(UCN_ROOT)/build/flow_top/results/asap7/ucn_top/base/6_final.odb
+# The signed-off top is the result of the ECO stage
+TOP_FINAL        ?= $(UCN_ROOT)/build/flow_top_eco
+TOP_ODB          ?= $(TOP_FINAL)/6_final.odb
 TOP_SPEF         ?= $(wildcard $(basename $(TOP_ODB)).spef)
 LANE_ODB         ?= $(UCN_ROOT)/build/flow_lane/results/asap7/ucn_lane/base/6_final.odb
 REPORT_LANE_VIEW ?= $(UCN_ROOT)/build/flow_top/lane_view/results/asap7/ucn_lane/base

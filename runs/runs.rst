@@ -32,11 +32,18 @@ top_cts_1       top    trunk and trees        n/a        n/a           n/a      
 top_cts_2       top    trunk and trees        -163.9     see record    n/a          n/a       n/a    groups at 706 to 729 ps     7e616fd
 top_cts_3       top    trunk, tree, repair    n/a        n/a           -539.5       n/a       n/a    5,458 hold endpoints        7e616fd
 top_route_1     top    GDS, sign-off run      -355.1     -26,690       -122.9       0         2      48,814 own cells, 75.7%     2d12ae2
+top_fp_1        top    global placement       n/a        n/a           n/a          n/a       n/a    diverged at 0.55 to 0.70    trial
+top_fp_2        top    global placement       n/a        n/a           n/a          n/a       n/a    converged at 0.68           trial
+top_fp_3        top    global placement       n/a        n/a           n/a          n/a       n/a    strip at 48%, 0.60          trial
+top_route_2     top    repair after GRT       -196.7     -29,878       n/a          0         n/a    87,879 um2 die, stopped     fb6bfa0
+top_route_2b    top    detailed routing       n/a        n/a           n/a          n/a       n/a    taps 413 to 556 ps          fb6bfa0
 ==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
 
 The top's figures from ``top_place_3`` on are read in the func mode with
 ``scripts/placed_timing.tcl``; ``top_place_3`` gives its own registers only. The records ``lane_taps.rst``, ``lane_place_2.rst`` and
 ``top_place.rst`` give the report lines and the causes; ``lane_route.rst``,
-``top_cts.rst`` and ``top_route.rst`` those of the routed runs. From
+``top_cts.rst`` and ``top_route.rst`` those of the routed runs, and
+``top_floorplan.rst`` and ``top_route_2.rst`` those of the second floorplan.
+Runs marked trial were made on the working tree ahead of its commit. From
 ``top_route_1`` on, the top's slack is sign-off's, at SS for setup and the
 worst corner for hold, and its DRC column counts routing violations.

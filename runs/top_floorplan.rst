@@ -2,9 +2,9 @@
 .. top_floorplan.rst  Top floorplan sized for its own logic
 .. ============================================================================
 
-===============================================
-Runs top_floorplan_1 to 3: strip and placement
-===============================================
+====================================
+Runs top_fp_1 to 3: strip placement
+====================================
 
 The first routed top (``top_route_1``) placed 2,202 Gram engine cells in the
 channel between lanes 6 and 7, because the east strip had been sized for its
@@ -34,9 +34,9 @@ shapes were the unplaced cells at the core's origin).
 Divergence of global placement
 ==============================
 
-The first runs were made on the synthesized netlist of ``top_route_1`` with
-the flow of the working tree, on eight cores, stopping after global
-placement. Every run diverged and fell back to its best snapshot, as the
+The runs ``top_fp_1`` (the divergences) and ``top_fp_2`` (0.68) were made
+on the synthesized netlist of ``top_route_1`` with the flow of the working
+tree, on eight cores, stopping after global placement. Every run diverged and fell back to its best snapshot, as the
 following table gives.
 
 =================================================  =========  =================================
@@ -77,8 +77,8 @@ diverged there too, and why 0.65 converged only by spilling into the open
 channels. The density is set to 0.68, which leaves the strip about 12% of
 margin.
 
-A run at 0.60 on a strip sized at 48% (die 381.02 x 238.14 um, strip logic
-at 47.1%) tested this explanation. Its placement without pins converged at
+Run ``top_fp_3``, at 0.60 on a strip sized at 48% (die 381.02 x 238.14 um,
+strip logic at 47.1%), tested this explanation. Its placement without pins converged at
 iteration 441 (9.9% overflow), the only one that did at any density, so the
 strip's fill is the cause of that divergence. Its flow placement still fell
 back, later than before (iteration 1,246, 19.6%), so the timing-driven

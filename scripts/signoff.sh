@@ -36,9 +36,11 @@ step() {
 # ----------------------------------------------------------------------------
 
 step lane_gds make --no-print-directory lane-final
-step lane_signoff signoff run signoff/ucn_lane.toml --out "$BUILD/signoff/ucn_lane" -j "$CORES"
+step lane_signoff signoff run signoff/ucn_lane.toml --out "$BUILD/signoff/ucn_lane" -j "$CORES" --record
 step top_gds make --no-print-directory top-final
-step top_signoff signoff run signoff/ucn_top.toml --out "$BUILD/signoff/ucn_top" -j "$CORES"
+step top_eco make --no-print-directory top-eco
+step top_signoff signoff run signoff/ucn_top.toml --out "$BUILD/signoff/ucn_top" -j "$CORES" --record
+step views make --no-print-directory views
 
 # ----------------------------------------------------------------------------
 # What the sign-off command does not measure
@@ -56,6 +58,7 @@ step bench_misses make --no-print-directory bench-misses
 step checks_self_test make --no-print-directory checks-self-test
 step reports_self_test make --no-print-directory reports-self-test
 step flat_self_test make --no-print-directory flat-self-test
+step views_self_test make --no-print-directory views-self-test
 
 echo "signoff: $passed passed, $failed failed${failures[*]:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]

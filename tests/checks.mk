@@ -6,7 +6,8 @@ RESET_LANE_NETLIST ?= $(BUILD)/flow_lane/results/asap7/ucn_lane/base/1_2_yosys.v
 RESET_TOP_NETLIST  ?= $(BUILD)/flow_top/results/asap7/ucn_top/base/1_2_yosys.v
 
 CHECK_LANE_RESULTS ?= $(BUILD)/flow_lane/results/asap7/ucn_lane/base
-CHECK_TOP_RESULTS  ?= $(BUILD)/flow_top/results/asap7/ucn_top/base
+CHECK_TOP_RESULTS  ?= $(BUILD)/flow_top_eco
+CHECK_TOP_CHAINS   ?= $(BUILD)/flow_top/results/asap7/ucn_top/base/scan_chains.txt
 CHECK_MACROS       := $(sort $(wildcard macros/*.sv))
 
 # Newest first. Every stage from 3_1_place_gp_skip_io on holds the chains.
@@ -78,7 +79,7 @@ scan-sim-top:
 	$(call write_netlist,$(CHECK_LANE_RESULTS),$(SCAN_OUT)/top/ucn_lane.v)
 	$(call write_netlist,$(CHECK_TOP_RESULTS),$(SCAN_OUT)/top/ucn_top.v)
 	python3 scripts/scan_shift_sim.py $(SCAN_OUT)/top/ucn_top.v $(SCAN_OUT)/top/ucn_lane.v \
-	  --chains $(CHECK_TOP_RESULTS)/scan_chains.txt \
+	  --chains $(CHECK_TOP_CHAINS) \
 	  --block ucn_lane=$(CHECK_LANE_RESULTS)/scan_chains.txt \
 	  --clock cfg_clk=core_clk $(addprefix --library ,$(CHECK_MACROS)) \
 	  --margin $(SCAN_TOP_MARGIN) --out $(SCAN_OUT)/top

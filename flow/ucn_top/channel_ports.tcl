@@ -182,4 +182,7 @@ dict for {channel names} $channel_ports {
     incr placed
   }
 }
+# The buffers join the supply nets, which the flow connected before they
+# existed
+global_connect
 puts "Channel ports: [string tolower $::channel_port_direction] buffers of $placed ports at the spine end of the channels"
