@@ -324,18 +324,23 @@ The lane registers arrive about 170 ps after their lane's clock pin (the
 clock tree path of the lane's timing view). The top's taps are balanced to
 that arrival, not to each other: a tap whose mean arrival is earlier than
 the lanes' mean register arrival is delayed by BUFx4 stages at the head of
-its trunk, and a tap that is later is reported and left as it is. The
-planned arrivals at the slow corner are given in the following table.
+its trunk, and a tap that is later is reported and left as it is. The lane
+branches use regular-Vt buffers and the regional trunks low-Vt ones, so
+that the long trunks to the strip arrive about as early as the lanes. The
+arrivals at the slow corner, measured on the routed top of run
+``top_route_3`` with its extracted parasitics, are given in the following
+table.
 
-================================  =============
+================================  ================
 Point                             Late arrival
-================================  =============
-Root buffer output                about 40 ps
-Lane gate output                  about 130 ps
-Lane clock pin                    about 280 ps
-Lane registers                    about 450 ps
-Top registers                     about 450 ps
-================================  =============
+================================  ================
+Lane root buffer output           106 ps
+Lane gate output                  140 ps
+Gram and chain gate outputs       121 to 123 ps
+Lane clock pins                   230 to 239 ps
+Lane registers                    about 405 ps
+Top registers                     360 to 462 ps
+================================  ================
 
 The clock targets are defined as follows, and the clock report and the flat
 timing script measure them in the same way at SS and FF in both modes.
@@ -513,12 +518,12 @@ Item                                           Planned          Limit           
 =============================================  ===============  ==============  ==============================
 Lane cells (synthesis)                         24,000           48,000 ceiling  20,790 (lane_route_4)
 Top cells of its own (synthesis)               16,000           32,000 ceiling  44,417 (top_route_1)
-core_clk insertion at SS                       420 to 530 ps    595 ps          952 ps at top registers (top_route_1)
-Trunk arrival spread at lane pins              under 30 ps      30 ps           90.8 ps (top_route_1)
-Skew in a partition                            under 80 ps      80 ps           lane 21.7 ps, top 324 ps (top_route_1)
-Flops behind a regional gate                   about 98%        90%             98.5% (top_route_1)
+core_clk insertion at SS                       420 to 530 ps    595 ps          462 ps at top registers (top_route_3)
+Trunk arrival spread at lane pins              under 30 ps      30 ps           27.6 ps (top_route_3)
+Skew in a partition                            under 80 ps      80 ps           lane 21.7 ps, top 101.7 ps (top_route_3)
+Flops behind a regional gate                   about 98%        90%             98.5% (top_route_3)
 Chain pass-through, two words in each buffer   36.5 ns          40 ns           23.4 ns (RTL bench)
-SLVT share of cells                            repair only      32%             0% (top_route_1)
+SLVT share of cells                            repair only      32%             0% (top_route_3)
 Scan chain length                              about 450        500 flops       451 (top_route_1)
 =============================================  ===============  ==============  ==============================
 

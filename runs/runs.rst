@@ -37,13 +37,16 @@ top_fp_2        top    global placement       n/a        n/a           n/a      
 top_fp_3        top    global placement       n/a        n/a           n/a          n/a       n/a    strip at 48%, 0.60          trial
 top_route_2     top    repair after GRT       -196.7     -29,878       n/a          0         n/a    87,879 um2 die, stopped     fb6bfa0
 top_route_2b    top    detailed routing       n/a        n/a           n/a          n/a       n/a    taps 413 to 556 ps          fb6bfa0
+top_route_3     top    GDS, sign-off run      +6.8       0             -20.6        0         0      50,692 placed cells         fb6bfa0
+top_eco_1       top    ECO, detailed routing  +3.1       0             +15.0        n/a       348    799 hold buffers, stopped   39726be
 ==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
 
 The top's figures from ``top_place_3`` on are read in the func mode with
 ``scripts/placed_timing.tcl``; ``top_place_3`` gives its own registers only. The records ``lane_taps.rst``, ``lane_place_2.rst`` and
 ``top_place.rst`` give the report lines and the causes; ``lane_route.rst``,
 ``top_cts.rst`` and ``top_route.rst`` those of the routed runs, and
-``top_floorplan.rst`` and ``top_route_2.rst`` those of the second floorplan.
+``top_floorplan.rst``, ``top_route_2.rst``, ``top_route_3.rst`` and
+``top_eco.rst`` those of the second floorplan.
 Runs marked trial were made on the working tree ahead of its commit. From
 ``top_route_1`` on, the top's slack is sign-off's, at SS for setup and the
 worst corner for hold, and its DRC column counts routing violations.
