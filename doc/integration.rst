@@ -73,13 +73,15 @@ core_clk.
 5. Clocks and resets
 ====================
 
-core_clk enters on the south edge and runs the block's planned trunk. Its
-insertion delay to the registers is specified at most 595 ps. The first
-routed top (run ``top_route_1``) does not meet it: its registers are reached
-at about 720 ps on average and up to 952 ps at SS, which the chip's clock
-plan must allow for until a later run closes it. The lane's timing views
-carry the lane's own measured tree. adc_clk enters on the south edge west of
-the PLL keep-out. The link clocks enter on the east edge beside the link
+core_clk enters at the foot of the centre channel on the south edge and
+runs the block's planned trunk. On the routed top of run ``top_route_3``
+its late arrival at the top's registers is 360 to 462 ps at SS and 222 to
+291 ps at FF, and at the lanes' clock pins 230 to 239 ps at SS, the lanes'
+own trees adding about 170 ps. The chip's clock tree must balance the block
+to the mean core_clk arrival at its port registers, which sign-off measured
+as 368 ps at SS, 280 ps at TT and 231 ps at FF. The port budgets of the
+specification count from that mean. adc_clk enters on the south edge in the
+same channel, and the link clocks enter on the east edge beside the link
 pins.
 
 All clocks must run while any reset is asserted. The minimum reset lengths
@@ -87,17 +89,62 @@ are 64 ns for ``rst_core_n``, 100 ns for ``rst_adc_n`` and 50 ns for each
 link reset. After ``rst_core_n``, software writes the slot registers and then
 ``CTRL``. Taps are loaded by writing the tap store and then ``TAP_ARM``.
 
-6. Keep-out
-===========
+6. Outline, keep-out and supplies
+=================================
 
-The south-east corner of the block, 10% of its area, holds no cells and no
-routing on M1 to M7. The sampling PLL and its regulator are placed there by
-the chip team.
+The block is a rectangle of 374.976 x 234.360 um, delivered in R0. Its pins
+stand on the edges given in the following table.
 
-7. Hand-off views
+===================================  =====  ======================================
+Pins                                 Edge   Place
+===================================  =====  ======================================
+``sample_data``, ``sample_valid``    west   at the spine, about y 96 to 138 um
+``link_rx_*``, ``chain_rx_clk``      east   above the keep-out
+``link_tx_*``, ``chain_tx_clk``      east   above the receive pins
+``est_*``, ``axi_*``                 north  over the gap between the Gram memories
+Clocks, resets, test, ``cfg_phase``  south  centre channel, about x 124 to 136 um
+Scan 64 to 79                        south  centre channel
+Scan 0 to 31 and 32 to 63            south  the channels west and east of it
+===================================  =====  ======================================
+
+The south-east corner, 104.57 x 84.24 um or 10% of the block, holds no cells
+and no routing on M1 to M7. The sampling PLL and its regulator are placed
+there by the chip team. The block's routing obstructions end 0.135 um below
+the keep-out's north edge, so that the rail on that edge keeps its vias.
+
+VDD and VSS are brought out on the top's M7 straps. The chip connects them
+from M8 and M9. The static IR drop budget of 3% per rail, measured from
+the block's supply pins, is shared as 1.0% in the lane and 2.0% in the top,
+and assumes that the chip's grid holds every M7 strap pin at the nominal
+supply. The lane's share was measured (run ``lane_route_4``). The top's was
+not yet measured on run ``top_route_3`` (section 10).
+
+7. Modes and scan
 =================
 
-7.1 Views
+In the functional mode ``test_mode`` and ``scan_en`` are 0. In the shift
+mode both are 1, every clock runs at 10 ns, the divider is bypassed so that
+cfg_clk is core_clk, and every regional gate is open through its test
+enable. The block's 80 chains are listed in the following table. Each
+chain shifts on the rising edge of its clock with ``scan_en`` high, and its
+flops are inverted in pairs as the scan chain listing of the flow gives.
+
+==============  ================  ============  ==========================
+Scan ports      Chains            Clock         Flops a chain
+==============  ================  ============  ==========================
+8i to 8i+6      lane i, 0 to 6    core_clk      384 (385 in the last)
+8i+7            lane i, 7         adc_clk       199
+64 to 75        top               core_clk      417 (418 in port 75)
+76              top               cfg_clk       190
+77              top               adc_clk       451
+78              top               chain_rx_clk  404
+79              top               chain_tx_clk  96
+==============  ================  ============  ==========================
+
+8. Hand-off views
+=================
+
+8.1 Views
 ---------
 
 ``make views`` writes the views of the block from the routed databases of
@@ -144,7 +191,7 @@ The netlists, parasitics, GDS and the views written from them are not
 committed. The chip constraints are committed under ``constraints/chip/``,
 and ``make views-constraints`` writes them there again from a new run.
 
-7.2 Timing model
+8.2 Timing model
 ----------------
 
 Each corner's model is written in an OpenSTA session of its own, from both
@@ -194,7 +241,7 @@ The model is used as follows:
   bypassed, so the cfg_clk registers are reached without the divider flop
   and their arcs are one flop delay early, at a 10 ns shift period.
 
-7.3 Constraints that the chip sees
+8.3 Constraints that the chip sees
 ----------------------------------
 
 ``func.sdc`` and ``shift.sdc`` under ``constraints/chip/`` are written by
@@ -242,7 +289,7 @@ Ports                   SS setup, hold (ps)      FF setup, hold (ps)
 ``rst_*_n``             1839.0                   1915.8
 ======================  =======================  =======================
 
-7.4 Agreement with flat timing
+8.4 Agreement with flat timing
 ------------------------------
 
 Every arc of each model was compared with flat timing of both netlists at
@@ -257,7 +304,7 @@ FF        2,394           -0.23 ps, clock-to-output of ``axi_rdata[23]``
 TT        2,394           +0.30 ps, clock-to-output of ``axi_rdata[2]``
 ========  ==============  ==================================================
 
-8. Clock tables
+9. Clock tables
 ===============
 
 ``make views-clock`` runs the project's clock report on the routed top with
@@ -269,3 +316,23 @@ spread of each group, and the setup slack of each gate enable against the
 gate's own clock. A figure over its limit is shown as it is, with ``over``
 or ``fails`` beside it, and the record of the run that made the tables
 keeps them under ``runs/``.
+
+10. What is not signed off
+==========================
+
+The block is not signed off. The lane is (SIGNOFF PASS, run ``lane_route_4``).
+The top's whole sign-off run on ``top_route_3`` is SIGNOFF OPEN with 25
+checks passing. The open items are given in the following table, each also
+in the repository's pending list.
+
+=====================================  =============================================================
+Item                                   Figure on ``top_route_3``
+=====================================  =============================================================
+Supply pins of the south port buffers  174 pins on no net, so the top's IR drop is not counted
+Hold at input ports                    -20.6 ps at FF, -3.3 ps at SS (est_data, scan_in[64])
+Clock pin slew at TT                   102.2 ps on 205 of 6,251 pins (limit 60 ps)
+Skew among the top's registers         101.7 ps at SS (limit 80 ps), block 101.7 ps (limit 100 ps)
+Cells of the top's own                 50,692 placed, over the 32,000-cell ceiling
+First sample after ``rst_adc_n``       a marker four adc_clk cycles after the release loses its slot
+Reset simulation, final netlists       fails with ``rst_adc_n`` or ``rst_chain_rx_n`` alone
+=====================================  =============================================================

@@ -39,18 +39,18 @@ on the synthesized netlist of ``top_route_1`` with the flow of the working
 tree, on eight cores, stopping after global placement. Every run diverged and fell back to its best snapshot, as the
 following table gives.
 
-=================================================  =========  =================================
-Run                                                Density    Result
-=================================================  =========  =================================
-Placement without pins, new floorplan              0.55       reverted to iteration 380, 24.4%
-Placement without pins, new floorplan              0.60       reverted to iteration 384, 22.3%
-Placement without pins, new floorplan              0.65       reverted to iteration 380, 22.2%
-Placement without pins, new floorplan              0.70       reverted to iteration 382, 21.3%
-With pins, estimate and AXI pins over the memories 0.55       reverted to iteration 331, 23.0%
-With pins, estimate and AXI pins over the memories 0.60       reverted to iteration 329, 22.5%
-Flow placement, pins over the Gram gap             0.60       reverted to iteration 851, 17.0%
-Flow placement, pins over the Gram gap             0.68       converged at iteration 882, 9.9%
-=================================================  =========  =================================
+==================================================  =======  ================================
+Run                                                 Density  Result
+==================================================  =======  ================================
+Placement without pins, new floorplan               0.55     reverted to iteration 380, 24.4%
+Placement without pins, new floorplan               0.60     reverted to iteration 384, 22.3%
+Placement without pins, new floorplan               0.65     reverted to iteration 380, 22.2%
+Placement without pins, new floorplan               0.70     reverted to iteration 382, 21.3%
+With pins, estimate and AXI pins over the memories  0.55     reverted to iteration 331, 23.0%
+With pins, estimate and AXI pins over the memories  0.60     reverted to iteration 329, 22.5%
+Flow placement, pins over the Gram gap              0.60     reverted to iteration 851, 17.0%
+Flow placement, pins over the Gram gap              0.68     converged at iteration 882, 9.9%
+==================================================  =======  ================================
 
 The tool's lines at the break were::
 
