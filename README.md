@@ -21,10 +21,13 @@ The routed lane of run `lane_route_4` is in `runs/lane_route.png`.
 `ucn_lane` gives SIGNOFF PASS (run `lane_route_4`, commit 9368de8, and again
 with the die-area goal on the same database). The top was re-floorplanned
 for its own logic and routed with no violation (run `top_route_3`, commit
-fb6bfa0): setup is met at every corner in both modes, LVS, grid, routing,
-electrical, placement and port skew pass, and no cell stands in a channel.
-Open are hold at input ports after routing, leaf clock slew at TT, and the
-top's skew of 101.7 ps at SS, which the ECO stage and the next run address.
+fb6bfa0). Its whole sign-off run is SIGNOFF OPEN with 25 checks passing,
+DRC and LVS among them: setup is met at every corner in both modes, the
+trunk spread and insertion are within their limits, and no cell stands in a
+channel. Open are the supply pins of the south port buffers (grid, IR), hold
+at input ports after routing, leaf clock slew at TT, and the top's skew of
+101.7 ps at SS. The ECO stage's first run on this database did not complete
+(`runs/top_eco.rst`).
 Every open item stands in `signoff/pending` with its figure and cause.
 `make signoff` has not yet been run end to end from a clean checkout.
 
@@ -40,7 +43,7 @@ measured figures, each with the run and commit that made it.
 | Lane utilization at start | 58% | 57.8% at the floorplan (CI floorplan check) | `lane_route_4`, 9368de8 |
 | Die area | lane 5,400 um2, top 94,000 um2 | lane 5,175 um2, top 87,879 um2 | `lane_route_4`, `top_route_3` |
 | Lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +104.5 ps at SS, hold +8.5 ps at FF, 0 DRC | `lane_route_4`, 9368de8 |
-| Top sign-off run (without DRC and function checks) | SIGNOFF PASS | setup +6.8 ps at SS, hold -20.6 ps at FF (input ports), clock slew 102 ps at TT on 205 pins, 174 supply pins unconnected; routing, LVS, electrical, port skew pass | `top_route_3`, fb6bfa0 |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass (DRC, LVS, routing, equivalence, RTL match, gate simulation, crossings, mutants, electrical, goals among them), 4 open: grid and IR (174 port-buffer supply pins on no net), hold -20.6 ps at FF on input ports, clock pin slew 102.2 ps at TT on 205 pins; setup +6.8 ps at SS | `top_route_3`, fb6bfa0 |
 | core_clk insertion at SS | 595 ps | top's registers 360 to 462 ps, lane pins 230 to 239 ps | `top_route_3`, fb6bfa0 |
 | Trunk arrival spread at lane pins | 30 ps | 27.6 ps at SS, 17.8 ps at FF (44.3 ps at SS with the shared path) | `top_route_3`, fb6bfa0 |
 | Skew in a partition, across the block | 80 ps, 100 ps | lane 21.7 ps; top 101.7 ps at SS, 68.9 ps at FF; block 101.7 ps at SS (open) | `lane_route_4`, `top_route_3` |
@@ -48,7 +51,7 @@ measured figures, each with the run and commit that made it.
 | core_clk flops behind a regional gate | 90% | 98.5% | `top_route_3`, fb6bfa0 |
 | SLVT share of cells | 32% | 0% | `top_route_3`, fb6bfa0 |
 | Channels between partitions | 12 um, no logic | 11.976 um and 12.000 um, no cell | `top_route_3`, fb6bfa0 |
-| Scan chains | 500 flops, one domain each | 80 chains, longest 451 | `top_route_1`, 2d12ae2 |
+| Scan chains | 500 flops, one domain each | 80 chains, 29,250 flops, longest 451, all shifted in simulation of the final netlists | `top_route_3`, fb6bfa0 |
 | Four-state reset simulation, final netlists | no control output unknown | fails with rst_adc_n or rst_chain_rx_n alone (open) | `top_route_1`, 2d12ae2 |
 | Round interval | 8 cycles | 8 (longest interval, measured at the ports) | bench `+test=lanes` |
 | Gram beat interval | 5 cycles | 5.00 | bench `+test=workload` |
