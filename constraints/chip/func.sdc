@@ -40,9 +40,9 @@ set_case_analysis 0 [get_ports scan_en]
 # added to every input delay and taken from every output delay. The chip
 # sets ucn_top_corner to the corner of the view that it times.
 set ucn_top_arrivals {
-  SS { core_clk 678.4 cfg_clk 669.3 adc_clk 255.5 chain_rx_clk 285.6 chain_tx_clk 123.6 }
-  FF { core_clk 413.5 cfg_clk 366.8 adc_clk 166.8 chain_rx_clk 206.6 chain_tx_clk 73.3 }
-  TT { core_clk 511.6 cfg_clk 477.2 adc_clk 200.7 chain_rx_clk 236.2 chain_tx_clk 91.8 }
+  SS { core_clk 351.6 cfg_clk 407.9 adc_clk 206.2 chain_rx_clk 167.9 chain_tx_clk 98.1 }
+  FF { core_clk 228.3 cfg_clk 240.4 adc_clk 139.8 chain_rx_clk 127.3 chain_tx_clk 66.3 }
+  TT { core_clk 273.4 cfg_clk 300.8 adc_clk 164.1 chain_rx_clk 141.0 chain_tx_clk 77.2 }
 }
 if {![info exists ucn_top_corner]} {
   set ucn_top_corner SS
