@@ -24,9 +24,12 @@ ECO_REPORTS := $(ECO_WORK)/reports
 ECO_CPUS  ?= 8-11
 ECO_CORES ?= 4
 
-# Hold is repaired to 15 ps above its limit at both corners, and slew to
-# 10% below its limit
-ECO_HOLD_MARGIN ?= 15
+# Hold is repaired to 5 ps above its limit at both corners, and slew to
+# 10% below its limit. The ECO's extracted hold slack read within 1.2 ps of
+# sign-off's on run top_route_3; the flow itself repairs hold with 10 ps of
+# margin, 35 ps at the input ports, so the ECO takes only what routing
+# left below 5 ps.
+ECO_HOLD_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 10
 
 # Every session is stopped, and fails, after three hours
@@ -71,21 +74,21 @@ eco_extract = $(call eco_session,extract.tcl,$(3),ECO_DB=$(1) ECO_SPEF=$(2).part
 
 # Arguments: mode, routed input
 define eco_round
-$(ECO_ROUNDS)/$(1)_input.spef: $(2)
+$(ECO_ROUNDS)/$(1)_input.spef: $(2) $(UCN_ROOT)/flow/eco/extract.tcl
 	mkdir -p $(ECO_ROUNDS) $(ECO_LOGS) $(ECO_REPORTS)
 	$$(call eco_extract,$(2),$$@,extract_$(1))
 
-$(ECO_ROUNDS)/$(1)_repaired.odb: $(2) $(ECO_ROUNDS)/$(1)_input.spef
+$(ECO_ROUNDS)/$(1)_repaired.odb: $(2) $(ECO_ROUNDS)/$(1)_input.spef $(UCN_ROOT)/flow/eco/repair.tcl
 	$$(call eco_session,repair.tcl,repair_$(1),ECO_MODE=$(1) ECO_INPUT=$(2) ECO_SPEF=$(ECO_ROUNDS)/$(1)_input.spef \
 	  ECO_SDC=$(UCN_ROOT)/constraints/ucn_top/$(1).sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_EDITS=$(ECO_ROUNDS)/$(1)_edits.txt ECO_OUTPUT=$$@.partial)
 	mv $$@.partial $$@
 
-$(ECO_ROUNDS)/$(1).odb: $(ECO_ROUNDS)/$(1)_repaired.odb
+$(ECO_ROUNDS)/$(1).odb: $(ECO_ROUNDS)/$(1)_repaired.odb $(UCN_ROOT)/flow/eco/route.tcl
 	rm -f $(ECO_ROUNDS)/$(1)_retry_pins.txt
 	for attempt in 1 2 3; do \
 	  if $$(call eco_session,route.tcl,route_$(1),ECO_MODE=$(1) ECO_INPUT=$$< ECO_OUTPUT=$$@.partial \
-	       ECO_ATTEMPT=$$$$attempt ECO_RETRY_PINS=$(ECO_ROUNDS)/$(1)_retry_pins.txt \
+	       ECO_ATTEMPT=$$$$attempt ECO_RETRY_PINS=$(ECO_ROUNDS)/$(1)_retry_pins.txt ECO_EDITS=$(ECO_ROUNDS)/$(1)_edits.txt \
 	       ECO_DRC=$(ECO_REPORTS)/route_$(1)_drc.rpt ECO_ROUTE_FIGURES=$(ECO_ROUNDS)/$(1)_route.txt); then \
 	    mv $$@.partial $$@; exit 0; \
 	  fi; \
@@ -104,8 +107,9 @@ $(eval $(call eco_round,shift,$(ECO_ROUNDS)/func.odb))
 # ============================================================================
 
 # Database, netlist, constraints and DEF, then the parasitics and the GDS
-# streamed as the flow does, with the lane's layout merged
-$(ECO_WORK)/6_final.odb: $(ECO_ROUNDS)/shift.odb
+# streamed as the flow does, with the lane's layout merged. Every step is
+# also redone when its script changes.
+$(ECO_WORK)/6_final.odb: $(ECO_ROUNDS)/shift.odb $(UCN_ROOT)/flow/eco/finish.tcl
 	$(call eco_session,finish.tcl,finish,ECO_INPUT=$< ECO_SDC=$(UCN_ROOT)/constraints/ucn_top/flow.sdc ECO_OUTPUT=$@.partial)
 	mv $@.partial $@
 
@@ -129,10 +133,10 @@ eco_report = $(call eco_session,report.tcl,report_$(notdir $(basename $(4))),\
 	       ECO_FIGURES=$(4).partial) $(eco_corner_$(lastword $(subst _, ,$(3)))) NUM_CORES=1 \
 	     > /dev/null && mv $(4).partial $(4)
 
-$(ECO_REPORTS)/before_%.txt: $(ECO_SOURCE) $(ECO_ROUNDS)/func_input.spef
+$(ECO_REPORTS)/before_%.txt: $(ECO_SOURCE) $(ECO_ROUNDS)/func_input.spef $(UCN_ROOT)/flow/eco/report.tcl
 	$(call eco_report,$(ECO_SOURCE),$(ECO_ROUNDS)/func_input.spef,$*,$@)
 
-$(ECO_REPORTS)/after_%.txt: $(ECO_WORK)/6_final.odb $(ECO_WORK)/6_final.spef
+$(ECO_REPORTS)/after_%.txt: $(ECO_WORK)/6_final.odb $(ECO_WORK)/6_final.spef $(UCN_ROOT)/flow/eco/report.tcl
 	$(call eco_report,$(ECO_WORK)/6_final.odb,$(ECO_WORK)/6_final.spef,$*,$@)
 
 ECO_FIGURE_FILES := $(foreach stage,before after,$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\

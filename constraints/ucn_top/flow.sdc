@@ -92,6 +92,14 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# The flow repairs hold at the input ports against a budget 25 ps tighter
+# than the modes' (min input delay -25 ps in place of 0). The port budgets
+# count from the mean arrival of the built tree, and once routed the clock
+# of the estimate registers came up to 20 ps later than the tree's estimate
+# had it (run top_route_3: hold -20.6 ps at FF on est_data), which the
+# flow's placement parasitics do not see. The sign-off modes keep 0.
+set port_hold [expr {$::sdc_mode eq "flow" ? -25 : 0}]
+
 set core_reference [at_mean_arrival core_clk]
 set cfg_reference  [at_mean_arrival cfg_clk]
 set adc_reference  [at_mean_arrival adc_clk]
@@ -100,11 +108,11 @@ set tx_reference   [at_mean_arrival chain_tx_clk]
 
 # Samples, west edge
 set_input_delay {*}$adc_reference -max 3600 [get_ports {sample_data* sample_valid*}]
-set_input_delay {*}$adc_reference -min 0    [get_ports {sample_data* sample_valid*}]
+set_input_delay {*}$adc_reference -min $port_hold    [get_ports {sample_data* sample_valid*}]
 
 # Link, east edge
 set_input_delay  {*}$rx_reference -max 1000 [get_ports link_rx_*]
-set_input_delay  {*}$rx_reference -min 0    [get_ports link_rx_*]
+set_input_delay  {*}$rx_reference -min $port_hold    [get_ports link_rx_*]
 set_output_delay {*}$tx_reference -max 1000 [get_ports link_tx_*]
 set_output_delay {*}$tx_reference -min 0    [get_ports link_tx_*]
 
@@ -113,13 +121,13 @@ set axi_inputs  [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
 
 set_input_delay  {*}$cfg_reference -max 1100 $axi_inputs
-set_input_delay  {*}$cfg_reference -min 0    $axi_inputs
+set_input_delay  {*}$cfg_reference -min $port_hold    $axi_inputs
 set_output_delay {*}$cfg_reference -max 1000 $axi_outputs
 set_output_delay {*}$cfg_reference -min 0    $axi_outputs
 
 # Estimates, north edge
 set_input_delay  {*}$core_reference -max 450 [get_ports {est_data* est_valid est_last}]
-set_input_delay  {*}$core_reference -min 0   [get_ports {est_data* est_valid est_last}]
+set_input_delay  {*}$core_reference -min $port_hold   [get_ports {est_data* est_valid est_last}]
 set_output_delay {*}$core_reference -max 450 [get_ports est_ready]
 set_output_delay {*}$core_reference -min 0   [get_ports est_ready]
 
@@ -143,7 +151,7 @@ set scan_budget [expr {$shift ? 0.4 * $core_period : 0.1 * $core_period}]
 for {set chain 0} {$chain < 80} {incr chain} {
   set reference [expr {[dict exists $scan_references $chain] ? [dict get $scan_references $chain] : $core_reference}]
   set_input_delay  {*}$reference -max $scan_budget [get_ports "scan_in\[$chain\]"]
-  set_input_delay  {*}$reference -min 0            [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}$reference -min $port_hold            [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$reference -max $scan_budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$reference -min 0            [get_ports "scan_out\[$chain\]"]
 }

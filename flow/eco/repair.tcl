@@ -66,6 +66,11 @@ foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
+# as in shift, and would leave the gated registers untimed. The test enables
+# are held at 0 instead, which times the same clock arcs in every mode.
+set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+
 # The port budgets count from the built tree
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(ECO_SDC)

@@ -41,6 +41,24 @@ if {$::env(ECO_ATTEMPT) == 2} {
   puts "ECO wires of every signal net destroyed"
 }
 
+# A round that changed no cell and left no net unrouted needs no routing
+set edits [dict create]
+set file [open $::env(ECO_EDITS)]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {![regexp {^EDITS (\w+) (\d+)$} $line -> name count]} {
+    error "unparsed line in $::env(ECO_EDITS): $line"
+  }
+  dict set edits $name $count
+}
+close $file
+set changes 0
+foreach name {inserted resized removed rerouted} {
+  if {![dict exists $edits $name]} {
+    error "no $name count in $::env(ECO_EDITS)"
+  }
+  incr changes [dict get $edits $name]
+}
+
 # ============================================================================
 # Detailed routing
 # ============================================================================
@@ -49,10 +67,15 @@ set route_args [list -output_drc $::env(ECO_DRC) -droute_end_iter $::env(DETAILE
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd detailed_route {*}$route_args
+if {$changes} {
+  log_cmd detailed_route {*}$route_args
+} else {
+  puts "ECO $::env(ECO_MODE): no cell changed and no net unrouted, detailed routing skipped"
+  close [open $::env(ECO_DRC) w]
+}
 
 # Antenna repair as in the flow's routing step
-if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
+if {$changes && !$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
   set iteration 0
   while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas

@@ -33,11 +33,11 @@ proc figure {figures name path} {
 # Timing and electrical figures
 # ============================================================================
 
-set columns {setup_ps setup_failing hold_ps hold_failing slew_pins cap_pins fanout_pins}
+set columns {setup_ps setup_failing hold_ps hold_failing slew_pins cap_pins unannotated}
 puts "Timing and electrical figures, before and after the ECO, from extracted parasitics"
 puts ""
 puts [format "%-6s %-6s %19s %15s %19s %15s %13s %13s %13s" \
-        Mode Corner "Setup WNS (ps)" "Setup fails" "Hold WNS (ps)" "Hold fails" "Slew pins" "Cap pins" "Fanout pins"]
+        Mode Corner "Setup WNS (ps)" "Setup fails" "Hold WNS (ps)" "Hold fails" "Slew pins" "Cap pins" "Unannotated"]
 foreach mode $modes {
   foreach corner $corners {
     foreach stage {before after} {

@@ -166,8 +166,12 @@ set target [dict get $before lanes]
 puts [format "Balance: lane tree %.1f ps past the pin, target %.1f ps" $lane_latency $target]
 
 # Each round inserts what the shortfall calls for at the last measured
-# delay a buffer, rounded down, so no group passes the target. A group that
-# arrives after the lanes is reported and left as it is.
+# delay a buffer, rounded down, and one buffer where less than one is
+# missing but more than half. A group so ends within half a buffer's delay
+# of the target on either side. Rounded down alone, as in run top_route_3,
+# groups stayed up to a whole buffer (30 ps) early; rounded to the nearest
+# from the first round, the first round's guessed step overshot by up to
+# 40 ps. A group that arrives after the lanes is reported and left as it is.
 dict for {name group} $groups {
   set arrival [dict get $before $name]
   if {$name eq "lanes"} {
@@ -182,6 +186,9 @@ dict for {name group} $groups {
   set added 0
   for {set round 0} {$round < 4} {incr round} {
     set count [expr {int(floor(($target - $arrival) / $step))}]
+    if {$count == 0} {
+      set count [expr {int(round(($target - $arrival) / $step))}]
+    }
     if {$count <= 0} {
       break
     }

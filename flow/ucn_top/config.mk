@@ -137,6 +137,7 @@ export TRUNK_TAP_RADIUS       = 20
 export TRUNK_TAP_SIZE         = 400
 export TRUNK_DELAY_BUFFER     = BUFx4_ASAP7_75t_R
 export TRUNK_DELAY_STEP       = 30
+export TRUNK_LEAF_LIMIT       = 10
 
 # ============================================================================
 # Routing and finishing

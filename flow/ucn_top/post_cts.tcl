@@ -9,6 +9,7 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
+source $::env(UCN_FLOW)/ucn_top/leaves.tcl
 source $::env(UCN_FLOW)/ucn_top/balance.tcl
 estimate_parasitics -placement
 
