@@ -86,10 +86,12 @@ report_slack before
 log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 report_slack "after slew repair"
 
-# Flow buffers stay, because removing one on a routed database reroutes
-# both of its nets
+# Setup is repaired by sizing and threshold swaps alone. Flow buffers stay,
+# because removing one on a routed database reroutes both of its nets, and
+# new buffers or clones stop the repair, since it builds their nets from
+# global routes that a routed database lacks (RSZ-0074 in run clean_1).
 if {[worst_slack -max] < 0} {
-  log_cmd repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+  log_cmd repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
   report_slack "after setup repair"
 }
 
