@@ -413,9 +413,16 @@ isolated domain reaches core_clk logic through the crossings during the
 236 ns between the end of the core reset and the tested pulse (the writer
 status and lane FIFOs for adc_clk, the receive buffer's wake monitor and the
 chain gate for chain_rx_clk), and the tested reset does not clear what took
-it in. The cause has not been traced further. In the block a core reset
-always clears these domains too, so the failure may come from the isolation
-rather than from the design.
+it in. The trace in ``runs/reset_sim_final.rst`` finds the unknown in
+registers that the bench keeps out of the power-up core reset (the receive
+write pointer, the sample writer's state), not in the design or a cell
+model: all 87 combinational cells of both netlists agree with their Liberty
+functions for every 0, 1 and x input. The RTL hides the same unknown behind
+the optimism of ``if`` and ``case``. In the block a core reset always clears
+these domains, so the isolated start cannot occur there. The failing runs
+stay in as they are. A netlist run in which the core reset clears every
+domain and traffic runs before the tested pulse would check each reset alone
+from a known state; it has not been written.
 
 3. Flat timing of the top
 =========================
