@@ -9,7 +9,7 @@ set db [ord::get_db]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_R$} $name -> base] || [string match TAPCELL* $name]} {
+  if {![regexp {^(.*)_R$} $name -> base] || [string match TAPCELL* $name] || [$inst isDoNotTouch]} {
     continue
   }
   set twin [$db findMaster ${base}_SL]
