@@ -74,12 +74,12 @@ core_clk.
 ====================
 
 core_clk enters at the foot of the centre channel on the south edge and
-runs the block's planned trunk. On the routed top of run ``top_route_3``
-its late arrival at the top's registers is 360 to 462 ps at SS and 222 to
-291 ps at FF, and at the lanes' clock pins 230 to 239 ps at SS, the lanes'
-own trees adding about 170 ps. The chip's clock tree must balance the block
-to the mean core_clk arrival at its port registers, which sign-off measured
-as 368 ps at SS, 280 ps at TT and 231 ps at FF. The port budgets of the
+runs the block's planned trunk. On the routed top of run ``clean_1`` its
+late arrival at the top's registers is at most 436.7 ps at SS and 277.4 ps
+at FF, and at the lanes' clock pins 229.5 to 248.8 ps at SS, the lanes' own
+trees adding about 170 ps. The chip's clock tree must balance the block to
+the mean core_clk arrival at its port registers, which sign-off measured as
+368 ps at SS, 280 ps at TT and 231 ps at FF. The port budgets of the
 specification count from that mean. adc_clk enters on the south edge in the
 same channel, and the link clocks enter on the east edge beside the link
 pins.
@@ -116,8 +116,9 @@ VDD and VSS are brought out on the top's M7 straps. The chip connects them
 from M8 and M9. The static IR drop budget of 3% per rail, measured from
 the block's supply pins, is shared as 1.0% in the lane and 2.0% in the top,
 and assumes that the chip's grid holds every M7 strap pin at the nominal
-supply. The lane's share was measured (run ``lane_route_4``). The top's was
-not yet measured on run ``top_route_3`` (section 10).
+supply. The lane's share was measured (run ``lane_route_4``). The top's
+drop on run ``clean_1`` is 1.80% on VDD and 1.51% on VSS, both at the
+receive buffer's memory.
 
 7. Modes and scan
 =================
@@ -320,19 +321,26 @@ keeps them under ``runs/``.
 10. What is not signed off
 ==========================
 
-The block is not signed off. The lane is (SIGNOFF PASS, run ``lane_route_4``).
-The top's whole sign-off run on ``top_route_3`` is SIGNOFF OPEN with 25
-checks passing. The open items are given in the following table, each also
-in the repository's pending list.
+The block is not signed off. The lane is (SIGNOFF PASS, run ``clean_1``, the
+same database as ``lane_route_4``). The top's whole sign-off run on
+``clean_1`` is SIGNOFF OPEN with 27 checks passing, grid and IR drop among
+them (1.80% on VDD, 1.51% on VSS, against the top's 2.0% share). The open
+items are given in the following table, each also in the repository's
+pending list.
 
 =====================================  =============================================================
-Item                                   Figure on ``top_route_3``
+Item                                   Figure on ``clean_1``
 =====================================  =============================================================
-Supply pins of the south port buffers  174 pins on no net, so the top's IR drop is not counted
-Hold at input ports                    -20.6 ps at FF, -3.3 ps at SS (est_data, scan_in[64])
-Clock pin slew at TT                   102.2 ps on 205 of 6,251 pins (limit 60 ps)
-Skew among the top's registers         101.7 ps at SS (limit 80 ps), block 101.7 ps (limit 100 ps)
-Cells of the top's own                 50,692 placed, over the 32,000-cell ceiling
+Setup at SS in func                    -48.4 ps, ``u_registers/slot_cycles[8]`` to ``u_schedule/window``
+Clock pin slew at TT                   75.8 ps on 125 of 6,251 pins (limit 60 ps)
+Skew among the top's registers         85.6 ps at SS (limit 80 ps), block 113.5 ps (limit 100 ps)
+Trunk arrival spread at the lane pins  37.8 ps at SS (limit 30 ps), 25.8 ps at FF
+Cells of the top's own                 52,188 placed, over the 32,000-cell ceiling
 First sample after ``rst_adc_n``       a marker four adc_clk cycles after the release loses its slot
 Reset simulation, final netlists       fails with ``rst_adc_n`` or ``rst_chain_rx_n`` alone
 =====================================  =============================================================
+
+The figures of sections 8.2 to 8.4 are those of run ``top_route_1`` and
+were not yet renewed from ``clean_1``. On ``clean_1`` the views compared
+with flat timing within 0.59 ps at SS, 0.21 ps at FF and 0.36 ps at TT on
+2,394 arcs a corner, and the clock tables are in ``runs/clean_1_clocks.txt``.

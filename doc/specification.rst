@@ -518,12 +518,12 @@ Item                                           Planned          Limit           
 =============================================  ===============  ==============  ==============================
 Lane cells (synthesis)                         24,000           48,000 ceiling  20,790 (lane_route_4)
 Top cells of its own (synthesis)               16,000           32,000 ceiling  44,417 (top_route_1)
-core_clk insertion at SS                       420 to 530 ps    595 ps          462 ps at top registers (top_route_3)
-Trunk arrival spread at lane pins              under 30 ps      30 ps           27.6 ps (top_route_3)
-Skew in a partition                            under 80 ps      80 ps           lane 21.7 ps, top 101.7 ps (top_route_3)
-Flops behind a regional gate                   about 98%        90%             98.5% (top_route_3)
+core_clk insertion at SS                       420 to 530 ps    595 ps          436.7 ps at top registers (clean_1)
+Trunk arrival spread at lane pins              under 30 ps      30 ps           37.8 ps (clean_1)
+Skew in a partition                            under 80 ps      80 ps           lane 21.7 ps, top 85.6 ps (clean_1)
+Flops behind a regional gate                   about 98%        90%             98.5% (clean_1)
 Chain pass-through, two words in each buffer   36.5 ns          40 ns           23.4 ns (RTL bench)
-SLVT share of cells                            repair only      32%             0% (top_route_3)
+SLVT share of cells                            repair only      32%             0% (clean_1)
 Scan chain length                              about 450        500 flops       451 (top_route_1)
 =============================================  ===============  ==============  ==============================
 

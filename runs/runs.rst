@@ -39,6 +39,9 @@ top_route_2     top    repair after GRT       -196.7     -29,878       n/a      
 top_route_2b    top    detailed routing       n/a        n/a           n/a          n/a       n/a    taps 413 to 556 ps          fb6bfa0
 top_route_3     top    GDS, sign-off run      +6.8       0             -20.6        0         0      50,692 placed cells         fb6bfa0
 top_eco_1       top    ECO, detailed routing  +3.1       0             +15.0        n/a       348    799 hold buffers, stopped   39726be
+clean_1a        both   ECO, stopped           -6.6       see record    -21.7        0         0      lane PASS, RSZ-0074 in ECO  2b2d899
+clean_1         lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      same database as route_4    5adb106
+clean_1         top    ECO, sign-off OPEN     -48.4      -50.9         +5.2         0         0      52,188 cells, 27 pass       9fc1ccd
 ==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
 
 The top's figures from ``top_place_3`` on are read in the func mode with
@@ -46,7 +49,8 @@ The top's figures from ``top_place_3`` on are read in the func mode with
 ``top_place.rst`` give the report lines and the causes; ``lane_route.rst``,
 ``top_cts.rst`` and ``top_route.rst`` those of the routed runs, and
 ``top_floorplan.rst``, ``top_route_2.rst``, ``top_route_3.rst`` and
-``top_eco.rst`` those of the second floorplan.
+``top_eco.rst`` those of the second floorplan, and ``clean_1.rst`` the
+whole ``make signoff`` from a fresh clone.
 Runs marked trial were made on the working tree ahead of its commit. From
 ``top_route_1`` on, the top's slack is sign-off's, at SS for setup and the
 worst corner for hold, and its DRC column counts routing violations.
