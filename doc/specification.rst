@@ -316,15 +316,22 @@ spine and then north or south to the tap's centre, with a BUFx16f at least
 every 100 um, moved back along the route where it would fall on a memory.
 The tree builder grows each tap's leaf tree from the trunk's last buffer,
 with clusters of at most 16 sinks within 20 um, and gives each lane's
-adc_clk pin a buffer of its own. Clock nets are routed on M4 to M7. The
-balance step and the clock reports estimate clock wires from placement as
-M5, and sign-off reads extracted parasitics.
+adc_clk pin a buffer of its own. Every tree buffer that drives register
+clock pins is then moved to the centre of its registers, since the tree
+builder leaves the last buffers of its H-trees where the branch ends, up to
+76 um from their registers. Clock nets are routed on M4 to M7. The balance
+step and the clock reports estimate clock wires from placement as M5, and
+sign-off reads extracted parasitics.
 
 The lane registers arrive about 170 ps after their lane's clock pin (the
 clock tree path of the lane's timing view). The top's taps are balanced to
 that arrival, not to each other: a tap whose mean arrival is earlier than
 the lanes' mean register arrival is delayed by BUFx4 stages at the head of
-its trunk, and a tap that is later is reported and left as it is. The lane
+its trunk, and a tap that is later is reported and left as it is. The taps
+are measured again at the start of global routing, in a session of its
+own, and a tap still short of the lanes by more than half a BUFx4 stage
+gets the rest, because the tree step's own estimates read the taps that it
+left unpadded up to 44 ps late. The lane
 branches use regular-Vt buffers and the regional trunks low-Vt ones, so
 that the long trunks to the strip arrive about as early as the lanes. The
 arrivals at the slow corner, measured on the routed top of run
@@ -366,7 +373,11 @@ timing script measure them in the same way at SS and FF in both modes.
 
 The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns,
 ``test_mode`` and ``scan_en`` are 1, the divider is bypassed so cfg_clk
-equals core_clk, and every gate is open through its test enable. Each chain
+equals core_clk, and every gate is open through its test enable. The bypass
+leg carries a delay line as long as the divider's clock-to-output (four
+buffers), so the cfg_clk registers are clocked at the same time in both
+modes and no path between cfg_clk and core_clk misses hold in ``shift``
+alone. Each chain
 holds at most 500 flops of one clock domain, all on the balanced tree, so no
 lockup latches are needed. The divider flop and the reset synchronizers'
 first stages stay out of the chains. A lane has eight chains, one of them in

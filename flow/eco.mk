@@ -32,6 +32,11 @@ ECO_CORES ?= 4
 ECO_HOLD_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 10
 
+# A round's hold repair leaves alone the nets whose setup slack in the other
+# mode, at SS on the round's input, is under this margin (ps): a hold
+# buffer costs 25 to 35 ps at SS
+ECO_PROTECT_MARGIN ?= 40
+
 # Every session is stopped, and fails, after three hours
 ECO_TIMEOUT ?= 10800
 
@@ -65,22 +70,30 @@ eco_extract = $(call eco_session,extract.tcl,$(3),ECO_DB=$(1) ECO_SPEF=$(2).part
 # ============================================================================
 
 # One round a mode, func first, each on the routed result of the one before
-# and with its own constraints. A round extracts its input, repairs and
+# and with its own constraints. A round extracts its input, lists the nets
+# on the other mode's critical setup paths (protect.tcl), repairs and
 # legalizes, routes again globally what changed, and then routes in detail
 # in a session of its own. Detailed routing can stop on a pin without access
 # point (DRT-1231) on a net that kept its wire. It then starts again from
 # the repaired database with the wires of the nets named removed, and after
 # a second stop with every signal wire removed and the guides kept.
 
-# Arguments: mode, routed input
+# Arguments: mode, routed input, the other mode
 define eco_round
 $(ECO_ROUNDS)/$(1)_input.spef: $(2) $(UCN_ROOT)/flow/eco/extract.tcl
 	mkdir -p $(ECO_ROUNDS) $(ECO_LOGS) $(ECO_REPORTS)
 	$$(call eco_extract,$(2),$$@,extract_$(1))
 
-$(ECO_ROUNDS)/$(1)_repaired.odb: $(2) $(ECO_ROUNDS)/$(1)_input.spef $(UCN_ROOT)/flow/eco/repair.tcl
+$(ECO_ROUNDS)/$(1)_protect.txt: $(2) $(ECO_ROUNDS)/$(1)_input.spef $(UCN_ROOT)/flow/eco/protect.tcl
+	$$(call eco_session,protect.tcl,protect_$(1),ECO_DB=$(2) ECO_SPEF=$(ECO_ROUNDS)/$(1)_input.spef \
+	  ECO_SDC=$(UCN_ROOT)/constraints/ucn_top/$(3).sdc ECO_PROTECT_MARGIN=$(ECO_PROTECT_MARGIN) \
+	  ECO_PROTECT=$$@.partial) CORNERS=slow
+	mv $$@.partial $$@
+
+$(ECO_ROUNDS)/$(1)_repaired.odb: $(2) $(ECO_ROUNDS)/$(1)_input.spef $(ECO_ROUNDS)/$(1)_protect.txt $(UCN_ROOT)/flow/eco/repair.tcl
 	$$(call eco_session,repair.tcl,repair_$(1),ECO_MODE=$(1) ECO_INPUT=$(2) ECO_SPEF=$(ECO_ROUNDS)/$(1)_input.spef \
 	  ECO_SDC=$(UCN_ROOT)/constraints/ucn_top/$(1).sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_PROTECT=$(ECO_ROUNDS)/$(1)_protect.txt \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_EDITS=$(ECO_ROUNDS)/$(1)_edits.txt ECO_OUTPUT=$$@.partial)
 	mv $$@.partial $$@
 
@@ -99,8 +112,8 @@ $(ECO_ROUNDS)/$(1).odb: $(ECO_ROUNDS)/$(1)_repaired.odb $(UCN_ROOT)/flow/eco/rou
 	exit 1
 endef
 
-$(eval $(call eco_round,func,$(ECO_SOURCE)))
-$(eval $(call eco_round,shift,$(ECO_ROUNDS)/func.odb))
+$(eval $(call eco_round,func,$(ECO_SOURCE),shift))
+$(eval $(call eco_round,shift,$(ECO_ROUNDS)/func.odb,func))
 
 # ============================================================================
 # Results

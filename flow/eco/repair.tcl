@@ -4,7 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-foreach name {ECO_INPUT ECO_SPEF ECO_SDC} {
+foreach name {ECO_INPUT ECO_SPEF ECO_SDC ECO_PROTECT} {
   if {![file exists $::env($name)]} {
     error "$name $::env($name) does not exist"
   }
@@ -95,8 +95,31 @@ if {[worst_slack -max] < 0} {
   report_slack "after setup repair"
 }
 
+# Nets on the other mode's critical setup paths, listed by protect.tcl,
+# are held dont_touch while hold is repaired
+set protected {}
+set channel [open $::env(ECO_PROTECT)]
+foreach name [split [string trim [read $channel]] \n] {
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "protected net $name not found"
+  }
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend protected $net
+  }
+}
+close $channel
+puts "ECO $::env(ECO_MODE) holds [llength $protected] nets of the other mode's critical paths during hold repair"
+
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_slack "after hold repair"
+foreach net $protected {
+  $net setDoNotTouch 0
+}
 
 # ============================================================================
 # Legalization of new and resized cells

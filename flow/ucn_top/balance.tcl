@@ -4,6 +4,10 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# The tree step pads the groups (delay); the global-route step measures them
+# again in a session of its own and adds what is still missing (trim)
+set balance_stage [expr {[info exists ::balance_trim] && $::balance_trim ? "trim" : "delay"}]
 set delay_master [$db findMaster $::env(TRUNK_DELAY_BUFFER)]
 
 # ============================================================================
@@ -65,6 +69,15 @@ proc clock_leaves {net} {
     }
   }
   return $leaves
+}
+
+proc pin_arrival {iterm} {
+  set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {$arrival eq ""} {
+    utl::error FLW 36 "Balance: no arrival at $name."
+  }
+  return $arrival
 }
 
 proc mean_arrival {iterms} {
@@ -193,7 +206,7 @@ dict for {name group} $groups {
       break
     }
     foreach head [lindex $group 0] {
-      insert_delay $head "[$head getName]_delay_$round" $count
+      insert_delay $head "[$head getName]_${balance_stage}_$round" $count
     }
     incr added $count
     estimate_parasitics -placement
@@ -203,6 +216,10 @@ dict for {name group} $groups {
   }
   puts [format "Balance: %-14s %4d clock pins, %6.1f ps to %6.1f ps with %d delay buffers a branch" $name \
     [llength [lindex $group 1]] [dict get $before $name] $arrival $added]
+}
+
+if {$balance_stage eq "trim"} {
+  return
 }
 
 # ============================================================================
@@ -247,3 +264,77 @@ for {set round 0} {$round < 6 && $slack < $::env(HOLD_SLACK_MARGIN)} {incr round
   set step [expr {max(5.0, ($slack - $previous) / $count)}]
 }
 puts [format "Balance: divider phase      hold %6.1f ps to %6.1f ps with %d delay buffers" $before $slack $added]
+
+# ============================================================================
+# Divider bypass
+# ============================================================================
+
+# In func cfg_clk leaves the mux from the divider flop (B1), in shift from
+# the bypass leg (A1), which is core_clk at the root. The bypass leg was the
+# earlier by the divider's clock-to-output, so the cfg_clk registers
+# launched earlier in shift than in func, and their paths into core_clk
+# registers missed hold in shift alone. Repairing those in shift put hold
+# buffers on paths that are critical for setup in func (run clean_1: three
+# buffers, 93 ps, setup -48.4 ps at SS). The bypass leg gets a delay line
+# that brings its rising edge to the divider's, so that both modes clock
+# the cfg_clk registers alike. Buffers of the delay cell are added while
+# more than half of one is missing, and the last one then takes the size
+# that leaves the smallest difference.
+set cfg_mux_inst ""
+foreach inst [$block getInsts] {
+  if {[string map {\\ {}} [$inst getName]] eq "u_root_cluster/u_cfg_mux/u_mux"} {
+    set cfg_mux_inst $inst
+  }
+}
+if {$cfg_mux_inst eq ""} {
+  utl::error FLW 38 "Balance: cfg_clk mux not found."
+}
+set bypass_pin  [$cfg_mux_inst findITerm A1]
+set divider_pin [$cfg_mux_inst findITerm B1]
+estimate_parasitics -placement
+set bypass_before [expr {[pin_arrival $divider_pin] - [pin_arrival $bypass_pin]}]
+set difference $bypass_before
+set bypass_buffers {}
+set step $::env(TRUNK_DELAY_STEP)
+while {$difference > $step / 2.0 && [llength $bypass_buffers] < 8} {
+  set source [$bypass_pin getNet]
+  set index [llength $bypass_buffers]
+  set buffer [odb::dbInst_create $block $delay_master "cfg_bypass_delay_$index"]
+  set net [odb::dbNet_create $block "cfg_bypass_delay_${index}_net"]
+  $net setSigType CLOCK
+  $bypass_pin disconnect
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $bypass_pin connect $net
+  $buffer setLocation {*}[$cfg_mux_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend bypass_buffers $buffer
+  estimate_parasitics -placement
+  set previous $difference
+  set difference [expr {[pin_arrival $divider_pin] - [pin_arrival $bypass_pin]}]
+  set step [expr {max(5.0, $previous - $difference)}]
+}
+if {[llength $bypass_buffers]} {
+  set last [lindex $bypass_buffers end]
+  set best_master [$last getMaster]
+  set best $difference
+  foreach name $::env(TRUNK_BYPASS_BUFFERS) {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      utl::error FLW 37 "Balance: no cell $name for the bypass line."
+    }
+    $last swapMaster $master
+    estimate_parasitics -placement
+    set trial [expr {[pin_arrival $divider_pin] - [pin_arrival $bypass_pin]}]
+    if {abs($trial) < abs($best)} {
+      set best $trial
+      set best_master $master
+    }
+  }
+  $last swapMaster $best_master
+  estimate_parasitics -placement
+  set difference [expr {[pin_arrival $divider_pin] - [pin_arrival $bypass_pin]}]
+}
+puts [format "Balance: divider bypass     %6.1f ps to %6.1f ps behind the divider with %d buffers, last %s" \
+  $bypass_before $difference [llength $bypass_buffers] \
+  [expr {[llength $bypass_buffers] ? [[[lindex $bypass_buffers end] getMaster] getName] : "none"}]]

@@ -183,6 +183,25 @@ dict for {channel names} $channel_ports {
   }
 }
 # The buffers join the supply nets, which the flow connected before they
-# existed
+# existed. global_connect skips dont_touch instances (ODB-0383), which left
+# the supply pins of the south port buffers on no net in run clean_1, so
+# their flag is lifted for the connection alone.
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+foreach inst $untouched {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 43 "Channel ports: supply pin [$inst getName]/[[$iterm getMTerm] getName] on no net."
+    }
+  }
+}
 puts "Channel ports: [string tolower $::channel_port_direction] buffers of $placed ports at the spine end of the channels"

@@ -137,6 +137,10 @@ export TRUNK_TAP_RADIUS       = 20
 export TRUNK_TAP_SIZE         = 400
 export TRUNK_DELAY_BUFFER     = BUFx4_ASAP7_75t_R
 export TRUNK_DELAY_STEP       = 30
+# Sizes that the last buffer of the divider bypass line may take, so that
+# the bypass leg ends within a few picoseconds of the divider's output
+export TRUNK_BYPASS_BUFFERS   = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
+                                BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
 export TRUNK_LEAF_LIMIT       = 10
 
 # ============================================================================

@@ -2,14 +2,17 @@
 # leaves.tcl  Leaf clock buffers moved to the centre of their registers
 # ============================================================================
 
-# The tree builder puts a leaf buffer where its branch of the H-tree ends,
-# not at the cluster of registers that it drives. In run top_route_3, 92 of
-# 266 leaf buffers stood more than 15 um from their registers' centre and
-# the farthest 70 um; their leaf nets gave clock pin slews up to 102 ps at
-# TT and the latest top registers (the lane-sum taps in the spine). Each
-# leaf buffer farther than TRUNK_LEAF_LIMIT from the centre of its loads is
-# moved there; its longer input wire is driven by a BUFx16f. The detailed
-# placement at the end of the tree step legalizes it.
+# The tree builder puts a buffer where its branch of the H-tree ends, not
+# at the registers that it drives. In run top_route_3, 92 of 266 leaf
+# buffers stood more than 15 um from their registers' centre and the
+# farthest 70 um; their nets gave clock pin slews up to 102 ps at TT. Where
+# the tree builder makes no leaf cluster, a buffer of the last H-tree level
+# (clkbuf_4_15_0_trunk_chain_6_3_net in run clean_1, 50 um from its 16
+# registers) drives the clock pins directly, with the same effect. Every
+# tree buffer that drives only register clock pins and dummy loads, and
+# stands farther than TRUNK_LEAF_LIMIT from their centre, is moved there;
+# its longer input wire is driven by a stronger buffer of the level above.
+# The detailed placement at the end of the tree step legalizes it.
 
 set block [ord::get_db_block]
 set limit [expr {$::env(TRUNK_LEAF_LIMIT) * [$block getDbUnitsPerMicron]}]
@@ -24,22 +27,29 @@ set leaves 0
 set moved 0
 set largest 0.0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]] || [$inst isFixed]} {
+  if {![string match clkbuf_* [$inst getName]] || [$inst isFixed]} {
     continue
   }
   set output [$inst findITerm Y]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     utl::error FLW 40 "Leaves: [$inst getName] drives no net."
   }
-  incr leaves
   set sx 0
   set sy 0
   set count 0
+  set registers 0
+  set other 0
   foreach iterm [[$output getNet] getITerms] {
     if {$iterm eq $output} {
       continue
     }
-    lassign [inst_centre [$iterm getInst]] x y
+    set load [$iterm getInst]
+    if {[[$load getMaster] isSequential]} {
+      incr registers
+    } elseif {![string match clkload* [$load getName]]} {
+      incr other
+    }
+    lassign [inst_centre $load] x y
     incr sx $x
     incr sy $y
     incr count
@@ -47,6 +57,10 @@ foreach inst [$block getInsts] {
   if {!$count} {
     utl::error FLW 41 "Leaves: [$inst getName] drives no load."
   }
+  if {!$registers || $other} {
+    continue
+  }
+  incr leaves
   set cx [expr {$sx / $count}]
   set cy [expr {$sy / $count}]
   lassign [inst_centre $inst] x y
@@ -62,5 +76,5 @@ foreach inst [$block getInsts] {
 if {!$leaves} {
   utl::error FLW 42 "Leaves: no leaf buffer found."
 }
-puts [format "Leaves: %d of %d leaf buffers moved to their loads' centre, the farthest by %.1f um" \
+puts [format "Leaves: %d of %d buffers driving registers moved to their loads' centre, the farthest by %.1f um" \
   $moved $leaves $largest]
