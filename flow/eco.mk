@@ -37,6 +37,10 @@ ECO_SLEW_MARGIN ?= 10
 # buffer costs 25 to 35 ps at SS
 ECO_PROTECT_MARGIN ?= 40
 
+# The functional round first trims each core_clk tap group to within this
+# many ps of the lanes' register arrival by threshold swaps (clock_trim.tcl)
+ECO_CLOCK_TOLERANCE ?= 8
+
 # Every session is stopped, and fails, after three hours
 ECO_TIMEOUT ?= 10800
 
@@ -90,10 +94,12 @@ $(ECO_ROUNDS)/$(1)_protect.txt: $(2) $(ECO_ROUNDS)/$(1)_input.spef $(UCN_ROOT)/f
 	  ECO_PROTECT=$$@.partial) CORNERS=slow
 	mv $$@.partial $$@
 
-$(ECO_ROUNDS)/$(1)_repaired.odb: $(2) $(ECO_ROUNDS)/$(1)_input.spef $(ECO_ROUNDS)/$(1)_protect.txt $(UCN_ROOT)/flow/eco/repair.tcl
+$(ECO_ROUNDS)/$(1)_repaired.odb: $(2) $(ECO_ROUNDS)/$(1)_input.spef $(ECO_ROUNDS)/$(1)_protect.txt $(UCN_ROOT)/flow/eco/repair.tcl \
+                                  $(UCN_ROOT)/flow/eco/clock_trim.tcl
 	$$(call eco_session,repair.tcl,repair_$(1),ECO_MODE=$(1) ECO_INPUT=$(2) ECO_SPEF=$(ECO_ROUNDS)/$(1)_input.spef \
 	  ECO_SDC=$(UCN_ROOT)/constraints/ucn_top/$(1).sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_PROTECT=$(ECO_ROUNDS)/$(1)_protect.txt \
+	  ECO_CLOCK_TOLERANCE=$(ECO_CLOCK_TOLERANCE) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_EDITS=$(ECO_ROUNDS)/$(1)_edits.txt ECO_OUTPUT=$$@.partial)
 	mv $$@.partial $$@
 

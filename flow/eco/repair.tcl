@@ -79,6 +79,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 report_slack before
 
+# Clock trim, in the functional round only
+if {$::env(ECO_MODE) eq "func"} {
+  source [file join [file dirname [info script]] clock_trim.tcl]
+  # The swaps leave the parasitics in a state that repair refuses
+  # (EST-0104), so they are estimated and read again
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  report_slack "after clock trim"
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
