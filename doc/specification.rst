@@ -331,7 +331,13 @@ its trunk, and a tap that is later is reported and left as it is. The taps
 are measured again at the start of global routing, in a session of its
 own, and a tap still short of the lanes by more than half a BUFx4 stage
 gets the rest, because the tree step's own estimates read the taps that it
-left unpadded up to 44 ps late. The lane
+left unpadded up to 44 ps late. Routing still moves single taps by 20 to
+60 ps against the estimates, so the ECO stage reads each tap on the routed
+database with extracted parasitics at SS and swaps the threshold flavour of
+its trunk, delay and tree buffers, root side first, until the tap lies
+within 8 ps of the lanes' register arrival. It matches the lane branches at
+the lane pins the same way. A swap keeps the cell's footprint and pins, so
+no wire changes. The lane
 branches use regular-Vt buffers and the regional trunks low-Vt ones, so
 that the long trunks to the strip arrive about as early as the lanes. The
 arrivals at the slow corner, measured on the routed top of run
