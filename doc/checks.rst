@@ -33,7 +33,7 @@ Target                   Runs                                                 Co
 =======================  ===================================================  ============  ======================
 ``scan-sim``             Shift simulation of the lane                         1             14 s
 ``scan-sim-top``         Shift simulation of the top, lane copies included    1             about 4 min, 3.4 GB
-``reset-sim``            Four-state reset simulation of the RTL               1             16 s
+``reset-sim``            Four-state reset simulation of the RTL               1             2.2 min
 ``reset-sim-netlist``    The same on the synthesized netlists                 1
 ``reset-sim-final``      The same on the newest stitched databases            1             11.4 min
 ``reset-sim-search``     Shortest passing pulse of each reset alone           1             96 s
@@ -192,6 +192,19 @@ reset), each of which draws other clock phases, and has a limit of 600 s
 (``RESET_SIM_TIMEOUT``). The simulation runs on the RTL, on the synthesized
 netlists and on the newest stitched databases, where the top netlist runs
 with the lane netlist beside it and each reset alone with one seed.
+
+Each reset alone is also run from a known state (``+known_state``,
+``RESET_SIM_VARIANTS``). The four resets are asserted together at power-up
+with no forcing, samples, link words, estimates and register reads then run
+until every source has been busy within the last 200 ns, and only the tested
+reset is pulsed at its minimum length about 100 ns into the second slot's
+writes. The tested domain's traffic must stop during the pulse and resume
+after it, the other domains' nets must stay known throughout, and CTRL and
+SLOT_CYCLES must read 0 after ``rst_core_n`` and keep their values after the
+other three. A known-state run has a limit of 1,200 s
+(``RESET_SIM_KNOWN_TIMEOUT``). The self-test gives it a 0.3 ns
+``rst_chain_rx_n`` pulse, which must fail, beside a 50 ns pulse over a
+forced unknown receive write pointer, which must pass.
 
 Outputs are judged from the time at which the last release is seen, three
 cycles of the slowest clock that the reset reaches after its pin rises

@@ -188,3 +188,22 @@ unknown state stays with the RTL run, whose limits are given in section 3.
   each request high during a reset. An unknown request outside a reset
   therefore gives an unknown gated clock, which only a reset of the logic
   behind that request can clear.
+
+Known-state runs, run clean_2t
+==============================
+
+Each reset alone now also runs from a known state: the four resets are
+asserted together at power-up, samples, link words, estimates and register
+reads run until every source has been busy, and only the tested reset is
+pulsed at its minimum length in mid-traffic. On the final netlists of run
+``clean_2t`` (commit 39267ea) the known-state runs gave the following
+lines, while the isolated runs failed as before::
+
+    top_netlist.known.core.seed1: RESULT ports 10 samples 1980 beats 252 errors 0
+    top_netlist.known.adc.seed1: RESULT ports 10 samples 1980 beats 64 errors 0
+    top_netlist.known.rx.seed1: RESULT ports 10 samples 1980 beats 64 errors 0
+    top_netlist.known.tx.seed1: RESULT ports 10 samples 1980 beats 70 errors 0
+    SUMMARY top_netlist known-state: 4 of 4 runs pass
+
+The four known-state runs pass. The isolated runs of ``rst_adc_n`` and
+``rst_chain_rx_n`` stay in as the listed miss.

@@ -42,6 +42,11 @@ top_eco_1       top    ECO, detailed routing  +3.1       0             +15.0    
 clean_1a        both   ECO, stopped           -6.6       see record    -21.7        0         0      lane PASS, RSZ-0074 in ECO  2b2d899
 clean_1         lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      same database as route_4    5adb106
 clean_1         top    ECO, sign-off OPEN     -48.4      -50.9         +5.2         0         0      52,188 cells, 27 pass       9fc1ccd
+repeat_1        top    detailed routing       n/a        n/a           n/a          0         n/a    stopped, tree step read     09bf54f
+exp_1           top    routing, ECO repair    -15.5      see record    -5.3         0         0      TT slew 41.0 ps routed      trial
+clean_2         lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      same database as route_4    2d5e8f5
+clean_2         top    ECO, sign-off run      +1.4       0             +5.0         0         0      27 pass, 2 stale rows       2d5e8f5
+clean_2t        top    ECO, sign-off PASS     +9.8       0             +5.2         0         0      52,464 cells, 29 pass       39267ea
 ==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
 
 The top's figures from ``top_place_3`` on are read in the func mode with
@@ -49,8 +54,10 @@ The top's figures from ``top_place_3`` on are read in the func mode with
 ``top_place.rst`` give the report lines and the causes; ``lane_route.rst``,
 ``top_cts.rst`` and ``top_route.rst`` those of the routed runs, and
 ``top_floorplan.rst``, ``top_route_2.rst``, ``top_route_3.rst`` and
-``top_eco.rst`` those of the second floorplan, and ``clean_1.rst`` the
-whole ``make signoff`` from a fresh clone.
+``top_eco.rst`` those of the second floorplan, ``clean_1.rst`` the
+whole ``make signoff`` from a fresh clone, and ``clean_2.rst`` the second
+one with the runs ``repeat_1``, ``exp_1`` and ``clean_2t`` that led to and
+followed it.
 Runs marked trial were made on the working tree ahead of its commit. From
 ``top_route_1`` on, the top's slack is sign-off's, at SS for setup and the
 worst corner for hold, and its DRC column counts routing violations.

@@ -12,7 +12,9 @@
 # Without TOP_NETLIST, the netlist run places the lane netlist in the top
 # RTL. A top netlist holds the lanes as instances and runs with the lane
 # netlist beside it. Logs go to $RESET_SIM_OUT, by default $BUILD/reset_sim
-# (BUILD defaults to build).
+# (BUILD defaults to build). RESET_SIM_VARIANTS names the runs of each reset
+# alone on the top, "isolated known-state" by default. A known-state run
+# carries traffic and has its own time limit, RESET_SIM_KNOWN_TIMEOUT.
 
 set -euo pipefail
 
@@ -30,6 +32,8 @@ esac
 seeds=${RESET_SIM_SEEDS:-3}
 alone_seeds=${RESET_SIM_ALONE_SEEDS:-$seeds}
 time_limit=${RESET_SIM_TIMEOUT:-600}
+known_time_limit=${RESET_SIM_KNOWN_TIMEOUT:-1200}
+variants=${RESET_SIM_VARIANTS:-isolated known-state}
 
 # Minimum lengths of the interface specification, section 8, in ps
 resets=(core adc rx tx)
@@ -39,6 +43,24 @@ search_floor_ps=${RESET_SIM_SEARCH_FLOOR:-200}
 fail() {
   echo "RESET_SIM FAIL: $*"
   exit 1
+}
+
+# isolated: the tested domain is held out of the power-up core reset.
+# known-state: the four resets come together and traffic runs before the
+# tested pulse.
+check_variants() {
+  local variant
+  [[ -n ${variants// /} ]] || fail "no variant in RESET_SIM_VARIANTS"
+  for variant in $variants; do
+    case $variant in
+      isolated | known-state) ;;
+      *) fail "unknown variant $variant in RESET_SIM_VARIANTS" ;;
+    esac
+  done
+}
+
+has_variant() {
+  [[ " $variants " == *" $1 "* ]]
 }
 
 # ----------------------------------------------------------------------------
@@ -156,20 +178,47 @@ run() {
 }
 
 # Each seed draws other clock phases. The four resets come together at
-# power-up, then each alone at its minimum length.
+# power-up, then each alone at its minimum length in every variant.
 seed_runs() {
   local name=$1
-  local seed reset failed=0
+  local seed reset group failed=0
+  local -A total=() passed=()
   for seed in $(seq 1 "$seeds"); do
-    run "$name" "$name.seed$seed" "+seed=$seed" || failed=1
+    count together run "$name" "$name.seed$seed" "+seed=$seed" || failed=1
   done
-  [[ $name == lane_* || $name == bad_lane* ]] && return $failed
-  for reset in "${resets[@]}"; do
-    for seed in $(seq 1 "$alone_seeds"); do
-      run "$name" "$name.$reset.seed$seed" "+seed=$seed" "+alone=$reset" || failed=1
-    done
+  if [[ $name != lane_* && $name != bad_lane* ]]; then
+    if has_variant isolated; then
+      for reset in "${resets[@]}"; do
+        for seed in $(seq 1 "$alone_seeds"); do
+          count isolated run "$name" "$name.$reset.seed$seed" "+seed=$seed" "+alone=$reset" || failed=1
+        done
+      done
+    fi
+    if has_variant known-state; then
+      for reset in "${resets[@]}"; do
+        for seed in $(seq 1 "$alone_seeds"); do
+          time_limit=$known_time_limit count known-state run "$name" "$name.known.$reset.seed$seed" \
+            "+seed=$seed" "+alone=$reset" +known_state || failed=1
+        done
+      done
+    fi
+  fi
+  for group in together isolated known-state; do
+    [[ -n ${total[$group]:-} ]] || continue
+    echo "SUMMARY $name $group: ${passed[$group]} of ${total[$group]} runs pass"
   done
   return $failed
+}
+
+# count GROUP COMMAND... runs COMMAND and adds its outcome to the caller's
+# totals of GROUP
+count() {
+  local group=$1
+  shift
+  total[$group]=$(( ${total[$group]:-0} + 1 ))
+  passed[$group]=${passed[$group]:-0}
+  "$@" || return 1
+  passed[$group]=$(( ${passed[$group]} + 1 ))
 }
 
 # ----------------------------------------------------------------------------
@@ -296,6 +345,19 @@ mode_self_test() {
       echo "self-test: the short receive reset failed for another reason"
       failed=1
     }
+
+    # Known state, with the receive write pointer forced to X halfway
+    # through the pulse. The minimum length clears it, and a 0.3 ns pulse
+    # that the synchronizer misses leaves the X to reach core_clk.
+    run top_clocked_rx good_known_forced_rx +seed=1 +alone=rx +known_state +force_unknown || failed=1
+    if run top_clocked_rx bad_known_short_rx +seed=1 +alone=rx +known_state +force_unknown +rx_ps=300; then
+      echo "self-test: a known-state receive reset too short to clear a forced X passed"
+      failed=1
+    fi
+    grep -q 'rx_not_empty x' "$out/bad_known_short_rx.log" || {
+      echo "self-test: the short known-state receive reset failed for another reason"
+      failed=1
+    }
   fi
 
   # A log cut before its result
@@ -304,6 +366,12 @@ mode_self_test() {
   grep -v -e '^RESULT' -e '^RESET' "$out/good_top.log" >"$out/bad_cut.log"
   if judge "$out/bad_cut.log"; then
     echo "self-test: a log without its result passed"
+    failed=1
+  fi
+
+  # A variant that does not exist
+  if (variants=isolation; check_variants) >/dev/null 2>&1; then
+    echo "self-test: an unknown variant passed"
     failed=1
   fi
 
@@ -368,6 +436,7 @@ mode_self_test() {
 mode=${1:-rtl}
 shift || true
 check_tools
+check_variants
 
 case $mode in
   rtl)       mode_rtl && status=0 || status=1 ;;

@@ -12,29 +12,28 @@ times in the top `ucn_top`, beside six SRAM macros.
 
 ![Routed top](runs/top_route.png)
 
-The picture shows the routed top of run `clean_1`, drawn from the GDS of
+The picture shows the routed top of run `clean_2t`, drawn from the GDS of
 its ECO stage (metals M1 to M7): the eight lanes in two rows about the
 spine, the east strip with the memories, and the empty keep-out at the
 south-east corner. The routed lane of the same run is in
 `runs/lane_route.png`.
 
-**Status: not signed off.** Run `clean_1` built both levels with
-`make signoff` from a fresh clone (`runs/clean_1.rst`). The lane is signed
+**Status: not signed off.** Run `clean_2` is `make signoff` from a fresh
+clone in one pass on commit 2d5e8f5 (`runs/clean_2.rst`). The lane is signed
 off: SIGNOFF PASS with 27 checks (its database is the same as that of
-`lane_route_4`). The top's whole sign-off run on the ECO's database (commit
-9fc1ccd) is SIGNOFF OPEN with 27 checks passing, DRC, LVS, grid, IR drop
-(1.80%), routing, equivalence, gate simulation, crossings, mutants and
-electrical among them. Open are setup at SS in func (-48.4 ps on one path,
-where the ECO's shift round put hold buffers) and the clock pin slew at TT
-(75.8 ps on 125 receive-tree pins, limit 60 ps). Of the project's own
-checks, the clock report and flat timing fail at SS on the top's skew
-(85.6 ps, limit 80 ps), the block's skew (113.5 ps, limit 100 ps) and the
-trunk spread (37.8 ps, limit 30 ps), and the four-state reset simulation of
-the final netlists fails with one reset alone (traced to the bench's
-isolation, `runs/reset_sim_final.rst`). Every open item stands in
-`signoff/pending` with its figure and cause. `make signoff` has not yet run
-end to end in one pass: its first pass stopped in the ECO stage, and the
-fixes were run on the same checkout (`runs/clean_1.rst`).
+`lane_route_4`). Run `clean_2t` is the ECO stage of commit 39267ea, which
+adds a clock trim by threshold swaps, on `clean_2`'s routed top (the top's
+flow inputs are the same in both commits), with the top's whole sign-off run
+and the project's checks on its database: the top's sign-off run gives
+SIGNOFF PASS with 29 checks (setup +9.8 ps at SS, hold +5.2 ps at FF). Of the project's own checks, the clock report and flat
+timing pass at SS (top skew 45.9 ps, block 63.7 ps, trunk spread 27.3 ps)
+and fail at FF on the top's skew (87.4 ps, limit 80 ps), and the four-state
+reset simulation of the final netlists fails in its runs that isolate one
+domain from the power-up reset (traced to the bench,
+`runs/reset_sim_final.rst`), while its known-state runs of each reset alone
+pass. Every open item stands in `signoff/pending` with its figure, cause and
+attempts. The top's ECO with the clock trim has not itself been part of a
+single `make signoff` pass.
 
 ## Release
 
@@ -49,25 +48,25 @@ measured figures, each with the run and commit that made it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 20,790 | `lane_route_4`, 9368de8 |
-| Top cells of its own | 16,000 estimate, 32,000 ceiling | 44,417 at synthesis, 52,188 placed (over the ceiling, open) | `clean_1`, 9fc1ccd |
+| Top cells of its own | 16,000 estimate, 32,000 ceiling | 44,417 at synthesis, 52,464 placed (over the ceiling, open) | `clean_2t`, 39267ea |
 | Lane utilization at start | 58% | 57.8% at the floorplan (CI floorplan check) | `lane_route_4`, 9368de8 |
-| Die area | lane 5,400 um2, top 94,000 um2 | lane 5,175 um2, top 87,879 um2 | `clean_1`, 9fc1ccd |
-| Lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +104.5 ps at SS, hold +8.5 ps at FF, 0 DRC | `clean_1`, 5adb106 |
-| Top sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass (DRC, LVS, grid, IR 1.80% VDD and 1.51% VSS, routing, equivalence, gate simulation, crossings, mutants, electrical, goals among them), 2 open: setup -48.4 ps at SS in func, clock pin slew 75.8 ps at TT on 125 pins; hold +5.2 ps at FF | `clean_1`, 9fc1ccd |
-| core_clk insertion at SS | 595 ps | top's registers up to 436.7 ps, lane pins 229.5 to 248.8 ps | `clean_1`, 9fc1ccd |
-| Trunk arrival spread at lane pins | 30 ps | 37.8 ps at SS (open), 25.8 ps at FF (54.6 ps at SS with the shared path) | `clean_1`, 9fc1ccd |
-| Skew in a partition, across the block | 80 ps, 100 ps | lane 21.7 ps; top 85.6 ps at SS (open), 60.2 ps at FF; block 113.5 ps at SS (open) | `clean_1`, 9fc1ccd |
-| Gate enable setup against the gate's own clock | positive | all ten pass, worst 425.9 ps at SS | `clean_1`, 9fc1ccd |
-| core_clk flops behind a regional gate | 90% | 98.5% | `clean_1`, 9fc1ccd |
-| SLVT share of cells | 32% | 0% | `clean_1`, 9fc1ccd |
-| Channels between partitions | 12 um, no logic | 11.976 um and 12.000 um, no cell | `clean_1`, 9fc1ccd |
-| Scan chains | 500 flops, one domain each | 80 chains, 29,250 flops, longest 451, all shifted in simulation of the final netlists | `clean_1`, 9fc1ccd |
-| Four-state reset simulation, final netlists | no control output unknown | fails with rst_adc_n or rst_chain_rx_n alone (open, traced to the bench's isolation) | `clean_1`, 9fc1ccd |
+| Die area | lane 5,400 um2, top 94,000 um2 | lane 5,175 um2, top 87,879 um2 | `clean_2`, 2d5e8f5 |
+| Lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +104.5 ps at SS, hold +8.5 ps at FF, 0 DRC | `clean_2`, 2d5e8f5 |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC, LVS, grid, IR, routing, equivalence, gate simulation, crossings, mutants, electrical, slack, clocks, levels among them), setup +9.8 ps at SS, hold +5.2 ps at FF; recorded in `runs/signoff.csv` | `clean_2t`, 39267ea |
+| core_clk insertion at SS | 595 ps | top's registers 388.3 to 434.3 ps, lane pins 228.8 to 237.5 ps | `clean_2t`, 39267ea |
+| Trunk arrival spread at lane pins | 30 ps | 27.3 ps at SS, 22.6 ps at FF (44.0 ps at SS with the shared path) | `clean_2t`, 39267ea |
+| Skew in a partition, across the block | 80 ps, 100 ps | lane 21.7 ps; top 45.9 ps at SS, 87.4 ps at FF (open); block 63.7 ps at SS, 87.4 ps at FF | `clean_2t`, 39267ea |
+| Gate enable setup against the gate's own clock | positive | all ten pass, worst 434.9 ps | `clean_2t`, 39267ea |
+| core_clk flops behind a regional gate | 90% | 98.5% | `clean_2t`, 39267ea |
+| SLVT share of cells | 32% | 0% | `clean_2t`, 39267ea |
+| Channels between partitions | 12 um, no logic | 11.976 um and 12.000 um, no cell | `clean_2t`, 39267ea |
+| Scan chains | 500 flops, one domain each | 80 chains, 29,250 flops, longest 451, all shifted in simulation of the final netlists | `clean_2t`, 39267ea |
+| Four-state reset simulation, final netlists | no control output unknown | each reset alone from a known state passes; the isolated runs of rst_adc_n and rst_chain_rx_n fail (open, traced to the bench's isolation) | `clean_2t`, 39267ea |
 | Round interval | 8 cycles | 8 (longest interval, measured at the ports) | bench `+test=lanes` |
 | Gram beat interval | 5 cycles | 5.00 | bench `+test=workload` |
 | Chain pass-through | 40 ns | 23.4 ns | bench `+test=workload` |
-| RTL coverage, lines and branches | 90% | top 98.2% and 96.1%, lane 98.6% and 93.2% | signoff coverage, `clean_1` |
-| Mutants caught | 26 of 30, 14 of 20 in control | all (100%, control 100%) | signoff mutants, `clean_1` |
+| RTL coverage, lines and branches | 90% | top 98.2% and 96.1%, lane 98.7% and 93.5% | signoff coverage, `clean_2` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top all (30 of 30, control 20 of 20); lane 27 of 30 (4 more equivalent), control 16 of 20, survivors listed in `signoff/pending` | signoff mutants, `clean_2` |
 
 One bench case fails and is kept as a listed miss: a sample marker four
 adc_clk cycles after `rst_adc_n` releases loses its slot (`make
