@@ -333,11 +333,20 @@ own, and a tap still short of the lanes by more than half a BUFx4 stage
 gets the rest, because the tree step's own estimates read the taps that it
 left unpadded up to 44 ps late. Routing still moves single taps by 20 to
 60 ps against the estimates, so the ECO stage reads each tap on the routed
-database with extracted parasitics at SS and swaps the threshold flavour of
-its trunk, delay and tree buffers, root side first, until the tap lies
-within 8 ps of the lanes' register arrival. It matches the lane branches at
-the lane pins the same way. A swap keeps the cell's footprint and pins, so
-no wire changes. The lane
+database with extracted parasitics at SS and at FF, each read in its own scene, and
+brings it toward the lanes' register arrival at both corners: its cost is
+the larger of its two distances. A tap's wire delay keeps its size from SS
+to FF while its cell delay falls to about 0.57 of it, so a tap matched at
+SS alone spreads at FF (run ``clean_2t``: ``trunk_chain_6``, with 89 ps of
+wire to its registers, 20 ps late at SS and 50 ps late at FF; top skew
+45.9 ps at SS and 87.4 ps at FF). A tap that is late at its worst corner
+loses padding buffers, largest first, and then has buffers swapped from
+regular to low Vt; one that is early has buffers swapped from low to
+regular Vt, root side first. Each move is kept only if the cost falls, and
+the trim stops within 8 ps. It matches the lane branches at the lane pins
+the same way. A swap keeps the cell's footprint and pins, so no wire
+changes; a removed buffer's two nets become one, which the ECO round
+routes again. The lane
 branches use regular-Vt buffers and the regional trunks low-Vt ones, so
 that the long trunks to the strip arrive about as early as the lanes. The
 arrivals at the slow corner, measured on the routed top of run

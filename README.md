@@ -111,7 +111,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make lane-views` | The lane's LEF and its slow, fast and typical Liberty views, each corner in a session of its own |
 | `make top-place`, `make top-cts`, `make top-final` | Top through global placement, the planned trunk and trees, or to its routed database and GDS |
 | `make top-image` | Placement picture of the top |
-| `make top-eco` | ECO stage on the routed top: the core_clk taps and lane branches trimmed by threshold swaps on extracted parasitics, then hold, slew and setup repair in each mode with its own constraints (hold repair leaves alone the nets of the other mode's critical setup paths), legalization of new cells only, incremental routing, GDS; writes `build/flow_top_eco`, which sign-off judges |
+| `make top-eco` | ECO stage on the routed top: the core_clk taps and lane branches trimmed at SS and FF on extracted parasitics (threshold swaps, padding buffers removed), then hold, slew and setup repair in each mode with its own constraints (hold repair leaves alone the nets of the other mode's critical setup paths), legalization of new cells only, incremental routing, GDS; writes `build/flow_top_eco`, which sign-off judges |
 | `make views` | Hand-off views from the routed block: GDS, LEF, Liberty at SS, FF and TT compared with flat timing, netlists, SPEF, chip SDC and the clock tables |
 | `make bench-misses` | Runs the listed failing bench cases and passes while they still fail as listed |
 | `make clock-reports`, `make design-reports` | Trunk arrivals and spread, gate enable slacks, insertion, skew and gated-flop share at SS and FF in both modes; SLVT share, utilization and channels |
