@@ -173,7 +173,7 @@ the same parasitics. The views are listed in the following table.
        the whole die on M1 to M7, which holds the keep-out. M8 and M9 are
        free for the chip.
    * - ``ucn_top_slow.lib``, ``ucn_top_fast.lib``, ``ucn_top_typical.lib``
-     - Timing model at SS, FF and TT (section 7.2)
+     - Timing model at SS, FF and TT (section 8.2)
    * - ``ucn_top.v``, ``ucn_lane.v``
      - Final netlists. The top's netlist holds the lanes as instances of
        ``ucn_lane``.
@@ -181,9 +181,9 @@ the same parasitics. The views are listed in the following table.
      - Parasitics of each level. Every lane copy reads the lane's file by
        its instance path, after the top's file.
    * - ``func.sdc``, ``shift.sdc``
-     - Constraints of each mode as the chip sees the block (section 7.3)
+     - Constraints of each mode as the chip sees the block (section 8.3)
    * - ``clock_tables.txt``
-     - Clock tables of the routed top (section 8)
+     - Clock tables of the routed top (section 9)
    * - ``MANIFEST.txt``
      - Checksums of the views and of the databases and parasitics they come
        from
@@ -191,6 +191,13 @@ the same parasitics. The views are listed in the following table.
 The netlists, parasitics, GDS and the views written from them are not
 committed. The chip constraints are committed under ``constraints/chip/``,
 and ``make views-constraints`` writes them there again from a new run.
+
+The tables of sections 8.2 to 8.4 are generated from a views folder by
+``make views-notes VIEWS_RUN_NAME=name``, which writes them to
+``doc/integration_views.rst``. The first line of that file names the run and
+the checksums of the three Liberty models in the folder's ``MANIFEST.txt``,
+and the tables here are those of run |views_run|. It must be written again
+from the views of the run that is handed off.
 
 8.2 Timing model
 ----------------
@@ -215,18 +222,12 @@ then written by the project's own measurements:
   scan outputs.
 
 The clock tree paths give the earliest and latest arrival of each clock at
-its registers and memories, as the following table shows. The earliest
-core_clk register is the divider flop at the trunk root, and the latest is
-in the Gram engine.
+its registers and memories. Those of run |views_run| are given in the
+following table. The earliest core_clk register is the divider flop at the
+trunk root, and the latest is in the Gram engine.
 
-======================  ===============  ===============  ===============
-Rising edge, ps         SS min, max      FF min, max      TT min, max
-======================  ===============  ===============  ===============
-``core_clk``            87.3, 895.1      52.7, 587.7      65.3, 705.8
-``adc_clk``             224.4, 288.2     141.1, 192.1     172.6, 229.6
-``chain_rx_clk``        179.3, 365.6     112.7, 278.5     137.2, 311.2
-``chain_tx_clk``        109.5, 126.5     65.5, 76.6       81.5, 95.0
-======================  ===============  ===============  ===============
+.. include:: integration_views.rst
+   :end-before: .. end clock-tree-paths
 
 The model is used as follows:
 
@@ -234,8 +235,9 @@ The model is used as follows:
   the clock tree paths out of the arcs again, the shortest one at capture.
 * The setup and hold arcs are scalars for an input slew of zero.
 * Each clock-to-output table holds the longest path, and a hold check uses
-  the same table. The shortest path to an output is up to 54 ps earlier at
-  SS (``views_output_hold_gap`` in the comparison).
+  the same table. The shortest path to an output can be some tens of ps
+  earlier (``views_output_hold_gap`` in each corner's comparison, 49.5 ps
+  at SS in run ``clean_2t``).
 * The AXI arcs at the core_clk pin hold at the core_clk edges that are
   cfg_clk rising edges, which ``cfg_phase`` marks (section 4).
 * The model is written with ``test_mode`` at 0. In shift the divider is
@@ -261,49 +263,30 @@ budget less it. The mean depends on the corner, so the constraints hold it
 for each corner and take the one named by the Tcl variable
 ``ucn_top_corner`` (``SS``, ``FF`` or ``TT``, by default ``SS``), which the
 chip sets to the corner of the model it times before it reads them. The
-means of run ``top_route_1`` are given in the following table.
+means of run |views_run| are given in the following table.
 
-======================  ========  ========  ========
-Mean arrival, ps        SS        FF        TT
-======================  ========  ========  ========
-``core_clk``            678.4     413.5     511.6
-``cfg_clk``             669.3     366.8     477.2
-``adc_clk``             255.5     166.8     200.7
-``chain_rx_clk``        285.6     206.6     236.2
-``chain_tx_clk``        123.6     73.3      91.8
-======================  ========  ========  ========
+.. include:: integration_views.rst
+   :start-after: .. begin mean-arrivals
+   :end-before: .. end mean-arrivals
 
 Read this way on the slow and the fast model, with propagated clocks and
-without uncertainty or derate, the worst port slacks of run ``top_route_1``
-are those in the following table.
+without uncertainty or derate, the worst port slacks of run |views_run| in
+func are those in the following table.
 
-======================  =======================  =======================
-Ports                   SS setup, hold (ps)      FF setup, hold (ps)
-======================  =======================  =======================
-``axi_*``               287.9, 123.4             617.8, 71.0
-``est_*``               264.7, 61.3              363.8, 15.2
-``cfg_phase``           232.6, 258.6             387.7, 112.2
-``sample_*``            4324.6, 41.0             4376.6, 28.7
-``link_rx_*``           1380.0, 59.4             1437.1, -0.3
-``link_tx_*``           1316.3, 136.3            1447.6, 63.6
-``scan_*`` (func)       416.0, 38.3              608.0, 29.3
-``rst_*_n``             1839.0                   1915.8
-======================  =======================  =======================
+.. include:: integration_views.rst
+   :start-after: .. begin port-slacks
+   :end-before: .. end port-slacks
 
 8.4 Agreement with flat timing
 ------------------------------
 
 Every arc of each model was compared with flat timing of both netlists at
-its corner, as *Niccolite-UCN project checks*, section 5, describes. The results on the databases of
-run ``top_route_1`` are given in the following table.
+its corner, as *Niccolite-UCN project checks*, section 5, describes. The
+results of run |views_run| are given in the following table.
 
-========  ==============  ==================================================
-Corner    Arcs            Worst difference
-========  ==============  ==================================================
-SS        2,394           +0.45 ps, clock-to-output of ``scan_out[28]``
-FF        2,394           -0.23 ps, clock-to-output of ``axi_rdata[23]``
-TT        2,394           +0.30 ps, clock-to-output of ``axi_rdata[2]``
-========  ==============  ==================================================
+.. include:: integration_views.rst
+   :start-after: .. begin flat-comparison
+   :end-before: .. end flat-comparison
 
 9. Clock tables
 ===============
@@ -340,7 +323,7 @@ First sample after ``rst_adc_n``       a marker four adc_clk cycles after the re
 Reset simulation, final netlists       fails with ``rst_adc_n`` or ``rst_chain_rx_n`` alone
 =====================================  =============================================================
 
-The figures of sections 8.2 to 8.4 are those of run ``top_route_1`` and
-were not yet renewed from ``clean_1``. On ``clean_1`` the views compared
-with flat timing within 0.59 ps at SS, 0.21 ps at FF and 0.36 ps at TT on
-2,394 arcs a corner, and the clock tables are in ``runs/clean_1_clocks.txt``.
+The tables of sections 8.2 to 8.4 are those of run |views_run|, as
+section 8.1 describes. On ``clean_1`` the views compared with flat timing
+within 0.59 ps at SS, 0.21 ps at FF and 0.36 ps at TT on 2,394 arcs a
+corner, and the clock tables are in ``runs/clean_1_clocks.txt``.

@@ -202,6 +202,21 @@ views: views-gds views-lef views-netlists views-lib views-compare views-sdc view
 	echo "views written to $(VIEWS)"
 
 # ============================================================================
+# Tables of the integration notes
+# ============================================================================
+
+# The run name goes into the tables as given, so it has no default that a
+# table could carry for a run that did not make the views
+VIEWS_RUN_NAME ?=
+VIEWS_NOTES    ?= $(UCN_ROOT)/doc/integration_views.rst
+
+.PHONY: views-notes
+views-notes:
+	test -n "$(VIEWS_RUN_NAME)" || \
+	  { echo "FAIL    views_notes  VIEWS_RUN_NAME must name the run that made $(VIEWS)"; exit 1; }
+	python3 $(VIEWS_SCRIPTS)/notes_tables.py $(VIEWS) $(VIEWS_RUN_NAME) $(VIEWS_NOTES)
+
+# ============================================================================
 # Checks on bad inputs
 # ============================================================================
 

@@ -135,3 +135,67 @@ bench-misses:
 	  echo "FAIL  first_sample passes now: remove bench_first_sample from signoff/pending"; exit 1; fi
 	grep -q 'only 128 of 160 records arrived' $(MISS_OUT)/first_sample.log
 	echo "MISS  first_sample  fails as listed (bench_first_sample in signoff/pending)"
+
+# ============================================================================
+# Tables of the integration notes
+# ============================================================================
+
+# Each bad views folder is the good case with one file replaced or removed.
+# A failed run must leave the tables written before it as they were.
+NOTES_OUT  := $(BUILD)/checks_self_test/views_notes
+NOTES_GOOD := tests/cases/views_notes
+NOTES_BAD  := tests/cases/views_notes_bad
+NOTES_RUN  ?= python3 scripts/views/notes_tables.py
+
+# Arguments: case, pattern of the expected line
+notes_expect = if $(NOTES_RUN) $(NOTES_OUT)/$(1) clean_2t $(NOTES_OUT)/tables.rst > $(NOTES_OUT)/$(1).log 2>&1; then \
+	  echo "FAIL    self_test  $(1) passed"; exit 1; \
+	fi; \
+	if ! grep -Eq '$(2)' $(NOTES_OUT)/$(1).log; then \
+	  cat $(NOTES_OUT)/$(1).log; echo "FAIL    self_test  $(1) failed for another reason"; exit 1; \
+	fi; \
+	cmp -s $(NOTES_OUT)/good.rst $(NOTES_OUT)/tables.rst || { echo "FAIL    self_test  $(1) changed the tables"; exit 1; }; \
+	if ls -A $(NOTES_OUT) | grep -q '^\.notes_tables'; then echo "FAIL    self_test  $(1) left a temporary file"; exit 1; fi; \
+	echo "PASS    self_test  $(1): $$(grep -m1 -E '$(2)' $(NOTES_OUT)/$(1).log | tr -s ' ')"
+
+# It needs no build, so it runs with the other self-tests in CI
+checks-self-test: views-notes-self-test
+
+.PHONY: views-notes-self-test
+views-notes-self-test:
+	rm -rf $(NOTES_OUT)
+	mkdir -p $(NOTES_OUT)
+	$(NOTES_RUN) $(NOTES_GOOD) clean_2t $(NOTES_OUT)/good.rst > $(NOTES_OUT)/good.log 2>&1 || \
+	  { cat $(NOTES_OUT)/good.log; echo "FAIL    self_test  views_notes failed"; exit 1; }
+	head -n 1 $(NOTES_OUT)/good.rst | grep -qF "run clean_2t from MANIFEST.txt: $$(head -n 1 $(NOTES_GOOD)/MANIFEST.txt)" || \
+	  { echo "FAIL    self_test  views_notes does not name its run and Liberty checksums"; exit 1; }
+	test $$(grep -c '^\.\. _views-' $(NOTES_OUT)/good.rst) -eq 4 || { echo "FAIL    self_test  views_notes lacks a table"; exit 1; }
+	cp $(NOTES_OUT)/good.rst $(NOTES_OUT)/tables.rst
+	echo "PASS    self_test  views_notes: $$(tail -n 1 $(NOTES_OUT)/good.log | tr -s ' ')"
+
+	cp -r $(NOTES_GOOD) $(NOTES_OUT)/missing_figure
+	cp $(NOTES_BAD)/compare_FF.txt $(NOTES_OUT)/missing_figure/
+	$(call notes_expect,missing_figure,^FAIL +notes_tables +compare_FF.txt: no FIGURE views_worst_difference_ff$$)
+
+	cp -r $(NOTES_GOOD) $(NOTES_OUT)/missing_tree_path
+	cp $(NOTES_BAD)/ucn_top_fast.lib $(NOTES_BAD)/MANIFEST.txt $(NOTES_OUT)/missing_tree_path/
+	$(call notes_expect,missing_tree_path,^FAIL +notes_tables +ucn_top_fast.lib: 0 max_clock_tree_path groups of chain_tx_clk)
+
+	cp -r $(NOTES_GOOD) $(NOTES_OUT)/stale_manifest
+	cp $(NOTES_BAD)/ucn_top_fast.lib $(NOTES_OUT)/stale_manifest/
+	$(call notes_expect,stale_manifest,^FAIL +notes_tables +ucn_top_fast.lib: checksum [0-9a-f]+ is not the one in MANIFEST.txt)
+
+	cp -r $(NOTES_GOOD) $(NOTES_OUT)/missing_file
+	rm $(NOTES_OUT)/missing_file/sdc_check_func_SS.txt
+	$(call notes_expect,missing_file,^FAIL +notes_tables +sdc_check_func_SS.txt: no file)
+
+	cp -r $(NOTES_GOOD) $(NOTES_OUT)/short_report
+	head -n 4 $(NOTES_GOOD)/compare_TT.txt > $(NOTES_OUT)/short_report/compare_TT.txt
+	$(call notes_expect,short_report,^FAIL +notes_tables +compare_TT.txt: does not end in REPORT views_compare PASS)
+
+	if $(MAKE) --no-print-directory views-notes VIEWS=$(abspath $(NOTES_GOOD)) VIEWS_RUN_NAME= \
+	  VIEWS_NOTES=$(abspath $(NOTES_OUT))/tables.rst > $(NOTES_OUT)/no_run_name.log 2>&1; then \
+	  echo "FAIL    self_test  no_run_name passed"; exit 1; fi
+	grep -Eq '^FAIL +views_notes +VIEWS_RUN_NAME must name' $(NOTES_OUT)/no_run_name.log
+	cmp -s $(NOTES_OUT)/good.rst $(NOTES_OUT)/tables.rst
+	echo "PASS    self_test  no_run_name: $$(grep -m1 -E '^FAIL +views_notes' $(NOTES_OUT)/no_run_name.log | tr -s ' ')"
