@@ -79,7 +79,8 @@
       "+test=resets +skip_first_sample",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=reset_min +seed=3"
+      "+test=reset_min +seed=3",
+      "+test=fifo"
     ],
     "timescale": "1ns/1ps"
   },

@@ -24,6 +24,9 @@ SLOT_FAST_ADC = 2
 SLOT_UPSTREAM_ONLY = 4
 SLOT_IDLE = 8
 
+# Slot word bits 63:56 hold the count of leading samples sent at 7 ns
+BURST_SHIFT = 56
+
 # Upstream record flags above the first-record bit
 RECORD_CUT = 1
 RECORD_HOLD = 2
@@ -126,13 +129,14 @@ class Case:
         self.counters = {name: UNCHECKED for name in COUNTERS}
         self.checkpoints = []
 
-    def add_slot(self, lines, lane_mask, tap_set, upstream=None, flags=0):
+    def add_slot(self, lines, lane_mask, tap_set, upstream=None, flags=0, burst=0):
         start = len(self.upstream)
         if upstream:
             self.upstream.extend(record if len(record) == 3 else (*record, 0) for record in upstream)
         count = len(upstream) if upstream else 0
         self.lines.extend(lines)
-        self.slots.append((flags << 48) | (lane_mask << 40) | (tap_set << 32) | (count << 16) | start)
+        self.slots.append((burst << BURST_SHIFT) | (flags << 48) | (lane_mask << 40) | (tap_set << 32)
+                          | (count << 16) | start)
         if flags & (SLOT_SKIP | SLOT_IDLE | SLOT_UPSTREAM_ONLY):
             return []
         return m.local_slot(lines, lane_mask, self.taps[tap_set])
@@ -511,8 +515,33 @@ def reset_min():
     return case
 
 
+# Leading samples at 7 ns in the burst slot of the fifo case. With the bench's
+# clock phases, bursts of 38 to 44 samples take the write side of the sample
+# FIFO to seven entries in flight and 45 fills it, so 41 sits in the middle.
+FIFO_BURST = 41
+
+
+def fifo():
+    rng = random.Random(909)
+    # 52 samples leave the write pointer at 4 modulo 8 after slot 0, where a
+    # read side that misreads it would run past the last sample
+    case = Case("fifo", uplink_cycles=600, slot_samples=52, head=1)
+    case.taps = random_taps(rng, 1, 0)
+    samples = case.config["slot_samples"]
+
+    # Lane 0 alone, so that its own sample FIFO paces every round
+    case.expect(case.add_slot(random_lines(rng, samples), 0x01, 0))
+
+    # Burst at 7 ns that leaves seven entries in flight at the write side
+    case.expect(case.add_slot(random_lines(rng, samples), 0xFF, 0, burst=FIFO_BURST))
+
+    case.counters.update(FRAME_ERRORS=0, MARKER_ERRORS=0, RX_DROPS=0, LOCAL_DROPS=0,
+                         GRAM_DISCARDS=0, RECORDS_SENT=2 * samples, FRAMES_SENT=0)
+    return case
+
+
 def main():
-    for build in [workload, chain, lanes, window, taps, gram, resets, reset_min]:
+    for build in [workload, chain, lanes, window, taps, gram, resets, reset_min, fifo]:
         build().write()
 
 

@@ -721,10 +721,12 @@ module ucn_tb;
 
   task automatic run_slot(input int slot);
     int flags;
+    int burst;
     int first_line;
     int reset_kind;
     real reset_at;
-    flags = int'(slot_words[slot][63:48]);
+    flags = int'(slot_words[slot][55:48]);
+    burst = int'(slot_words[slot][63:56]);
     first_line = slot * slot_samples;
     align_marker();
 
@@ -758,7 +760,7 @@ module ucn_tb;
     end
 
     while ($realtime + adc_half < marker_at) @(negedge adc_clk);
-    if ((flags & SLOT_FAST_ADC) != 0) adc_half = 3.5;
+    if ((flags & SLOT_FAST_ADC) != 0 || burst > 0) adc_half = 3.5;
     samples_busy = 1'b1;
     marker_time = $realtime + adc_half;
     fork
@@ -776,6 +778,7 @@ module ucn_tb;
       slot_reset_kind = -1;
     end
     for (int n = 0; n < slot_samples; n++) begin
+      if (burst > 0 && n == burst) adc_half = adc_period / 2.0;
       drive_line(first_line + n);
       sample_time[first_line + n] = $realtime + adc_half;
       @(negedge adc_clk);
@@ -1484,6 +1487,25 @@ module ucn_tb;
   endtask
 
   // ==========================================================================
+  // Sample FIFO: one lane alone, burst to seven entries
+  // ==========================================================================
+
+  // With lane 0 alone, its own FIFO starts every round, and slot 0 ends with
+  // the write pointer at 4 modulo 8, so a read side that counts too many
+  // entries pops past the last sample. The burst of slot 1 runs the sample
+  // clock at 7 ns until the write side of each FIFO counts seven entries in
+  // flight, one short of full, and then at the nominal period. No sample may
+  // be lost or repeated.
+  task automatic run_fifo();
+    start_uplink(0, 1'b1, slot_words[0][47:40]);
+    run_slot(0);
+    wait_downlink(0.0);
+    set_lanes(slot_words[1][47:40]);
+    run_slot(1);
+    finish_run(2000.0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1512,6 +1534,7 @@ module ucn_tb;
       "gram":      run_gram();
       "resets":    run_resets();
       "reset_min": run_reset_min();
+      "fifo":      run_fifo();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
