@@ -236,8 +236,8 @@ The model is used as follows:
 * The setup and hold arcs are scalars for an input slew of zero.
 * Each clock-to-output table holds the longest path, and a hold check uses
   the same table. The shortest path to an output can be some tens of ps
-  earlier (``views_output_hold_gap`` in each corner's comparison, 49.5 ps
-  at SS in run ``clean_2t``).
+  earlier (``views_output_hold_gap`` in each corner's comparison, 49.6 ps
+  at SS in run ``clean_3``).
 * The AXI arcs at the core_clk pin hold at the core_clk edges that are
   cfg_clk rising edges, which ``cfg_phase`` marks (section 4).
 * The model is written with ``test_mode`` at 0. In shift the divider is
@@ -298,32 +298,30 @@ tables give the early and late arrival of the core_clk rising edge at the
 eight lane clock pins and at the CLK pins of the ten regional gates, the
 spread of each group, and the setup slack of each gate enable against the
 gate's own clock. A figure over its limit is shown as it is, with ``over``
-or ``fails`` beside it, and the record of the run that made the tables
-keeps them under ``runs/``.
+or ``fails`` beside it. The tables of run ``clean_3`` (commit a751eb7) are
+kept in ``runs/clean_3_clocks.txt`` and given below.
+
+.. include:: ../runs/clean_3_clocks.txt
+   :literal:
 
 10. What is not signed off
 ==========================
 
-The block is not signed off. The lane is (SIGNOFF PASS, run ``clean_1``, the
-same database as ``lane_route_4``). The top's whole sign-off run on
-``clean_1`` is SIGNOFF OPEN with 27 checks passing, grid and IR drop among
-them (1.80% on VDD, 1.51% on VSS, against the top's 2.0% share). The open
-items are given in the following table, each also in the repository's
-pending list.
+Both levels pass the sign-off command on run ``clean_3``: the lane with 27
+checks and the top with 29, grid and IR drop among them (1.79% on VDD,
+1.50% on VSS, against the top's 2.0% share). The project's clock and design
+reports, flat timing at SS and FF in both modes and the scan shift
+simulation pass on the same databases. The items that stay open are given
+in the following table, each also in the repository's pending list.
 
 =====================================  =============================================================
-Item                                   Figure on ``clean_1``
+Item                                   Figure on ``clean_3``
 =====================================  =============================================================
-Setup at SS in func                    -48.4 ps, ``u_registers/slot_cycles[8]`` to ``u_schedule/window``
-Clock pin slew at TT                   75.8 ps on 125 of 6,251 pins (limit 60 ps)
-Skew among the top's registers         85.6 ps at SS (limit 80 ps), block 113.5 ps (limit 100 ps)
-Trunk arrival spread at the lane pins  37.8 ps at SS (limit 30 ps), 25.8 ps at FF
-Cells of the top's own                 52,188 placed, over the 32,000-cell ceiling
+Reset simulation, final netlists       fails with ``rst_adc_n`` or ``rst_chain_rx_n`` alone after an isolated power-up; passes with every reset together and with each reset alone from a known state
 First sample after ``rst_adc_n``       a marker four adc_clk cycles after the release loses its slot
-Reset simulation, final netlists       fails with ``rst_adc_n`` or ``rst_chain_rx_n`` alone
+Cells of the top's own                 52,462 placed, over the 32,000-cell ceiling
+Lane mutants                           five survive the bench, none observable at the chip's ports
 =====================================  =============================================================
 
 The tables of sections 8.2 to 8.4 are those of run |views_run|, as
-section 8.1 describes. On ``clean_1`` the views compared with flat timing
-within 0.59 ps at SS, 0.21 ps at FF and 0.36 ps at TT on 2,394 arcs a
-corner, and the clock tables are in ``runs/clean_1_clocks.txt``.
+section 8.1 describes.

@@ -168,7 +168,8 @@ beside it, the run was made again with ``--record``::
 
 The total power at SS reads 35.65 mW here against 54.76 mW in ``clean_2``,
 while the top's own cells give 22.15 mW in both runs. The difference lies
-outside the top's own cells and its cause was not traced.
+outside the top's own cells. Its cause is given in ``clean_3.rst``,
+section Power.
 
 The project's checks on the final netlists gave the following results.
 

@@ -47,6 +47,9 @@ exp_1           top    routing, ECO repair    -15.5      see record    -5.3     
 clean_2         lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      same database as route_4    2d5e8f5
 clean_2         top    ECO, sign-off run      +1.4       0             +5.0         0         0      27 pass, 2 stale rows       2d5e8f5
 clean_2t        top    ECO, sign-off PASS     +9.8       0             +5.2         0         0      52,464 cells, 29 pass       39267ea
+trim_1          top    ECO, clock reports     +11.5      0             +5.0         0         0      skew 41.8 SS, 62.0 FF       a751eb7
+clean_3         lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      same database as route_4    a751eb7
+clean_3         top    ECO, sign-off PASS     +11.5      0             +5.0         0         0      52,462 cells, 29 pass       a751eb7
 lane_mutants_1  lane   bench, mutants         n/a        n/a           n/a          n/a       n/a    29 of 30, 16 of 20          trial
 ==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
 
@@ -58,8 +61,10 @@ The top's figures from ``top_place_3`` on are read in the func mode with
 ``top_eco.rst`` those of the second floorplan, ``clean_1.rst`` the
 whole ``make signoff`` from a fresh clone, and ``clean_2.rst`` the second
 one with the runs ``repeat_1``, ``exp_1`` and ``clean_2t`` that led to and
-followed it. ``lane_mutants.rst`` gives the FIFO case and the lane's
+followed it. ``clean_3.rst`` the third whole ``make signoff``, with the trial ``trim_1``
+that preceded it, and ``lane_mutants.rst`` the FIFO case and the lane's
 surviving mutants.
 Runs marked trial were made on the working tree ahead of its commit. From
 ``top_route_1`` on, the top's slack is sign-off's, at SS for setup and the
-worst corner for hold, and its DRC column counts routing violations.
+worst corner for hold, and its DRC column counts routing violations. For ``trim_1``, which had no
+sign-off run, they are the ECO's own figures on the flow's extraction.

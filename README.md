@@ -12,28 +12,28 @@ times in the top `ucn_top`, beside six SRAM macros.
 
 ![Routed top](runs/top_route.png)
 
-The picture shows the routed top of run `clean_2t`, drawn from the GDS of
+The picture shows the routed top of run `clean_3`, drawn from the GDS of
 its ECO stage (metals M1 to M7): the eight lanes in two rows about the
 spine, the east strip with the memories, and the empty keep-out at the
 south-east corner. The routed lane of the same run is in
 `runs/lane_route.png`.
 
-**Status: not signed off.** Run `clean_2` is `make signoff` from a fresh
-clone in one pass on commit 2d5e8f5 (`runs/clean_2.rst`). The lane is signed
-off: SIGNOFF PASS with 27 checks (its database is the same as that of
-`lane_route_4`). Run `clean_2t` is the ECO stage of commit 39267ea, which
-adds a clock trim by threshold swaps, on `clean_2`'s routed top (the top's
-flow inputs are the same in both commits), with the top's whole sign-off run
-and the project's checks on its database: the top's sign-off run gives
-SIGNOFF PASS with 29 checks (setup +9.8 ps at SS, hold +5.2 ps at FF). Of the project's own checks, the clock report and flat
-timing pass at SS (top skew 45.9 ps, block 63.7 ps, trunk spread 27.3 ps)
-and fail at FF on the top's skew (87.4 ps, limit 80 ps), and the four-state
-reset simulation of the final netlists fails in its runs that isolate one
-domain from the power-up reset (traced to the bench,
-`runs/reset_sim_final.rst`), while its known-state runs of each reset alone
-pass. Every open item stands in `signoff/pending` with its figure, cause and
-attempts. The top's ECO with the clock trim has not itself been part of a
-single `make signoff` pass.
+**Status: both levels pass the sign-off command; four project items stay
+open.** Run `clean_3` is `make signoff` from a fresh clone in one pass on
+commit a751eb7 (`runs/clean_3.rst`). The lane gives SIGNOFF PASS with 27
+checks and the top SIGNOFF PASS with 29 checks (setup +11.5 ps at SS, hold
++5.0 ps at FF). The clock and design reports, flat timing at SS and FF in
+both modes, and the scan shift simulation of both levels pass. The
+four-state reset simulation of the final netlists fails in its runs that
+isolate one domain from the power-up reset (traced to the bench,
+`runs/reset_sim_final.rst`), while its runs of all resets together and its
+known-state runs of each reset alone pass, so `make signoff` ends with
+that one step failed. The other open items are the first-sample bench
+case, the top's own cell count over the plan's ceiling, and five lane
+mutants that the chip's ports cannot show. Each stands in `signoff/pending`
+with its figure and cause. The bench case `fifo` and the generated tables
+of the integration notes came after a751eb7 and were checked on their own
+(`runs/lane_mutants.rst`).
 
 ## Release
 
@@ -47,26 +47,28 @@ measured figures, each with the run and commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 20,790 | `lane_route_4`, 9368de8 |
-| Top cells of its own | 16,000 estimate, 32,000 ceiling | 44,417 at synthesis, 52,464 placed (over the ceiling, open) | `clean_2t`, 39267ea |
+| Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 20,790 | `clean_3`, a751eb7 |
+| Top cells of its own | 16,000 estimate, 32,000 ceiling | 44,417 at synthesis, 52,462 placed (over the ceiling, open) | `clean_3`, a751eb7 |
 | Lane utilization at start | 58% | 57.8% at the floorplan (CI floorplan check) | `lane_route_4`, 9368de8 |
-| Die area | lane 5,400 um2, top 94,000 um2 | lane 5,175 um2, top 87,879 um2 | `clean_2`, 2d5e8f5 |
-| Lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +104.5 ps at SS, hold +8.5 ps at FF, 0 DRC | `clean_2`, 2d5e8f5 |
-| Top sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC, LVS, grid, IR, routing, equivalence, gate simulation, crossings, mutants, electrical, slack, clocks, levels among them), setup +9.8 ps at SS, hold +5.2 ps at FF; recorded in `runs/signoff.csv` | `clean_2t`, 39267ea |
-| core_clk insertion at SS | 595 ps | top's registers 388.3 to 434.3 ps, lane pins 228.8 to 237.5 ps | `clean_2t`, 39267ea |
-| Trunk arrival spread at lane pins | 30 ps | 27.3 ps at SS, 22.6 ps at FF (44.0 ps at SS with the shared path) | `clean_2t`, 39267ea |
-| Skew in a partition, across the block | 80 ps, 100 ps | lane 21.7 ps; top 45.9 ps at SS, 87.4 ps at FF (open); block 63.7 ps at SS, 87.4 ps at FF | `clean_2t`, 39267ea |
-| Gate enable setup against the gate's own clock | positive | all ten pass, worst 434.9 ps | `clean_2t`, 39267ea |
-| core_clk flops behind a regional gate | 90% | 98.5% | `clean_2t`, 39267ea |
-| SLVT share of cells | 32% | 0% | `clean_2t`, 39267ea |
-| Channels between partitions | 12 um, no logic | 11.976 um and 12.000 um, no cell | `clean_2t`, 39267ea |
-| Scan chains | 500 flops, one domain each | 80 chains, 29,250 flops, longest 451, all shifted in simulation of the final netlists | `clean_2t`, 39267ea |
-| Four-state reset simulation, final netlists | no control output unknown | each reset alone from a known state passes; the isolated runs of rst_adc_n and rst_chain_rx_n fail (open, traced to the bench's isolation) | `clean_2t`, 39267ea |
+| Die area | lane 5,400 um2, top 94,000 um2 | lane 5,175 um2, top 87,879 um2 | `clean_3`, a751eb7 |
+| Lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +104.5 ps at SS, hold +8.5 ps at FF, 0 DRC | `clean_3`, a751eb7 |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC, LVS, grid, IR, routing, equivalence, gate simulation, crossings, mutants, electrical, slack, clocks, levels among them), setup +11.5 ps at SS, hold +5.0 ps at FF; recorded in `runs/signoff.csv` | `clean_3`, a751eb7 |
+| IR drop of the top | 2.0% a rail | 1.79% on VDD, 1.50% on VSS | `clean_3`, a751eb7 |
+| core_clk insertion at SS | 595 ps | top's registers 390.9 to 432.7 ps, lane pins 226.9 to 236.3 ps | `clean_3`, a751eb7 |
+| Trunk arrival spread at lane pins | 30 ps | 27.3 ps at SS, 17.8 ps at FF (43.9 ps at SS with the shared path) | `clean_3`, a751eb7 |
+| Skew in a partition, across the block | 80 ps, 100 ps | lane 21.7 ps; top 41.8 ps at SS, 62.0 ps at FF; block 58.7 ps at SS, 62.0 ps at FF | `clean_3`, a751eb7 |
+| Clock pin slew at TT | 60 ps | 41.3 ps | `clean_3`, a751eb7 |
+| Gate enable setup against the gate's own clock | positive | all ten pass, worst 435.4 ps | `clean_3`, a751eb7 |
+| core_clk flops behind a regional gate | 90% | 98.5% | `clean_3`, a751eb7 |
+| SLVT share of cells | 32% | 0% | `clean_3`, a751eb7 |
+| Channels between partitions | 12 um, no logic | 11.976 um and 12.000 um, no cell | `clean_3`, a751eb7 |
+| Scan chains | 500 flops, one domain each | 80 chains, 29,250 flops, longest 451, all shifted in simulation of the final netlists | `clean_3`, a751eb7 |
+| Four-state reset simulation, final netlists | no control output unknown | all resets together and each reset alone from a known state pass; the isolated runs of rst_adc_n and rst_chain_rx_n fail (open, traced to the bench's isolation) | `clean_3`, a751eb7 |
 | Round interval | 8 cycles | 8 (longest interval, measured at the ports) | bench `+test=lanes` |
 | Gram beat interval | 5 cycles | 5.00 | bench `+test=workload` |
 | Chain pass-through | 40 ns | 23.4 ns | bench `+test=workload` |
-| RTL coverage, lines and branches | 90% | top 98.2% and 96.1%, lane 98.7% and 93.5% | signoff coverage, `clean_2` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top all (30 of 30, control 20 of 20); lane 27 of 30 (4 more equivalent), control 16 of 20, survivors listed in `signoff/pending` | signoff mutants, `clean_2` |
+| RTL coverage, lines and branches | 90% | top 98.2% and 96.1%, lane 98.7% and 93.5% | signoff coverage, `clean_3` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top all (30 of 30, control 20 of 20); lane 29 of 30 (4 more equivalent), control 16 of 20, survivors argued in `runs/lane_mutants.rst` | signoff mutants, `lane_mutants_1` |
 
 One bench case fails and is kept as a listed miss: a sample marker four
 adc_clk cycles after `rst_adc_n` releases loses its slot (`make
