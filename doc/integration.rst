@@ -304,8 +304,8 @@ kept in ``runs/clean_3_clocks.txt`` and given below.
 .. include:: ../runs/clean_3_clocks.txt
    :literal:
 
-10. What is not signed off
-==========================
+10. Open items
+==============
 
 Both levels pass the sign-off command on run ``clean_3``: the lane with 27
 checks and the top with 29, grid and IR drop among them (1.79% on VDD,
