@@ -311,7 +311,9 @@ Both levels pass the sign-off command on run ``clean_3``: the lane with 27
 checks and the top with 29, grid and IR drop among them (1.79% on VDD,
 1.50% on VSS, against the top's 2.0% share). The project's clock and design
 reports, flat timing at SS and FF in both modes and the scan shift
-simulation pass on the same databases. The items that stay open are given
+simulation pass on the same databases. The block is not signed off,
+because the reset simulation of the final netlists still fails in two of
+its runs. The items that stay open are given
 in the following table, each also in the repository's pending list.
 
 =====================================  =============================================================

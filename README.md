@@ -18,27 +18,28 @@ spine, the east strip with the memories, and the empty keep-out at the
 south-east corner. The routed lane of the same run is in
 `runs/lane_route.png`.
 
-**Status: both levels pass the sign-off command; four project items stay
-open.** Run `clean_3` is `make signoff` from a fresh clone in one pass on
-commit a751eb7 (`runs/clean_3.rst`). The lane gives SIGNOFF PASS with 27
-checks and the top SIGNOFF PASS with 29 checks (setup +11.5 ps at SS, hold
-+5.0 ps at FF). The clock and design reports, flat timing at SS and FF in
-both modes, and the scan shift simulation of both levels pass. The
-four-state reset simulation of the final netlists fails in its runs that
-isolate one domain from the power-up reset (traced to the bench,
+**Status: not signed off.** Run `clean_3` is `make signoff` from a fresh
+clone in one pass on commit a751eb7 (`runs/clean_3.rst`). Both levels pass
+the sign-off command: the lane with SIGNOFF PASS and 27 checks, the top
+with SIGNOFF PASS and 29 checks (setup +11.5 ps at SS, hold +5.0 ps at FF).
+The clock and design reports, flat timing at SS and FF in both modes, and
+the scan shift simulation of both levels pass. The four-state reset
+simulation of the final netlists fails in its runs that isolate one
+domain from the power-up reset (traced to the bench,
 `runs/reset_sim_final.rst`), while its runs of all resets together and its
 known-state runs of each reset alone pass, so `make signoff` ends with
-that one step failed. The other open items are the first-sample bench
-case, the top's own cell count over the plan's ceiling, and five lane
-mutants that the chip's ports cannot show. Each stands in `signoff/pending`
+that one step failed and the design is not signed off. The other open
+items are the first-sample bench case, the top's own cell count over the
+plan's ceiling, and five lane mutants that the chip's ports cannot show. Each stands in `signoff/pending`
 with its figure and cause. The bench case `fifo` and the generated tables
 of the integration notes came after a751eb7 and were checked on their own
 (`runs/lane_mutants.rst`).
 
 ## Release
 
-No release has been made. Release 1.0 waits for SIGNOFF PASS at both levels,
-or for each remaining miss to have its three recorded attempts.
+No release has been made. Release 1.0 waits for a `make signoff` run with
+SIGNOFF PASS at both levels and every project check passing, or for each
+remaining miss to have its three recorded attempts.
 
 ## Targets and results
 
