@@ -145,6 +145,16 @@ Scan shift, top                     pass    80 chains, 29,250 flops, longest 451
 Reset simulation, final netlists    fail    isolated runs of rst_adc_n and rst_chain_rx_n (2 of 4 pass), as listed; together 3 of 3, known-state 4 of 4
 ==================================  ======  ==========================================================
 
+Release bars
+============
+
+After the run, ``signoff run --release`` was run on the same build folder
+of each level, each with its own output folder: SIGNOFF PASS ucn_lane with
+28 checks and SIGNOFF PASS ucn_top with 30 checks, ``record`` among them.
+The project's own rows in ``signoff/pending`` are not judged by the
+command, so these runs say nothing about the reset simulation, which the
+requirements count toward sign-off.
+
 Power
 =====
 
