@@ -21,7 +21,8 @@ south-east corner. The routed lane of the same run is in
 **Status: not signed off.** Run `clean_3` is `make signoff` from a fresh
 clone in one pass on commit a751eb7 (`runs/clean_3.rst`). Both levels pass
 the sign-off command: the lane with SIGNOFF PASS and 27 checks, the top
-with SIGNOFF PASS and 29 checks (setup +11.5 ps at SS, hold +5.0 ps at FF).
+with SIGNOFF PASS and 29 checks (setup +11.5 ps at SS, hold +5.0 ps at FF), and
+`signoff run --release` on the same databases passes at both levels.
 The clock and design reports, flat timing at SS and FF in both modes, and
 the scan shift simulation of both levels pass. The four-state reset
 simulation of the final netlists fails in its runs that isolate one
