@@ -95,7 +95,7 @@
       "+test=window +seed=2",
       "+test=taps",
       "+test=gram",
-      "+test=resets +skip_first_sample",
+      "+test=resets",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=reset_min +seed=3",

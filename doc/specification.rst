@@ -274,7 +274,26 @@ divider flop and the reset synchronizers are reset asynchronously.
 A reset of either side of an asynchronous FIFO clears both sides. Each reset
 is also synchronized into the other side's clock, the other side's gate is
 forced open while it is asserted, and valid and ready stay low on both sides
-until both synchronizers release. The divider flop is reset low, so a reset never makes a short cfg_clk pulse,
+until both synchronizers release.
+
+The core_clk logic that reads the adc and receive domains also stays in
+reset until the write side of that domain has been seen in reset since the
+last core reset. That logic is the lanes' core side, the schedule's use of
+the writer's reports, the receive buffer's read side and wake monitor, the
+chain path's discard inputs and the Gram engine's upstream reset. The two
+reset synchronizer outputs of each write side (its own reset and its copy
+of the core reset) are synchronized into core_clk, one first stage each,
+and a core_clk flag is set while either is high and cleared by the core
+reset otherwise. The core reset reaches both write sides, so in a core
+reset with every clock running each flag is set within three core_clk
+cycles and nothing else changes. Where a write side keeps a state from
+before any reset it has seen, as in the four-state simulation of each reset
+alone from an unknown state, the flag keeps its unknown pointers and status
+from the core_clk logic until that side's own reset. The schedule also does
+not take the writer's busy level while the writer's reset is asserted in
+core_clk.
+
+The divider flop is reset low, so a reset never makes a short cfg_clk pulse,
 and its first rising edge comes on the first core_clk edge after
 ``rst_core_n`` releases. The cfg_clk reset synchronizer then holds the
 register unit for two more cfg_clk cycles. The AXI ready and valid outputs

@@ -58,6 +58,7 @@ module ucn_schedule (
   // ==========================================================================
 
   logic busy_sync;
+  logic busy_now;
   logic marker_sync;
   logic error_sync;
   logic marker_seen;
@@ -78,9 +79,12 @@ module ucn_schedule (
   end
 
   // The writer clears its toggles in reset, and those edges are not events
+  // adc_rst_core also stands while the writer has not been reset since the
+  // core reset; its reports are then unknown and are not taken.
   assign writer_reset = core_rst | adc_rst_core;
   assign marker_now   = (marker_sync ^ marker_seen) & ~writer_reset;
   assign error_now    = (error_sync ^ error_seen) & ~writer_reset;
+  assign busy_now     = busy_sync & ~writer_reset;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -90,7 +94,7 @@ module ucn_schedule (
     end
   end
 
-  assign status_writer_busy = busy_sync;
+  assign status_writer_busy = busy_now;
 
   // ==========================================================================
   // Slot timer and window
@@ -184,7 +188,7 @@ module ucn_schedule (
   logic       drained;
 
   always_ff @(posedge clk) begin
-    if (core_rst || window || busy_sync) begin
+    if (core_rst || window || busy_now) begin
       quiet <= '0;
     end else if (quiet != DRAIN_CYCLES) begin
       quiet <= quiet + 6'd1;
@@ -278,7 +282,7 @@ module ucn_schedule (
   assign lane_reset    = core_rst | adc_rst_core;
   assign gram_reset    = core_rst | rx_rst_core;
   assign chain_reset   = core_rst | adc_rst_core | rx_rst_core | tx_rst_core;
-  assign lane_activity = window | busy_sync | (|(sample_ready & lane_enable)) | rounds_in_flight;
+  assign lane_activity = window | busy_now | (|(sample_ready & lane_enable)) | rounds_in_flight;
   assign tap_activity  = loading | swap_pending | tap_swap;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_gate
@@ -287,6 +291,6 @@ module ucn_schedule (
 
   assign gate_request[ucn_pkg::GATE_GRAM] = est_valid | rx_not_empty | gram_busy | gram_pending | gram_reset;
 
-  assign gate_request[ucn_pkg::GATE_CHAIN] = window | busy_sync | rounds_in_flight | chain_busy | rx_not_empty | gram_pending | chain_reset;
+  assign gate_request[ucn_pkg::GATE_CHAIN] = window | busy_now | rounds_in_flight | chain_busy | rx_not_empty | gram_pending | chain_reset;
 
 endmodule

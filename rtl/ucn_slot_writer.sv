@@ -42,8 +42,11 @@ module ucn_slot_writer (
   // Window and slot settings
   // ==========================================================================
 
-  // The window is taken as open after reset, so a window that is already
-  // open when an adc reset ends is not joined halfway.
+  // Through a reset window_seen keeps its value only while the window stays
+  // open. A window that was open when an adc reset began is not joined
+  // halfway, and one that opens during the reset shows a rise at the first
+  // edge out of reset. The core reset reaches the writer and holds the
+  // window closed, so window_seen is known after power-up.
   logic             window_sync;
   logic             window_seen;
   logic             window_rise;
@@ -58,7 +61,7 @@ module ucn_slot_writer (
 
   always_ff @(posedge adc_clk) begin
     if (rst) begin
-      window_seen <= 1'b1;
+      window_seen <= window_seen & window_sync;
     end else begin
       window_seen <= window_sync;
     end

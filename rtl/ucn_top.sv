@@ -93,10 +93,51 @@ module ucn_top (
   logic tx_write_rst;
   logic tx_read_rst;
 
-  assign lane_core_rst = core_rst | adc_rst_core;
+  // A write side that has not been reset since the core reset (its clock
+  // stopped through the core reset, so its synchronous reset never acted)
+  // holds unknown pointers and status. The core_clk logic that reads the adc
+  // and receive domains stays in reset until that side's reset has been seen
+  // in core_clk. The core reset reaches both write sides, so in a core reset
+  // with every clock running each flag is set within three core_clk edges.
+  // Each reset synchronizer output is taken on its own, so that every first
+  // stage samples one register.
+  logic [3:0] write_rst_core;
+  logic       adc_write_rst_core;
+  logic       rx_write_rst_core;
+  logic       adc_reset_seen;
+  logic       rx_reset_seen;
+  logic       adc_hold_core;
+  logic       rx_hold_core;
+
+  ucn_sync #(.WIDTH(4)) u_write_rst_sync (
+    .clk      (core_clk),
+    .data_in  ({adc_rst, core_rst_adc, rx_rst, core_rst_rx}),
+    .data_out (write_rst_core)
+  );
+
+  assign adc_write_rst_core = write_rst_core[3] | write_rst_core[2];
+  assign rx_write_rst_core  = write_rst_core[1] | write_rst_core[0];
+
+  always_ff @(posedge core_clk) begin
+    if (adc_write_rst_core) begin
+      adc_reset_seen <= 1'b1;
+    end else if (core_rst) begin
+      adc_reset_seen <= 1'b0;
+    end
+    if (rx_write_rst_core) begin
+      rx_reset_seen <= 1'b1;
+    end else if (core_rst) begin
+      rx_reset_seen <= 1'b0;
+    end
+  end
+
+  assign adc_hold_core = adc_rst_core | ~adc_reset_seen;
+  assign rx_hold_core  = rx_rst_core | ~rx_reset_seen;
+
+  assign lane_core_rst = core_rst | adc_hold_core;
   assign lane_adc_rst  = adc_rst | core_rst_adc;
   assign rx_write_rst  = rx_rst | core_rst_rx;
-  assign rx_read_rst   = core_rst | rx_rst_core;
+  assign rx_read_rst   = core_rst | rx_hold_core;
   assign tx_write_rst  = core_rst | tx_rst_core;
   assign tx_read_rst   = tx_rst | core_rst_tx;
 
@@ -247,8 +288,8 @@ module ucn_top (
   ucn_schedule u_schedule (
     .clk                 (core_clk),
     .core_rst            (core_rst),
-    .adc_rst_core        (adc_rst_core),
-    .rx_rst_core         (rx_rst_core),
+    .adc_rst_core        (adc_hold_core),
+    .rx_rst_core         (rx_hold_core),
     .tx_rst_core         (tx_rst_core),
     .uplink_enable       (uplink_enable),
     .lane_enable_request (lane_enable_request),
@@ -598,8 +639,8 @@ module ucn_top (
     .tx_write_rst    (tx_write_rst),
     .tx_read_rst     (tx_read_rst),
     .chain_head      (chain_head),
-    .adc_discard     (adc_rst_core),
-    .rx_discard      (rx_rst_core),
+    .adc_discard     (adc_hold_core),
+    .rx_discard      (rx_hold_core),
     .link_rx_data    (link_rx_data),
     .link_rx_ctl     (link_rx_ctl),
     .link_tx_data    (link_tx_data),
@@ -637,7 +678,7 @@ module ucn_top (
     .clk             (gram_clk),
     .rst             (core_rst),
     .chain_head      (chain_head),
-    .upstream_reset  (rx_rst_core),
+    .upstream_reset  (rx_hold_core),
     .est_data        (est_data),
     .est_valid       (est_valid),
     .est_last        (est_last),

@@ -37,7 +37,6 @@ function_steps() {
   step top_function signoff run signoff/ucn_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j 6
   step reset_four_state make --no-print-directory reset-sim
   step checks_self_test make --no-print-directory checks-self-test
-  step bench_misses make --no-print-directory bench-misses
 }
 
 flow_steps() {

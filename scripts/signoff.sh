@@ -67,7 +67,6 @@ run_scan_shift_lane()  { step scan_shift_lane taskset -c "$SIDE_CPUS" make --no-
 run_scan_shift_top()   { step scan_shift_top taskset -c 12-14 make --no-print-directory scan-sim-top; }
 run_reset_rtl()        { step reset_four_state_rtl taskset -c "$SIDE_CPUS" make --no-print-directory reset-sim; }
 run_reset_final()      { step reset_four_state_final taskset -c 12-14 make --no-print-directory reset-sim-final; }
-run_bench_misses()     { step bench_misses taskset -c "$SIDE_CPUS" make --no-print-directory bench-misses; }
 
 # Each check on its bad inputs
 run_checks_self_test()  { step checks_self_test taskset -c "$SIDE_CPUS" make --no-print-directory checks-self-test; }
@@ -81,7 +80,7 @@ run_views_self_test()   { step views_self_test make --no-print-directory views-s
 # sign-off's parasitics.
 group lane_gds
 parallel "top_gds top_eco" \
-         "lane_signoff scan_shift_lane reset_rtl bench_misses checks_self_test"
+         "lane_signoff scan_shift_lane reset_rtl checks_self_test"
 parallel "top_signoff" "scan_shift_top reset_final"
 parallel "views views_self_test" \
          "clock_reports design_reports reports_self_test" \

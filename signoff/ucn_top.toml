@@ -143,6 +143,11 @@ reason = "single-bit toggles and levels that hold for several cycles of the rece
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_adc_rst_sync.stage", "u_core_rst_adc_sync.stage", "u_rx_rst_sync.stage", "u_core_rst_rx_sync.stage"]
+reason = "write-side reset levels of the adc and receive domains into core_clk, held for at least two cycles of their own clock; they only show whether each side has been reset since the core reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_schedule.window"]
 reason = "uplink window level into adc_clk, held for the whole slot"
 

@@ -1385,25 +1385,21 @@ module ucn_tb;
     // rises 0.3 ns before an adc_clk edge, so the first cycle after the
     // release is seen is the cycle before the marker, inside the window and
     // with sample_valid low, and the marker rule takes the next sample.
-    // The design loses this slot, so the sign-off runs leave the case out
-    // with +skip_first_sample and make bench-misses runs it as a listed miss.
-    if ($test$plusargs("skip_first_sample")) begin
-      run_slot(4);
-    end else begin
-      align_marker();
-      adc_release = next_adc_rise(marker_at) - 4.0 * adc_period - 0.3;
-      fork
-        begin
-          #(adc_release - 100.0 - $realtime);
-          rst_adc_n = 1'b0;
-          #(100.0);
-          rst_adc_n = 1'b1;
-        end
-      join_none
-      run_slot(4);
-      if (marker_time - adc_release < 4.0 * adc_period + 0.29 || marker_time - adc_release > 4.0 * adc_period + 0.31) begin
-        fail($sformatf("marker %0.2f ns after the sample reset released", marker_time - adc_release));
+    // The slot must be taken and counted (the slot writer's window_seen
+    // keeps a window that opened during the reset as a rise).
+    align_marker();
+    adc_release = next_adc_rise(marker_at) - 4.0 * adc_period - 0.3;
+    fork
+      begin
+        #(adc_release - 100.0 - $realtime);
+        rst_adc_n = 1'b0;
+        #(100.0);
+        rst_adc_n = 1'b1;
       end
+    join_none
+    run_slot(4);
+    if (marker_time - adc_release < 4.0 * adc_period + 0.29 || marker_time - adc_release > 4.0 * adc_period + 0.31) begin
+      fail($sformatf("marker %0.2f ns after the sample reset released", marker_time - adc_release));
     end
     finish_run(6000.0);
   endtask

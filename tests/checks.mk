@@ -113,30 +113,6 @@ checks-self-test: reset-sim-self-test
 	echo "CHECKS PASS (self-test)"
 
 # ============================================================================
-# Listed bench misses
-# ============================================================================
-
-# Bench cases that the design fails, each with its row in signoff/pending.
-# The target passes while every case still fails as listed, and stops once
-# one passes, so that its row is removed.
-MISS_OUT  := $(BUILD)/bench_misses
-MISS_ARGS ?=
-MISS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-
-.PHONY: bench-misses
-bench-misses:
-	test -n "$(MISS_RTL)"
-	mkdir -p $(MISS_OUT)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(MISS_OUT)/obj --top-module ucn_tb -o bench -j 4 \
-	  -Itb -Irtl tb/kit_cells.sv $(wildcard macros/*.sv) $(MISS_RTL) tb/ucn_tb.sv > $(MISS_OUT)/build.log 2>&1
-	$(MISS_OUT)/obj/bench +test=resets $(MISS_ARGS) +period_ns=1 > $(MISS_OUT)/first_sample.log 2>&1 || true
-	if grep -q '^BENCH PASS' $(MISS_OUT)/first_sample.log; then \
-	  echo "FAIL  first_sample passes now: remove bench_first_sample from signoff/pending"; exit 1; fi
-	grep -q 'only 128 of 160 records arrived' $(MISS_OUT)/first_sample.log
-	echo "MISS  first_sample  fails as listed (bench_first_sample in signoff/pending)"
-
-# ============================================================================
 # Tables of the integration notes
 # ============================================================================
 

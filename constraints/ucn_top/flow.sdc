@@ -207,6 +207,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_cel
 # Synchronized, no hold check
 set_false_path -hold -from [get_clocks adc_clk] -to [get_cells u_schedule/u_writer_sync/meta*]
 
+# Write-side resets of the adc and receive domains into core_clk, taken
+# only to find whether each side has been reset since the core reset
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {adc_clk chain_rx_clk}] -to [get_cells u_write_rst_sync/meta*]
+# Synchronized, no hold check
+set_false_path -hold -from [get_clocks {adc_clk chain_rx_clk}] -to [get_cells u_write_rst_sync/meta*]
+
 # Receive buffer write pointer and drop toggle into core_clk
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks chain_rx_clk] \
   -to [get_cells {u_chain_path/u_link_rx/u_write_pointer_sync/meta* u_chain_path/u_link_rx/u_drop_sync/meta*}]

@@ -72,12 +72,6 @@ measured figures, each with the run and commit that made it.
 | RTL coverage, lines and branches | 90% | top 98.2% and 96.1%, lane 98.7% and 93.5% | signoff coverage, `clean_3` |
 | Mutants caught | 26 of 30, 14 of 20 in control | top all (30 of 30, control 20 of 20); lane 29 of 30 (4 more equivalent), control 16 of 20, survivors argued in `runs/lane_mutants.rst` | signoff mutants, `lane_mutants_1` |
 
-One bench case fails and is kept as a listed miss: a sample marker four
-adc_clk cycles after `rst_adc_n` releases loses its slot (`make
-bench-misses`, row `bench_first_sample` in `signoff/pending`). The sign-off
-runs leave that case out (`+skip_first_sample`), so that coverage, mutants
-and the gate-level runs still judge every other case.
-
 The top's sign-off checks and the project's own checks that stand in for
 what the command does not measure are described in the document
 *Niccolite-UCN project checks* under `doc/`. `make signoff` chains them all
@@ -109,8 +103,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants (signoff), four-state reset simulation, the checks' self-test, the listed bench misses, the lane through global placement with its floorplan check and scan shift simulation, the top's synthesis, and the early checks of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, the top's ECO stage, `signoff run --record` on each, the hand-off views, then the clock and design reports, flat timing, scan shift and reset simulations of the final netlists, the listed bench misses and the self-tests of those checks; prints `signoff: N passed, M failed` |
+| `make ci` | The test command: bench, coverage and mutants (signoff), four-state reset simulation, the checks' self-test, the lane through global placement with its floorplan check and scan shift simulation, the top's synthesis, and the early checks of both levels |
+| `make signoff` | Both levels from a clean checkout to GDS, the top's ECO stage, `signoff run --record` on each, the hand-off views, then the clock and design reports, flat timing, scan shift and reset simulations of the final netlists and the self-tests of those checks; prints `signoff: N passed, M failed` |
 | `make lane-place`, `make lane-final` | Lane through global placement, or to its routed database and GDS |
 | `make lane-views` | The lane's LEF and its slow, fast and typical Liberty views, each corner in a session of its own |
 | `make top-place`, `make top-cts`, `make top-final` | Top through global placement, the planned trunk and trees, or to its routed database and GDS |
@@ -118,7 +112,6 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make top-eco` | ECO stage on the routed top: the core_clk taps and lane branches trimmed at SS and FF on extracted parasitics (threshold swaps, padding buffers removed), then hold, slew and setup repair in each mode with its own constraints (hold repair leaves alone the nets of the other mode's critical setup paths), legalization of new cells only, incremental routing, GDS; writes `build/flow_top_eco`, which sign-off judges |
 | `make views` | Hand-off views from the routed block: GDS, LEF, Liberty at SS, FF and TT compared with flat timing, netlists, SPEF, chip SDC and the clock tables |
 | `make views-notes VIEWS_RUN_NAME=run` | Writes the view tables of the integration notes (`doc/integration_views.rst`) from `build/views` |
-| `make bench-misses` | Runs the listed failing bench cases and passes while they still fail as listed |
 | `make clock-reports`, `make design-reports` | Trunk arrivals and spread, gate enable slacks, insertion, skew and gated-flop share at SS and FF in both modes; SLVT share, utilization and channels |
 | `make flat-timing`, `make flat-lane` | Flat timing of both netlists with each lane copy's parasitics, at SS and FF in both modes; the lane alone as reference |
 | `make scan-sim`, `make scan-sim-top` | Scan shift simulation of every lane chain, or of all 80 chains of the top with the lane netlist |
@@ -129,7 +122,13 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 ## RTL freeze
 
-The RTL under `rtl/` is frozen at commit fcf5c9e, the last commit that
-changed it, with line and branch coverage over 90% at both levels in CI.
-A later change to `rtl/` needs a reason from a report, a review or a failing
-test, named in its commit message and in the runs record that follows it.
+The RTL under `rtl/` is frozen at the commit that added the write-side
+reset flags and the slot writer's first-sample fix (see `runs/reset_isolation.rst`),
+with line and branch coverage over 90% at both levels in CI. The freeze
+before it was at commit fcf5c9e; the change was made for two failing tests
+that were listed as misses: the isolated runs of `rst_adc_n` and
+`rst_chain_rx_n` in the four-state reset simulation of the final netlists,
+and the bench case with a sample marker four adc_clk cycles after
+`rst_adc_n` releases. A later change to `rtl/` needs a reason from a report,
+a review or a failing test, named in its commit message and in the runs
+record that follows it.
