@@ -618,3 +618,10 @@ port's own handshake shows ready (``est_ready``, ``axi_awready``,
 ``axi_wready``, ``axi_arready``). A sample or link word can come in the first
 cycle after the release is seen in the port's clock, which is three cycles of
 that clock after the reset pin rises.
+
+A window that opens while ``rst_adc_n`` is asserted is joined at the release
+if no ``sample_valid`` bit was high in it during the reset, and its marker
+is then taken by the rule of section 3.1. If a sample was valid in it, or
+the window was already open when the reset began, the slot is discarded
+without a count. A reset that begins and ends inside one window before its
+marker also loses that slot without a count.

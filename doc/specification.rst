@@ -276,22 +276,35 @@ is also synchronized into the other side's clock, the other side's gate is
 forced open while it is asserted, and valid and ready stay low on both sides
 until both synchronizers release.
 
-The core_clk logic that reads the adc and receive domains also stays in
-reset until the write side of that domain has been seen in reset since the
-last core reset. That logic is the lanes' core side, the schedule's use of
-the writer's reports, the receive buffer's read side and wake monitor, the
-chain path's discard inputs and the Gram engine's upstream reset. The two
-reset synchronizer outputs of each write side (its own reset and its copy
-of the core reset) are synchronized into core_clk, one first stage each,
-and a core_clk flag is set while either is high and cleared by the core
-reset otherwise. The core reset reaches both write sides, so in a core
-reset with every clock running each flag is set within three core_clk
-cycles and nothing else changes. Where a write side keeps a state from
-before any reset it has seen, as in the four-state simulation of each reset
-alone from an unknown state, the flag keeps its unknown pointers and status
-from the core_clk logic until that side's own reset. The schedule also does
-not take the writer's busy level while the writer's reset is asserted in
-core_clk.
+The core_clk logic that reads the adc and receive domains (the lanes' core
+side, the schedule's use of the writer's reports, the receive buffer's read
+side and wake monitor, the chain path's discard inputs and the Gram
+engine's upstream reset) also stays in reset until the write side of that
+domain has been seen in reset once since the last core reset. The two reset
+synchronizer outputs of each write side (its own reset and its copy of the
+core reset) are synchronized into core_clk, one first stage each, and held
+for four more core_clk cycles. A core_clk flag is set while the held level
+is high and cleared by the core reset otherwise. The core reset reaches
+both write sides, so with every clock running the flags are set within
+three core_clk cycles of the core reset and the release of the readers is
+unchanged. Where a write side keeps a state from before any reset it has
+seen, as in the four-state simulation of each reset alone from an unknown
+state, the flag keeps its unknown pointers and status from the core_clk
+logic until that side's own reset. A write side whose clock is stopped
+through the core reset is not covered: its copy of the core reset stays
+asserted, so the flag is set, and the readers run against its unknown
+state until its clock starts and clears it.
+
+The flag must not be cleared again after the write side's reset has
+fallen in core_clk while the core reset is still asserted. The write side's
+copy of the core reset releases at least one chain_rx_clk period (2.56 ns)
+after ``rst_core_n`` reaches it, and then takes two core_clk cycles to
+cross and four to pass the hold, while the core reset releases two or three
+core_clk edges after ``rst_core_n`` reaches its synchronizer. The flag is
+therefore safe while the release of ``rst_core_n`` reaches the two
+synchronizers within about 4.5 ns of each other, against the 2 ns to which
+the constraints bound it. The schedule does not take the writer's busy
+level while the writer's reset is asserted in core_clk.
 
 The divider flop is reset low, so a reset never makes a short cfg_clk pulse,
 and its first rising edge comes on the first core_clk edge after

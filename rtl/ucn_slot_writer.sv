@@ -42,13 +42,14 @@ module ucn_slot_writer (
   // Window and slot settings
   // ==========================================================================
 
-  // Through a reset window_seen keeps its value only while the window stays
-  // open. A window that was open when an adc reset began is not joined
-  // halfway, and one that opens during the reset shows a rise at the first
-  // edge out of reset. The core reset reaches the writer and holds the
-  // window closed, so window_seen is known after power-up.
+  // A window that opens during an adc reset is joined at the release only if
+  // no sample was valid in it during the reset. A window that was open when
+  // the reset began, or that carried samples, is not joined halfway. The
+  // core reset reaches the writer and holds the window closed, so both flags
+  // are known after power-up.
   logic             window_sync;
   logic             window_seen;
+  logic             window_valid;
   logic             window_rise;
   logic [LANES-1:0] slot_lanes;
   logic [15:0]      slot_length;
@@ -59,9 +60,18 @@ module ucn_slot_writer (
     .data_out (window_sync)
   );
 
+  // Any sample valid inside the window, the reset too
+  always_ff @(posedge adc_clk) begin
+    if (!window_sync) begin
+      window_valid <= 1'b0;
+    end else if (|sample_valid) begin
+      window_valid <= 1'b1;
+    end
+  end
+
   always_ff @(posedge adc_clk) begin
     if (rst) begin
-      window_seen <= window_seen & window_sync;
+      window_seen <= window_sync & (window_seen | window_valid | (|sample_valid));
     end else begin
       window_seen <= window_sync;
     end

@@ -93,17 +93,18 @@ module ucn_top (
   logic tx_write_rst;
   logic tx_read_rst;
 
-  // A write side that has not been reset since the core reset (its clock
-  // stopped through the core reset, so its synchronous reset never acted)
-  // holds unknown pointers and status. The core_clk logic that reads the adc
-  // and receive domains stays in reset until that side's reset has been seen
-  // in core_clk. The core reset reaches both write sides, so in a core reset
-  // with every clock running each flag is set within three core_clk edges.
-  // Each reset synchronizer output is taken on its own, so that every first
-  // stage samples one register.
+  // The core_clk readers of the adc and receive domains stay in reset until
+  // the write side's reset has been seen in core_clk once since the core
+  // reset. Otherwise a write side that keeps unknown pointers and status
+  // from before any reset reaches core_clk logic that its own reset does
+  // not clear.
   logic [3:0] write_rst_core;
   logic       adc_write_rst_core;
   logic       rx_write_rst_core;
+  logic [3:0] adc_write_rst_history;
+  logic [3:0] rx_write_rst_history;
+  logic       adc_write_rst_held;
+  logic       rx_write_rst_held;
   logic       adc_reset_seen;
   logic       rx_reset_seen;
   logic       adc_hold_core;
@@ -118,13 +119,24 @@ module ucn_top (
   assign adc_write_rst_core = write_rst_core[3] | write_rst_core[2];
   assign rx_write_rst_core  = write_rst_core[1] | write_rst_core[0];
 
+  // Held four more cycles, so that a core reset whose release reaches
+  // core_clk up to 5 ns after the write side's still sees it and does not
+  // clear the flag again
   always_ff @(posedge core_clk) begin
-    if (adc_write_rst_core) begin
+    adc_write_rst_history <= {adc_write_rst_history[2:0], adc_write_rst_core};
+    rx_write_rst_history  <= {rx_write_rst_history[2:0], rx_write_rst_core};
+  end
+
+  assign adc_write_rst_held = adc_write_rst_core | (|adc_write_rst_history);
+  assign rx_write_rst_held  = rx_write_rst_core | (|rx_write_rst_history);
+
+  always_ff @(posedge core_clk) begin
+    if (adc_write_rst_held) begin
       adc_reset_seen <= 1'b1;
     end else if (core_rst) begin
       adc_reset_seen <= 1'b0;
     end
-    if (rx_write_rst_core) begin
+    if (rx_write_rst_held) begin
       rx_reset_seen <= 1'b1;
     end else if (core_rst) begin
       rx_reset_seen <= 1'b0;

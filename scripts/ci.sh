@@ -36,6 +36,7 @@ function_steps() {
   step lane_function signoff run signoff/ucn_lane.toml --only lock,design,bench,coverage --out build/ci/lane_function -j 4
   step top_function signoff run signoff/ucn_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top_function -j 6
   step reset_four_state make --no-print-directory reset-sim
+  step writer_sim make --no-print-directory writer-sim
   step checks_self_test make --no-print-directory checks-self-test
 }
 

@@ -66,6 +66,7 @@ run_flat_timing()      { step flat_timing make --no-print-directory flat-timing 
 run_scan_shift_lane()  { step scan_shift_lane taskset -c "$SIDE_CPUS" make --no-print-directory scan-sim; }
 run_scan_shift_top()   { step scan_shift_top taskset -c 12-14 make --no-print-directory scan-sim-top; }
 run_reset_rtl()        { step reset_four_state_rtl taskset -c "$SIDE_CPUS" make --no-print-directory reset-sim; }
+run_writer_sim()       { step writer_sim taskset -c "$SIDE_CPUS" make --no-print-directory writer-sim; }
 run_reset_final()      { step reset_four_state_final taskset -c 12-14 make --no-print-directory reset-sim-final; }
 
 # Each check on its bad inputs
@@ -80,7 +81,7 @@ run_views_self_test()   { step views_self_test make --no-print-directory views-s
 # sign-off's parasitics.
 group lane_gds
 parallel "top_gds top_eco" \
-         "lane_signoff scan_shift_lane reset_rtl checks_self_test"
+         "lane_signoff scan_shift_lane reset_rtl writer_sim checks_self_test"
 parallel "top_signoff" "scan_shift_top reset_final"
 parallel "views views_self_test" \
          "clock_reports design_reports reports_self_test" \

@@ -113,6 +113,44 @@ checks-self-test: reset-sim-self-test
 	echo "CHECKS PASS (self-test)"
 
 # ============================================================================
+# Slot writer around a sample reset
+# ============================================================================
+
+WRITER_OUT   := $(BUILD)/writer_sim
+WRITER_CASES := valid_in_reset all_valid_at_release first_sample reset_before_marker
+WRITER_RTL   ?= rtl/ucn_slot_writer.sv
+
+.PHONY: writer-sim writer-sim-self-test
+writer-sim:
+	mkdir -p $(WRITER_OUT)
+	iverilog -g2012 -o $(WRITER_OUT)/writer.vvp rtl/ucn_pkg.sv rtl/ucn_sync.sv $(WRITER_RTL) \
+	  tests/writer/ucn_slot_writer_tb.sv
+	@failed=0; \
+	for name in $(WRITER_CASES); do \
+	  vvp -n $(WRITER_OUT)/writer.vvp +case=$$name > $(WRITER_OUT)/$$name.log 2>&1; \
+	  if grep -qx "WRITER PASS $$name" $(WRITER_OUT)/$$name.log && ! grep -q '^ERROR' $(WRITER_OUT)/$$name.log; then \
+	    echo "PASS  $$name"; \
+	  else \
+	    grep -E '^(RESULT|ERROR)' $(WRITER_OUT)/$$name.log; echo "FAIL  $$name"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# A writer that joins a window which carried samples during the reset
+writer-sim-self-test:
+	mkdir -p $(WRITER_OUT)/bad
+	sed 's/window_seen <= window_sync & (window_seen | window_valid | (|sample_valid));/window_seen <= window_sync \& window_seen;/' \
+	  rtl/ucn_slot_writer.sv > $(WRITER_OUT)/bad/ucn_slot_writer.sv
+	! cmp -s rtl/ucn_slot_writer.sv $(WRITER_OUT)/bad/ucn_slot_writer.sv
+	if $(MAKE) --no-print-directory writer-sim WRITER_RTL=$(WRITER_OUT)/bad/ucn_slot_writer.sv \
+	  WRITER_OUT=$(WRITER_OUT)/bad > $(WRITER_OUT)/bad.log 2>&1; then \
+	  echo "writer-sim-self-test: the bad writer passed"; exit 1; fi
+	grep -q 'FAIL  valid_in_reset' $(WRITER_OUT)/bad.log
+	echo "WRITER PASS (self-test)"
+
+checks-self-test: writer-sim-self-test
+
+# ============================================================================
 # Tables of the integration notes
 # ============================================================================
 

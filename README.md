@@ -103,7 +103,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants (signoff), four-state reset simulation, the checks' self-test, the lane through global placement with its floorplan check and scan shift simulation, the top's synthesis, and the early checks of both levels |
+| `make ci` | The test command: bench, coverage and mutants (signoff), four-state reset simulation, the slot writer test, the checks' self-test, the lane through global placement with its floorplan check and scan shift simulation, the top's synthesis, and the early checks of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, the top's ECO stage, `signoff run --record` on each, the hand-off views, then the clock and design reports, flat timing, scan shift and reset simulations of the final netlists and the self-tests of those checks; prints `signoff: N passed, M failed` |
 | `make lane-place`, `make lane-final` | Lane through global placement, or to its routed database and GDS |
 | `make lane-views` | The lane's LEF and its slow, fast and typical Liberty views, each corner in a session of its own |
@@ -116,6 +116,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make flat-timing`, `make flat-lane` | Flat timing of both netlists with each lane copy's parasitics, at SS and FF in both modes; the lane alone as reference |
 | `make scan-sim`, `make scan-sim-top` | Scan shift simulation of every lane chain, or of all 80 chains of the top with the lane netlist |
 | `make reset-sim`, `make reset-sim-final` | Four-state reset simulation of the RTL, or of the newest databases of both levels |
+| `make writer-sim` | The slot writer alone around a sample reset: four cases of a window opening during or before the reset |
 | `make checks-self-test`, `make reports-self-test`, `make flat-self-test`, `make views-self-test` | Each project check run on bad inputs that it must fail |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both protocol models (outside CI) |
