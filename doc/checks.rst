@@ -375,9 +375,11 @@ not traced into the lane. Every lane output is registered on core_clk and
 read on core_clk at the top, so no crossing is missed today. The copy number
 N of a lane is read from the end of its instance name.
 
-The reset simulation runs with no traffic. After core reset every lane is
-disabled and its gate closed, so a lane's FIFO crossing is judged only
-through the lane outputs. In RTL an ``if`` on an X condition takes its else
+The isolated runs of the reset simulation carry no traffic. After core
+reset every lane is disabled and its gate closed, so in those runs a lane's
+FIFO crossing is judged only through the lane outputs. The known-state runs
+carry samples, link words, estimates and register reads before the tested
+pulse. In RTL an ``if`` on an X condition takes its else
 branch, so part of an unknown domain reads as known (``link_tx_ctl`` is 0
 before the transmit reset alone), and only the reset nets show that such a
 domain was reset. A netlist run forces the named net of the isolated
@@ -436,6 +438,32 @@ these domains, so the isolated start cannot occur there. The failing runs
 stay in as they are. A netlist run in which the core reset clears every
 domain and traffic runs before the tested pulse would check each reset alone
 from a known state; it has not been written.
+
+2.8 Slot writer test
+--------------------
+
+``make writer-sim`` runs the slot writer alone in Icarus, with a window of
+16 samples and every lane enabled, in the four cases given in the following
+table. Each case passes only on its pass line with the expected number of
+writes, first sample and skip count.
+
+=========================  ============================================  =================================
+Case                       Stimulus                                      Expected
+=========================  ============================================  =================================
+``valid_in_reset``         window opens during the reset, samples        no write, no skip count
+                           valid before the release, one lane low for
+                           the first sample after it
+``all_valid_at_release``   as above, every lane valid at the release     no write, no skip count
+``first_sample``           window opens during the reset, first valid    16 writes from the first valid
+                           sample four cycles after the release          sample
+``reset_before_marker``    window open before the reset, reset over      no write, no skip count
+                           before the marker
+=========================  ============================================  =================================
+
+``make writer-sim-self-test``, part of ``make checks-self-test``, runs the
+test on a copy of the writer whose reset keeps ``window_seen`` only while
+the window stays open, without the valid-sample flag. That copy must fail
+``valid_in_reset``.
 
 3. Flat timing of the top
 =========================

@@ -137,9 +137,9 @@ Other checks on the changed RTL, each in a build folder of its own:
   pass; the same five lane survivors as run ``lane_mutants_1``.
 * ``make reset-sim`` (RTL, every variant and seed): pass.
   ``make checks-self-test``: pass.
-* ``make reset-sim-search``, on the first version: the same shortest
-  passing pulses as before (4 ns for ``rst_core_n``, 0.39 ns for the
-  others). It was not run again on the changed RTL.
+* ``make reset-sim-search``, on the first version and on the changed RTL:
+  the same shortest passing pulses as before (4 ns for ``rst_core_n``,
+  2 ns failing, and 0.39 ns for the others).
 * ``signoff run signoff/ucn_top.toml --early`` on the synthesized netlist:
   lock, sdc, constrained and exceptions pass.
 * ``signoff run --only crossings`` on the top's floorplan database: pass,
