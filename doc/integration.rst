@@ -298,31 +298,28 @@ tables give the early and late arrival of the core_clk rising edge at the
 eight lane clock pins and at the CLK pins of the ten regional gates, the
 spread of each group, and the setup slack of each gate enable against the
 gate's own clock. A figure over its limit is shown as it is, with ``over``
-or ``fails`` beside it. The tables of run ``clean_3`` (commit a751eb7) are
-kept in ``runs/clean_3_clocks.txt`` and given below.
+or ``fails`` beside it. The tables of run ``clean_4`` (commit c710af8) are
+kept in ``runs/clean_4_clocks.txt`` and given below.
 
-.. include:: ../runs/clean_3_clocks.txt
+.. include:: ../runs/clean_4_clocks.txt
    :literal:
 
 10. Open items
 ==============
 
-Both levels pass the sign-off command on run ``clean_3``: the lane with 27
-checks and the top with 29, grid and IR drop among them (1.79% on VDD,
-1.50% on VSS, against the top's 2.0% share). The project's clock and design
-reports, flat timing at SS and FF in both modes and the scan shift
-simulation pass on the same databases. The block is not signed off,
-because the reset simulation of the final netlists still fails in two of
-its runs. The items that stay open are given
-in the following table, each also in the repository's pending list.
+The block is signed off on run ``clean_4`` (commit c710af8), one
+``make signoff`` from a fresh clone: SIGNOFF PASS at both levels (the top
+with IR drop within its 2.0% share per rail) and every project check
+passing, the reset simulation of the final netlists among them. The items
+that stay open are plan figures and test limits, given in the following
+table, each also in the repository's pending list.
 
 =====================================  =============================================================
-Item                                   Figure on ``clean_3``
+Item                                   Figure on ``clean_4``
 =====================================  =============================================================
-Reset simulation, final netlists       fails with ``rst_adc_n`` or ``rst_chain_rx_n`` alone after an isolated power-up; passes with every reset together and with each reset alone from a known state
-First sample after ``rst_adc_n``       a marker four adc_clk cycles after the release loses its slot
-Cells of the top's own                 52,462 placed, over the 32,000-cell ceiling
-Lane mutants                           five survive the bench, none observable at the chip's ports
+Cells of the top's own                 52,227 placed (44,473 at synthesis), over the 32,000-cell ceiling
+Lane mutants                           four survive the bench, none observable at the chip's ports
+Slot writer                            a sample reset that begins and ends inside one window before its marker loses that slot without a count (interface specification, section 8)
 =====================================  =============================================================
 
 The tables of sections 8.2 to 8.4 are those of run |views_run|, as

@@ -52,6 +52,8 @@ clean_3         lane   GDS, sign-off PASS     +104.5     0             +8.5     
 clean_3         top    ECO, sign-off PASS     +11.5      0             +5.0         0         0      52,462 cells, 29 pass       a751eb7
 lane_mutants_1  lane   bench, mutants         n/a        n/a           n/a          n/a       n/a    29 of 30, 16 of 20          trial
 reset_iso_1     top    synthesis, reset sim   n/a        n/a           n/a          n/a       n/a    isolated runs pass          trial
+clean_4         lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      26 pass                     c710af8
+clean_4         top    ECO, sign-off PASS     +3.4       0             +5.0         0         0      52,227 cells, 28 pass       c710af8
 ==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
 
 The top's figures from ``top_place_3`` on are read in the func mode with
@@ -65,7 +67,8 @@ one with the runs ``repeat_1``, ``exp_1`` and ``clean_2t`` that led to and
 followed it. ``clean_3.rst`` the third whole ``make signoff``, with the trial ``trim_1``
 that preceded it, and ``lane_mutants.rst`` the FIFO case and the lane's
 surviving mutants, and ``reset_isolation.rst`` the checks of the write-side
-reset flags on the synthesized top (``reset_iso_1``).
+reset flags on the synthesized top (``reset_iso_1``), and ``clean_4.rst``
+the fourth whole ``make signoff``, the signed-off run.
 Runs marked trial were made on the working tree ahead of its commit. From
 ``top_route_1`` on, the top's slack is sign-off's, at SS for setup and the
 worst corner for hold, and its DRC column counts routing violations. For ``trim_1``, which had no

@@ -10,7 +10,7 @@ ucn_lane,exceptions,10
 ucn_lane,hold_slack_ns,0.008498
 ucn_lane,max_delays_ns,1
 ucn_lane,period_ns,1
-ucn_lane,power_mw,2.38937
+ucn_lane,power_mw,2.38992
 ucn_lane,setup_slack_ns,0.104533
 ucn_lane,synth_cells,20790
 ucn_lane,timed_endpoints,11754
@@ -18,17 +18,17 @@ ucn_lane,wire_length_um,87630.6
 ucn_top,bench_gram_cycles,5
 ucn_top,bench_passthrough_ns,23.36
 ucn_top,bench_round_cycles,8
-ucn_top,cell_area_um2,6952.47
+ucn_top,cell_area_um2,6923.78
 ucn_top,core_area_um2,85265.7
 ucn_top,die_area_um2,87879.4
-ucn_top,excepted_endpoints,612
-ucn_top,exceptions,26
-ucn_top,hold_slack_ns,0.005046
+ucn_top,excepted_endpoints,628
+ucn_top,exceptions,28
+ucn_top,hold_slack_ns,0.004956
 ucn_top,max_delays_ns,3
 ucn_top,multicycles,3
 ucn_top,period_ns,1
-ucn_top,power_mw,54.7189
-ucn_top,setup_slack_ns,0.0115
-ucn_top,synth_cells,44417
-ucn_top,timed_endpoints,28022
-ucn_top,wire_length_um,420251
+ucn_top,power_mw,54.5321
+ucn_top,setup_slack_ns,0.00339
+ucn_top,synth_cells,44473
+ucn_top,timed_endpoints,28082
+ucn_top,wire_length_um,415719

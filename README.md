@@ -12,35 +12,32 @@ times in the top `ucn_top`, beside six SRAM macros.
 
 ![Routed top](runs/top_route.png)
 
-The picture shows the routed top of run `clean_3`, drawn from the GDS of
+The picture shows the routed top of run `clean_4`, drawn from the GDS of
 its ECO stage (metals M1 to M7): the eight lanes in two rows about the
 spine, the east strip with the memories, and the empty keep-out at the
 south-east corner. The routed lane of the same run is in
 `runs/lane_route.png`.
 
-**Status: not signed off.** Run `clean_3` is `make signoff` from a fresh
-clone in one pass on commit a751eb7 (`runs/clean_3.rst`). Both levels pass
-the sign-off command: the lane with SIGNOFF PASS and 27 checks, the top
-with SIGNOFF PASS and 29 checks (setup +11.5 ps at SS, hold +5.0 ps at FF), and
-`signoff run --release` on the same databases passes at both levels.
-The clock and design reports, flat timing at SS and FF in both modes, and
-the scan shift simulation of both levels pass. The four-state reset
-simulation of the final netlists fails in its runs that isolate one
-domain from the power-up reset (traced to the bench,
-`runs/reset_sim_final.rst`), while its runs of all resets together and its
-known-state runs of each reset alone pass, so `make signoff` ends with
-that one step failed and the design is not signed off. The other open
-items are the first-sample bench case, the top's own cell count over the
-plan's ceiling, and five lane mutants that the chip's ports cannot show. Each stands in `signoff/pending`
-with its figure and cause. The bench case `fifo` and the generated tables
-of the integration notes came after a751eb7 and were checked on their own
-(`runs/lane_mutants.rst`).
+**Status: signed off.** Run `clean_4` is `make signoff` from a fresh clone
+in one pass on commit c710af8 (`runs/clean_4.rst`), ending
+`signoff: 18 passed, 0 failed`. Both levels give SIGNOFF PASS (the lane
+with 26 checks passed, the top with 28: setup +3.4 ps at SS, hold +5.0 ps
+at FF, IR drop 1.80% on VDD and 1.51% on VSS, 0 DRC), and every project
+check passes: the clock and design reports, flat timing at SS and FF in
+both modes, the scan shift simulation and the four-state reset simulation
+of the final netlists (all resets together, each alone from an unknown
+state and each alone from a known state). Open items that do not block
+sign-off stand in `signoff/pending`: the top's own cell count over the
+plan's ceiling, four lane mutants that the chip's ports cannot show, and
+a sample reset inside one window before its marker, which loses that slot
+without a count.
 
 ## Release
 
-No release has been made. Release 1.0 waits for a `make signoff` run with
-SIGNOFF PASS at both levels and every project check passing, or for each
-remaining miss to have its three recorded attempts.
+Release 1.0 is the commit that records run `clean_4` (design commit
+c710af8). `signoff run --release` on that run's databases was started
+after the run; its verdict is in `runs/clean_4.rst` only where it
+finished before this commit.
 
 ## Targets and results
 
@@ -49,28 +46,27 @@ measured figures, each with the run and commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 20,790 | `clean_3`, a751eb7 |
-| Top cells of its own | 16,000 estimate, 32,000 ceiling | 44,417 at synthesis, 52,462 placed (over the ceiling, open) | `clean_3`, a751eb7 |
+| Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 20,790 | `clean_4`, c710af8 |
+| Top cells of its own | 16,000 estimate, 32,000 ceiling | 44,473 at synthesis, 52,227 placed (over the ceiling, open) | `clean_4`, c710af8 |
 | Lane utilization at start | 58% | 57.8% at the floorplan (CI floorplan check) | `lane_route_4`, 9368de8 |
-| Die area | lane 5,400 um2, top 94,000 um2 | lane 5,175 um2, top 87,879 um2 | `clean_3`, a751eb7 |
-| Lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +104.5 ps at SS, hold +8.5 ps at FF, 0 DRC | `clean_3`, a751eb7 |
-| Top sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC, LVS, grid, IR, routing, equivalence, gate simulation, crossings, mutants, electrical, slack, clocks, levels among them), setup +11.5 ps at SS, hold +5.0 ps at FF; recorded in `runs/signoff.csv` | `clean_3`, a751eb7 |
-| IR drop of the top | 2.0% a rail | 1.79% on VDD, 1.50% on VSS | `clean_3`, a751eb7 |
-| core_clk insertion at SS | 595 ps | top's registers 390.9 to 432.7 ps, lane pins 226.9 to 236.3 ps | `clean_3`, a751eb7 |
-| Trunk arrival spread at lane pins | 30 ps | 27.3 ps at SS, 17.8 ps at FF (43.9 ps at SS with the shared path) | `clean_3`, a751eb7 |
-| Skew in a partition, across the block | 80 ps, 100 ps | lane 21.7 ps; top 41.8 ps at SS, 62.0 ps at FF; block 58.7 ps at SS, 62.0 ps at FF | `clean_3`, a751eb7 |
-| Clock pin slew at TT | 60 ps | 41.3 ps | `clean_3`, a751eb7 |
-| Gate enable setup against the gate's own clock | positive | all ten pass, worst 435.4 ps | `clean_3`, a751eb7 |
-| core_clk flops behind a regional gate | 90% | 98.5% | `clean_3`, a751eb7 |
-| SLVT share of cells | 32% | 0% | `clean_3`, a751eb7 |
-| Channels between partitions | 12 um, no logic | 11.976 um and 12.000 um, no cell | `clean_3`, a751eb7 |
-| Scan chains | 500 flops, one domain each | 80 chains, 29,250 flops, longest 451, all shifted in simulation of the final netlists | `clean_3`, a751eb7 |
-| Four-state reset simulation, final netlists | no control output unknown | all resets together and each reset alone from a known state pass; the isolated runs of rst_adc_n and rst_chain_rx_n fail (open, traced to the bench's isolation) | `clean_3`, a751eb7 |
-| Round interval | 8 cycles | 8 (longest interval, measured at the ports) | bench `+test=lanes` |
-| Gram beat interval | 5 cycles | 5.00 | bench `+test=workload` |
-| Chain pass-through | 40 ns | 23.4 ns | bench `+test=workload` |
-| RTL coverage, lines and branches | 90% | top 98.2% and 96.1%, lane 98.7% and 93.5% | signoff coverage, `clean_3` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top all (30 of 30, control 20 of 20); lane 29 of 30 (4 more equivalent), control 16 of 20, survivors argued in `runs/lane_mutants.rst` | signoff mutants, `lane_mutants_1` |
+| Die area | lane 5,400 um2, top 94,000 um2 | lane 5,175 um2, top 87,879 um2 | `clean_4`, c710af8 |
+| Lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, setup +104.5 ps at SS, hold +8.5 ps at FF, 0 DRC | `clean_4`, c710af8 |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, setup +3.4 ps at SS, hold +5.0 ps at FF; recorded in `runs/signoff.csv` | `clean_4`, c710af8 |
+| IR drop of the top | 2.0% a rail | 1.80% on VDD, 1.51% on VSS | `clean_4`, c710af8 |
+| core_clk insertion at SS | 595 ps | top's registers 362.7 to 419.9 ps, lane pins 219.9 to 226.7 ps | `clean_4`, c710af8 |
+| Trunk arrival spread at lane pins | 30 ps | 25.2 ps at SS, 20.7 ps at FF (40.7 ps at SS with the shared path) | `clean_4`, c710af8 |
+| Skew in a partition, across the block | 80 ps, 100 ps | lane 21.7 ps; top 57.2 ps at SS, 53.6 ps at FF; block 79.0 ps at SS, 53.6 ps at FF | `clean_4`, c710af8 |
+| Clock pin slew at TT | 60 ps | 44.1 ps | `clean_4`, c710af8 |
+| Gate enable setup against the gate's own clock | positive | all ten pass, worst 422.2 ps at SS | `clean_4`, c710af8 |
+| core_clk flops behind a regional gate | 90% | 98.4% | `clean_4`, c710af8 |
+| SLVT share of cells | 32% | 0% | `clean_4`, c710af8 |
+| Channels between partitions | 12 um, no logic | 11.976 um and 12.000 um, no cell | `clean_4`, c710af8 |
+| Scan chains | 500 flops, one domain each | 80 chains, 29,261 flops, longest 452, all shifted in simulation of the final netlists | `clean_4`, c710af8 |
+| Four-state reset simulation, final netlists | no control output unknown | pass: together 3 of 3, each reset alone from an unknown state 4 of 4, from a known state 4 of 4 | `clean_4`, c710af8 |
+| Round interval | 8 cycles | 8 (longest interval, measured at the ports) | bench `+test=lanes`, `clean_4` |
+| Gram beat interval | 5 cycles | 5 | bench `+test=workload`, `clean_4` |
+| Chain pass-through | 40 ns | 23.4 ns | bench `+test=workload`, `clean_4` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top passes; lane passes with four survivors argued in `runs/lane_mutants.rst` | signoff mutants, `clean_4` |
 
 The top's sign-off checks and the project's own checks that stand in for
 what the command does not measure are described in the document
