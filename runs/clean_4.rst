@@ -64,7 +64,16 @@ The top's setup margin at SS fell from +11.5 ps in ``clean_3`` to
 inside their limits. The clock tables are in ``runs/clean_4_clocks.txt``
 and the integration notes.
 
-Not run or not finished here: ``signoff run --release`` on this run's
-databases was started after the run and had not finished when this record
-was written, so release bars are not claimed. The lane's four surviving
-mutants and the top's cell count are listed in ``signoff/pending``.
+Release bars
+============
+
+After the run, ``signoff run --release`` was run on the same build folder
+of each level, each with its own output folder: SIGNOFF PASS ucn_lane with
+27 checks passed and SIGNOFF PASS ucn_top with 29 checks passed.
+
+What stays open
+===============
+
+The lane's four surviving mutants, the top's cell count and the slot
+writer's loss of a slot to a reset inside one window before its marker are
+listed in ``signoff/pending``.

@@ -35,9 +35,9 @@ without a count.
 ## Release
 
 Release 1.0 is the commit that records run `clean_4` (design commit
-c710af8). `signoff run --release` on that run's databases was started
-after the run; its verdict is in `runs/clean_4.rst` only where it
-finished before this commit.
+c710af8). `signoff run --release` on that run's databases, each level with
+its own output folder, gives SIGNOFF PASS ucn_lane (27 checks passed) and
+SIGNOFF PASS ucn_top (29 checks passed).
 
 ## Targets and results
 
