@@ -128,6 +128,65 @@ line. A reset, a tap write or a round start therefore takes effect one cycle
 after it reaches the lane, and the top's paths into the lane end on a single
 flop.
 
+3.3 Lane ports
+--------------
+
+The lane's functional ports are given in the following table. Scan ports
+are added after synthesis (section 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 12 62
+
+   * - Port
+     - Width
+     - Clock
+     - Use
+   * - ``core_rst``
+     - 1
+     - core_clk
+     - Clears the FIFO's read side and the filter
+   * - ``tap_rst``
+     - 1
+     - core_clk
+     - Clears both tap banks. The top ties it to ``core_rst``
+   * - ``adc_rst``
+     - 1
+     - adc_clk
+     - Clears the FIFO's write side
+   * - ``sample_write``, ``sample_data``
+     - 1, 24
+     - adc_clk
+     - One sample a cycle, I in bits 23 to 12 and Q in bits 11 to 0
+   * - ``sample_ready``
+     - 1
+     - core_clk
+     - The FIFO holds a sample
+   * - ``round_start``, ``round_first``
+     - 1, 1
+     - core_clk
+     - Starts a round on the oldest sample; first marks a slot's first sample
+   * - ``tap_write``, ``tap_addr``, ``tap_data``
+     - 1, 5, 24
+     - core_clk
+     - Writes one shadow tap, address 8·layer + tap
+   * - ``tap_swap``
+     - 1
+     - core_clk
+     - Copies the shadow bank into the active bank
+   * - ``lane_sum``, ``lane_valid``, ``lane_first``
+     - 128, 1, 1
+     - core_clk
+     - One record of four layers in the layout of the interface specification, section 3.4
+
+A round may start only while ``sample_ready`` is high and at least 8 cycles
+after the previous start. Its record is valid 14 cycles after the edge that
+takes ``round_start``. Tap writes reach the shadow bank alone and can come at
+any time. A swap must come with no round in flight, which the schedule keeps
+by waiting 40 cycles after the last round start. The lane's own testbench
+(``tests/lane``) drives these ports directly, with tap writes in any order
+and swaps next to a core reset.
+
 4. Lane sum and chain path
 ==========================
 

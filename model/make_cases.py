@@ -540,9 +540,48 @@ def fifo():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Lane case
+# ----------------------------------------------------------------------------
+
+# Slot lengths and tap sets of the lane bench's model run. Slot 2 keeps the
+# set of slot 1, so its first round must clear samples of the slot before.
+LANE_SLOTS = [(40, 0), (45, 1), (20, 1)]
+
+
+def extreme_iq(rng):
+    return rng.choice([-2048, 2047, rng.randint(-2048, 2047)])
+
+
+def lane():
+    """Tap sets, samples and filter outputs for the lane's own bench."""
+    rng = random.Random(1313)
+    tap_sets = []
+    for _ in range(2):
+        tap_sets.append([[(extreme_iq(rng), extreme_iq(rng)) for _ in range(m.TAPS)]
+                         for _ in range(m.LAYERS)])
+    samples = []
+    expected = []
+    for count, tap_set in LANE_SLOTS:
+        slot = [(extreme_iq(rng), extreme_iq(rng)) for _ in range(count)]
+        samples.extend(slot)
+        for n, fields in enumerate(m.filter_slot(slot, tap_sets[tap_set])):
+            expected.append(((1 if n == 0 else 0) << 128) | m.pack_record(fields))
+
+    folder = CASES / "lane"
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "slots.hex", [(tap_set << 16) | count for count, tap_set in LANE_SLOTS], 8)
+    write_hex(folder / "taps.hex",
+              [pack_iq(*taps[layer][t]) for taps in tap_sets
+               for layer in range(m.LAYERS) for t in range(m.TAPS)], 6)
+    write_hex(folder / "samples.hex", [pack_iq(*sample) for sample in samples], 6)
+    write_hex(folder / "expect.hex", expected, 33)
+
+
 def main():
     for build in [workload, chain, lanes, window, taps, gram, resets, reset_min, fifo]:
         build().write()
+    lane()
 
 
 if __name__ == "__main__":

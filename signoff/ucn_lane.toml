@@ -71,6 +71,26 @@ name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Lane bench
+# ----------------------------------------------------------------------------
+
+# The top's bench reaches the lane only through the schedule and the tap
+# loader, which end every load at address 29. This bench drives the lane's own
+# ports within the same rules, so shadow writes in any order and resets around
+# a swap are checked against the filter arithmetic and the reference model.
+[[extra_bench]]
+top      = "ucn_lane_tb"
+files    = ["tests/lane/ucn_lane_tb.sv"]
+plusargs = [
+  "+test=taps +seed=1",
+  "+test=taps +seed=2",
+  "+test=resets +seed=1",
+  "+test=resets +seed=2",
+  "+test=resets +seed=3",
+  "+test=model"
+]
+
+# ----------------------------------------------------------------------------
 # Scan, inserted after synthesis
 # ----------------------------------------------------------------------------
 
