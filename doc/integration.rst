@@ -318,7 +318,7 @@ table, each also in the repository's pending list.
 Item                                   Figure on ``clean_4``
 =====================================  =============================================================
 Cells of the top's own                 52,227 placed (44,473 at synthesis), over the 32,000-cell ceiling
-Lane mutants                           four survive the bench, none observable at the chip's ports
+Lane mutants                           three or four survive the lane's benches (run ``lane_mutants_2``), none shown by legal stimulus
 Slot writer                            a sample reset that begins and ends inside one window before its marker loses that slot without a count (interface specification, section 8)
 =====================================  =============================================================
 

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. lane_mutants.rst  Lane mutants, a FIFO case and the survivors
+.. lane_mutants.rst  Lane mutants, the lane bench and the survivors
 .. ============================================================================
 
-==========================================
-Lane mutants, run ``lane_mutants_1``
-==========================================
+==========================================================
+Lane mutants, runs ``lane_mutants_1`` and ``lane_mutants_2``
+==========================================================
 
 1. Result
 =========
@@ -78,3 +78,68 @@ Mutants 92, 102 and 108 show at the lane's own ports (``tap_rst`` with
 ``tap_swap`` in one cycle, or a write after address 29). Only a bench of
 the lane alone could catch them, and the lane's sign-off configuration
 names the top's bench. They stay listed in ``signoff/pending``.
+
+4. Lane bench, run ``lane_mutants_2``
+=====================================
+
+The lane's sign-off configuration now names a second bench,
+``tests/lane/ucn_lane_tb.sv``, which drives ``ucn_lane`` on its own ports
+within the rules of the design specification, section 3.3. Its six runs are
+given in the following table. Expected records come from the filter
+arithmetic of the interface specification, section 3.3, computed in the
+bench, or from the reference model (``tests/cases/lane``).
+
+======================  =====================================================================
+Run                     Content
+======================  =====================================================================
+``taps``, seeds 1, 2    Taps in address order, four rewrites after address 29, a swap and an
+                        impulse that reads every tap out. A shuffled load without a swap must
+                        leave the output alone, and the next swap must show it.
+``resets``, seeds 1-3   Sample reset alone in traffic keeps both banks. Core reset clears both
+                        banks. Swaps in the first cycle of a core reset and one cycle ahead of
+                        it, a tap write and a sample in the first cycle after a release.
+``model``               Three slots with two full-range tap sets against the reference model
+======================  =====================================================================
+
+The run is ``signoff run signoff/ucn_lane.toml --record`` at commit f9e470a
+on the lane databases of run ``clean_4``, whose lane sources are unchanged.
+It ended ``SIGNOFF PASS ucn_lane: 27 passed``, and its recorded figures are
+those of ``clean_4``. The mutant figures are given in the following table.
+
+===========  =====================  =====================  ==========
+Draw         ``clean_4``            ``lane_mutants_2``     Bar
+===========  =====================  =====================  ==========
+all          29 of 30 (4 equiv.)    29 of 30 (4 equiv.)    26 of 30
+control      17 of 20 (1 equiv.)    17 of 20               14 of 20
+===========  =====================  =====================  ==========
+
+Mutant 102 is caught by ``ucn_lane_tb.test=taps,seed=1``. A copy of the
+tap bank with that mutant, built by hand outside the tree, fails every
+``taps`` and ``resets`` run, for example::
+
+   ERROR at 177.1 ns: record 6 is fc22fff2fa2e0132fa8c02bffb7d0501 first 0,
+   expected fabe0394fa2e0132fa8c02bffb7d0501 first 0
+
+Mutant 91 was proved equivalent in ``clean_4`` and stayed undecided in this
+run, so it counts as a survivor here. Its argument is in section 3. The
+release bars count the top's bench alone (control 80.0% in this run, bar
+70%). ``signoff run --release`` on the same databases at this commit ended
+``SIGNOFF PASS ucn_lane: 28 passed``, with 102 among its five survivors,
+since a release does not count the lane's own bench.
+
+The survivors after this run are 0, 91, 92 and 108. Mutants 92 and 108
+change ``active[2][5]`` or ``active[2][1]`` for one cycle, because the shadow
+bank clears at the same edge. That cycle reaches an output only with a tap
+reset apart from the core reset (the top ties ``tap_rst`` to ``core_rst``)
+and a swap while a round reads layer 2, which the specification forbids. A
+probe outside the sign-off benches drove exactly that and showed 92 at round
+offset 4 and 108 at offset 5. A test of that stimulus would leave the
+lane's rules, so none was added. For mutants 0 and 91 a differential probe
+of 1.8 million cycles of random port values found no output difference.
+
+The lane bench passed all six runs on both netlists of ``clean_4``
+(``1_2_yosys.v`` and ``6_final.v``, flattened with Yosys and the kit's
+typical Liberty), from all ones and three random starts. The sign-off's
+gate-level check does not run an extra bench, so that simulation was made
+by hand and is not part of ``make signoff``.
+

@@ -54,6 +54,7 @@ lane_mutants_1  lane   bench, mutants         n/a        n/a           n/a      
 reset_iso_1     top    synthesis, reset sim   n/a        n/a           n/a          n/a       n/a    isolated runs pass          trial
 clean_4         lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      26 pass                     c710af8
 clean_4         top    ECO, sign-off PASS     +3.4       0             +5.0         0         0      52,227 cells, 28 pass       c710af8
+lane_mutants_2  lane   sign-off PASS, bench   +104.5     0             +8.5         0         0      lane bench, 27 pass         f9e470a
 ==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
 
 The top's figures from ``top_place_3`` on are read in the func mode with
@@ -65,8 +66,9 @@ The top's figures from ``top_place_3`` on are read in the func mode with
 whole ``make signoff`` from a fresh clone, and ``clean_2.rst`` the second
 one with the runs ``repeat_1``, ``exp_1`` and ``clean_2t`` that led to and
 followed it. ``clean_3.rst`` the third whole ``make signoff``, with the trial ``trim_1``
-that preceded it, and ``lane_mutants.rst`` the FIFO case and the lane's
-surviving mutants, and ``reset_isolation.rst`` the checks of the write-side
+that preceded it, and ``lane_mutants.rst`` the FIFO case, the lane's own
+bench (``lane_mutants_2``, a full lane sign-off run on the lane databases of
+``clean_4``) and the surviving mutants, and ``reset_isolation.rst`` the checks of the write-side
 reset flags on the synthesized top (``reset_iso_1``), and ``clean_4.rst``
 the fourth whole ``make signoff``, the signed-off run.
 Runs marked trial were made on the working tree ahead of its commit. From

@@ -28,16 +28,19 @@ both modes, the scan shift simulation and the four-state reset simulation
 of the final netlists (all resets together, each alone from an unknown
 state and each alone from a known state). Open items that do not block
 sign-off stand in `signoff/pending`: the top's own cell count over the
-plan's ceiling, four lane mutants that the chip's ports cannot show, and
-a sample reset inside one window before its marker, which loses that slot
-without a count.
+plan's ceiling, three or four lane mutants that no legal stimulus shows
+(`runs/lane_mutants.rst`), and a sample reset inside one window before its
+marker, which loses that slot without a count.
 
 ## Release
 
-Release 1.0 is the commit that records run `clean_4` (design commit
-c710af8). `signoff run --release` on that run's databases, each level with
+Release 1.0 is commit f9a82c3, which records run `clean_4` of design commit
+c710af8. `signoff run --release` on that run's databases, each level with
 its own output folder, gives SIGNOFF PASS ucn_lane (27 checks passed) and
-SIGNOFF PASS ucn_top (29 checks passed).
+SIGNOFF PASS ucn_top (29 checks passed). Later commits add the lane's own
+bench, documents and records, and change no RTL, constraint, flow file or
+view. On the same databases at commit f9e470a, `signoff run --release` of
+the lane gives SIGNOFF PASS (28 checks passed).
 
 ## Targets and results
 
@@ -66,7 +69,7 @@ measured figures, each with the run and commit that made it.
 | Round interval | 8 cycles | 8 (longest interval, measured at the ports) | bench `+test=lanes`, `clean_4` |
 | Gram beat interval | 5 cycles | 5 | bench `+test=workload`, `clean_4` |
 | Chain pass-through | 40 ns | 23.4 ns | bench `+test=workload`, `clean_4` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top passes; lane passes with four survivors argued in `runs/lane_mutants.rst` | signoff mutants, `clean_4` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top passes; lane 29 of 30 and 17 of 20 with the lane's own bench, survivors argued in `runs/lane_mutants.rst` | signoff mutants, `lane_mutants_2`, f9e470a |
 
 The top's sign-off checks and the project's own checks that stand in for
 what the command does not measure are described in the document
@@ -80,6 +83,7 @@ behind both flows and the ECO stage.
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | Behavioural models of the kit's SRAM macros |
 | `tb/`, `model/`, `tests/cases/` | Testbench, reference model and generated test cases |
+| `tests/lane/`, `tests/writer/`, `tests/reset/` | The lane's own bench, the slot writer test and the reset simulation benches |
 | `protocol/` | Murphi models of the link protocol (`make model`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and hooks by level and stage |
