@@ -36,9 +36,10 @@ VIEWS_PARASITICS ?= signoff
 VIEWS_CORNERS    := SS FF TT
 VIEWS_INPUTS     := $(VIEWS)/inputs
 
-# Arguments: level, results folder
+# Arguments: level, results folder. In a fresh clone nothing is routed yet,
+# and make signoff builds both levels and runs sign-off before the views.
 views_copy_level = for file in 6_final.odb 6_final.v 6_final.gds 6_final.spef; do \
-	  test -s $(2)/$$file || { echo "FAIL    views_inputs  no $(2)/$$file"; exit 1; }; \
+	  test -s $(2)/$$file || { echo "FAIL    views_inputs  no $(2)/$$file; make signoff builds it, then the views"; exit 1; }; \
 	  cp $(2)/$$file $(VIEWS_INPUTS)/$(1).$${file\#6_final.}; \
 	done; \
 	for corner in $(VIEWS_CORNERS); do \

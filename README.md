@@ -110,7 +110,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make top-place`, `make top-cts`, `make top-final` | Top through global placement, the planned trunk and trees, or to its routed database and GDS |
 | `make top-image` | Placement picture of the top |
 | `make top-eco` | ECO stage on the routed top: the core_clk taps and lane branches trimmed at SS and FF on extracted parasitics (threshold swaps, padding buffers removed), then hold, slew and setup repair in each mode with its own constraints (hold repair leaves alone the nets of the other mode's critical setup paths), legalization of new cells only, incremental routing, GDS; writes `build/flow_top_eco`, which sign-off judges |
-| `make views` | Hand-off views from the routed block: GDS, LEF, Liberty at SS, FF and TT compared with flat timing, netlists, SPEF, chip SDC and the clock tables |
+| `make views` | Hand-off views from the routed block: GDS, LEF, Liberty at SS, FF and TT compared with flat timing, netlists, SPEF, chip SDC and the clock tables. It reads the routed databases and the sign-off extraction of both levels, so in a fresh clone `make signoff` comes first (it runs `make views` as one of its steps) |
 | `make views-notes VIEWS_RUN_NAME=run` | Writes the view tables of the integration notes (`doc/integration_views.rst`) from `build/views` |
 | `make clock-reports`, `make design-reports` | Trunk arrivals and spread, gate enable slacks, insertion, skew and gated-flop share at SS and FF in both modes; SLVT share, utilization and channels |
 | `make flat-timing`, `make flat-lane` | Flat timing of both netlists with each lane copy's parasitics, at SS and FF in both modes; the lane alone as reference |
