@@ -55,6 +55,8 @@ reset_iso_1     top    synthesis, reset sim   n/a        n/a           n/a      
 clean_4         lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      26 pass                     c710af8
 clean_4         top    ECO, sign-off PASS     +3.4       0             +5.0         0         0      52,227 cells, 28 pass       c710af8
 lane_mutants_2  lane   sign-off PASS, bench   +104.5     0             +8.5         0         0      lane bench, 27 pass         f9e470a
+clean_5         lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      27 pass, same DEF           a11541e
+clean_5         top    ECO, sign-off PASS     +3.4       0             +5.0         0         0      29 pass, same DEF           a11541e
 ==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
 
 The top's figures from ``top_place_3`` on are read in the func mode with
@@ -70,7 +72,8 @@ that preceded it, and ``lane_mutants.rst`` the FIFO case, the lane's own
 bench (``lane_mutants_2``, a full lane sign-off run on the lane databases of
 ``clean_4``) and the surviving mutants, and ``reset_isolation.rst`` the checks of the write-side
 reset flags on the synthesized top (``reset_iso_1``), and ``clean_4.rst``
-the fourth whole ``make signoff``, the signed-off run.
+the fourth whole ``make signoff``, the signed-off run, and ``clean_5.rst``
+its repeat on a11541e with the lane's own bench.
 Runs marked trial were made on the working tree ahead of its commit. From
 ``top_route_1`` on, the top's slack is sign-off's, at SS for setup and the
 worst corner for hold, and its DRC column counts routing violations. For ``trim_1``, which had no

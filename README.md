@@ -26,7 +26,10 @@ at FF, IR drop 1.80% on VDD and 1.51% on VSS, 0 DRC), and every project
 check passes: the clock and design reports, flat timing at SS and FF in
 both modes, the scan shift simulation and the four-state reset simulation
 of the final netlists (all resets together, each alone from an unknown
-state and each alone from a known state). Open items that do not block
+state and each alone from a known state). Run `clean_5` repeats
+`make signoff` from a fresh clone on commit a11541e, with the lane's own
+bench in the lane's sign-off, and ends `signoff: 18 passed, 0 failed` with
+the same routed layouts and figures (`runs/clean_5.rst`). Open items that do not block
 sign-off stand in `signoff/pending`: the top's own cell count over the
 plan's ceiling, three or four lane mutants that no legal stimulus shows
 (`runs/lane_mutants.rst`), and a sample reset inside one window before its
