@@ -14,6 +14,7 @@ module ucn_chain_align (
   output logic [63:0]  head_word,
   input  logic         head_shift,
   input  logic         head_pop,
+  input  logic         drop_all,
   output logic         align_empty,
   output logic         flush,
   output logic [9:0]   flush_count,
@@ -59,10 +60,12 @@ module ucn_chain_align (
 
   // A slot's first local record drops every record still held, because their
   // upstream partners can no longer arrive. Left in place, they would pair
-  // with the new slot's upstream records. The count leaves out the head
-  // register, which the pairing logic counts unless it used the head.
+  // with the new slot's upstream records. A drop request from the pairing
+  // logic does the same without a record. A local record written in that
+  // cycle is kept. The count leaves out the head register, which the pairing
+  // logic counts unless it used the head.
   assign holding = (stored != '0) | read_pending | head_valid;
-  assign flush = local_valid & local_first & holding;
+  assign flush = ((local_valid & local_first) | drop_all) & holding;
   assign flush_count = 10'(stored) + 10'(read_pending);
   assign align_empty = ~holding & ~local_valid;
 
@@ -77,8 +80,8 @@ module ucn_chain_align (
       read_address  <= '0;
       read_pending  <= 1'b0;
     end else if (flush) begin
-      stored        <= 9'd1;
-      write_address <= write_address + 8'd1;
+      stored        <= 9'(local_valid);
+      write_address <= write_address + 8'(local_valid);
       read_address  <= write_address;
       read_pending  <= 1'b0;
     end else begin

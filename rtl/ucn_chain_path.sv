@@ -15,6 +15,7 @@ module ucn_chain_path (
   input  logic         chain_head,
   input  logic         adc_discard,
   input  logic         rx_discard,
+  input  logic         slot_skip,
   input  logic [63:0]  link_rx_data,
   input  logic [4:0]   link_rx_ctl,
   output logic [63:0]  link_tx_data,
@@ -113,6 +114,7 @@ module ucn_chain_path (
   logic         flush;
   logic [9:0]   flush_count;
   logic         align_busy;
+  logic         drop_all;
 
   ucn_chain_align u_align (
     .clk            (chain_clk),
@@ -126,6 +128,7 @@ module ucn_chain_path (
     .head_word      (head_word),
     .head_shift     (head_shift),
     .head_pop       (head_pop),
+    .drop_all       (drop_all),
     .align_empty    (align_empty),
     .flush          (flush),
     .flush_count    (flush_count),
@@ -138,8 +141,11 @@ module ucn_chain_path (
 
   logic discard_hold;
   logic discard_taken;
+  logic skip_hold;
+  logic skip_taken;
+  logic skip_request;
 
-  // The request is held on the ungated clock until the chain clock has
+  // Each request is held on the ungated clock until the chain clock has
   // sampled it, so a pulse that comes while the chain gate is closed is kept.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
@@ -151,13 +157,27 @@ module ucn_chain_path (
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      skip_hold <= 1'b0;
+    end else if (slot_skip) begin
+      skip_hold <= 1'b1;
+    end else if (skip_taken) begin
+      skip_hold <= 1'b0;
+    end
+  end
+
   always_ff @(posedge chain_clk) begin
     if (core_rst) begin
       discard_taken <= 1'b0;
+      skip_taken    <= 1'b0;
     end else begin
       discard_taken <= discard_hold;
+      skip_taken    <= skip_hold;
     end
   end
+
+  assign skip_request = skip_hold & ~skip_taken;
 
   // ==========================================================================
   // Dispatch by kind
@@ -228,6 +248,8 @@ module ucn_chain_path (
   logic        frame_mismatch;
   logic        malformed;
   logic        upstream_dropped;
+  logic        upstream_cut;
+  logic        local_break;
   logic [63:0] upstream_half;
 
   assign resync_request = (discard_hold & ~discard_taken) | tx_write_rst | local_overflow | gap_event;
@@ -245,8 +267,8 @@ module ucn_chain_path (
     upstream_dropped = 1'b0;
     orphan           = 1'b0;
 
-    // Local side resync
-    if (local_discard && head_valid) begin
+    // Local side resync, never on a head that is being flushed
+    if (local_discard && head_valid && !flush) begin
       if (head_first) begin
         local_keep = 1'b1;
       end else begin
@@ -299,14 +321,33 @@ module ucn_chain_path (
     end
   end
 
-  // A record cut off by a resync or a stale flush is dropped on the local
-  // side. Its first word stays unpublished in the transmit ring, and the
-  // upstream half still to come is discarded.
+  // A record cut off by a resync or a stale flush is dropped on both sides.
+  // Its first word stays unpublished in the transmit ring, and the upstream
+  // half still to come is discarded without a count, so the upstream record
+  // is counted at the cut.
   assign resync = resync_request | frame_mismatch | malformed;
   assign abandon = resync & in_record;
   assign flush_cut = flush & in_record & ~emit & ~resync;
+  assign upstream_cut = ~chain_head & (abandon | flush_cut);
   assign head_pop = head_drop | abandon | (emit & in_record);
   assign head_shift = emit & ~in_record;
+
+  // A sample or receive reset and a refused local record break the pairing
+  // of every record held, so the alignment buffer is emptied in the next
+  // cycle and no first record stored before can pair afterwards. A skipped
+  // slot flushes it as the slot's first record would have. A fault in the
+  // upstream stream keeps the held records, because the next local first
+  // record flushes any whose partner was lost before the next upstream
+  // first record arrives.
+  always_ff @(posedge chain_clk) begin
+    if (core_rst) begin
+      local_break <= 1'b0;
+    end else begin
+      local_break <= (discard_hold & ~discard_taken) | local_overflow;
+    end
+  end
+
+  assign drop_all = local_break | skip_request;
 
   // Core reset leaves both sides discarding to the next first record,
   // because the rest of a record cut by the reset can still arrive.
@@ -419,7 +460,7 @@ module ucn_chain_path (
       single_dropped     <= {1'b0, head_drop | abandon | (flush & head_valid & ~head_pop)} + {1'b0, local_overflow};
       local_drop_backlog <= local_drop_backlog + flush_dropped + 10'(single_dropped) - 10'(local_drop_backlog != '0);
       local_drop         <= (local_drop_backlog != '0);
-      upstream_drop      <= upstream_dropped;
+      upstream_drop      <= upstream_dropped | upstream_cut;
       record_sent        <= emit & in_record;
     end
   end
@@ -427,7 +468,7 @@ module ucn_chain_path (
   // Waiting for upstream words is not busy, because they wake the gate
   // through the receive monitor.
   assign busy = rx_read_busy | out_valid | tx_write_busy | (align_busy & (chain_head | local_discard))
-              | (discard_hold & ~discard_taken)
+              | (discard_hold & ~discard_taken) | skip_request | local_break
               | frame_error | local_drop | (flush_dropped != '0) | (single_dropped != '0)
               | (local_drop_backlog != '0) | upstream_drop | record_sent;
 

@@ -14,6 +14,7 @@ module ucn_schedule (
   input  logic [23:0]                uplink_cycles,
   input  logic [23:0]                marker_offset,
   input  logic [15:0]                slot_samples,
+  output logic [15:0]                slot_length,
   input  logic                       tap_arm,
   input  logic                       writer_busy,
   input  logic                       writer_marker,
@@ -37,7 +38,8 @@ module ucn_schedule (
   output logic                       status_tap_armed,
   output logic                       status_tap_loading,
   output logic                       status_tap_loaded,
-  output logic                       marker_error
+  output logic                       marker_error,
+  output logic                       slot_skip
 );
 
   localparam int LANES = ucn_pkg::LANES;
@@ -52,6 +54,11 @@ module ucn_schedule (
   // A window shorter than one adc_clk cycle reaches the writer about 30 core
   // cycles after it closed, so enables wait this long after window and busy.
   localparam logic [5:0] DRAIN_CYCLES = 6'd48;
+
+  // A slot's marker comes at least 320 ns after the previous slot's last
+  // sample, so that slot's upstream records have all arrived this long after
+  // its last round started.
+  localparam logic [8:0] PARTNER_CYCLES = 9'd360;
 
   // ==========================================================================
   // Writer reports
@@ -120,13 +127,17 @@ module ucn_schedule (
     end
   end
 
+  logic window_next;
+
+  assign window_next = uplink_enable && (slot_time_next < uplink_cycles);
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       slot_time <= '0;
       window    <= 1'b0;
     end else begin
       slot_time <= slot_time_next;
-      window    <= uplink_enable && (slot_time_next < uplink_cycles);
+      window    <= window_next;
     end
   end
 
@@ -167,18 +178,59 @@ module ucn_schedule (
     end
   end
 
+  // Slot length of the writer and the rounds. It is taken when the window
+  // opens with the writer idle and every round of the last slot started, and
+  // held until then, so the writer takes the same value through the window's
+  // synchronizer and the rounds wrap where its slots end.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      slot_length <= '0;
+    end else if (window_next && !window && !busy_now && round_count == '0) begin
+      slot_length <= slot_samples;
+    end
+  end
+
   // Rounds of a slot, modulo the slot length (0 stands for 65536)
   always_ff @(posedge clk) begin
     if (core_rst || adc_rst_core) begin
       round_count <= '0;
     end else if (round_go) begin
-      if (round_count == slot_samples - 16'd1) begin
+      if (round_count == slot_length - 16'd1) begin
         round_count <= '0;
       end else begin
         round_count <= round_count + 16'd1;
       end
     end
   end
+
+  // ==========================================================================
+  // Skipped slots
+  // ==========================================================================
+
+  // A skipped slot has no first record to flush the local records still
+  // waiting in the alignment buffer, so the flush is requested here. It waits
+  // until the previous slot's partners can no longer arrive, and a round that
+  // starts first leaves the flush to its slot's first record.
+  logic [8:0] since_last_round;
+  logic       skip_pending;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || round_go) begin
+      since_last_round <= '0;
+    end else if (since_last_round != PARTNER_CYCLES) begin
+      since_last_round <= since_last_round + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst || round_go || slot_skip) begin
+      skip_pending <= 1'b0;
+    end else if (error_now) begin
+      skip_pending <= 1'b1;
+    end
+  end
+
+  assign slot_skip = skip_pending && (since_last_round == PARTNER_CYCLES);
 
   // ==========================================================================
   // Lane enables

@@ -79,8 +79,9 @@ module ucn_slot_writer (
 
   assign window_rise = window_sync & ~window_seen;
 
-  // Lane enables and slot length change only with the window closed, so they
-  // are stable here when the synchronized window rises.
+  // Lane enables change only with the window closed, and the slot length
+  // only when the window opens with this writer idle, so both are stable
+  // here when the synchronized window rises.
   always_ff @(posedge adc_clk) begin
     if (window_rise) begin
       slot_lanes  <= lane_enable;

@@ -273,6 +273,8 @@ module ucn_top (
   // Slot schedule
   // ==========================================================================
 
+  logic [15:0]      slot_length;
+  logic             slot_skip;
   logic             writer_busy;
   logic             writer_marker;
   logic             writer_error;
@@ -309,6 +311,7 @@ module ucn_top (
     .uplink_cycles       (uplink_cycles),
     .marker_offset       (marker_offset),
     .slot_samples        (slot_samples),
+    .slot_length         (slot_length),
     .tap_arm             (tap_arm),
     .writer_busy         (writer_busy),
     .writer_marker       (writer_marker),
@@ -332,7 +335,8 @@ module ucn_top (
     .status_tap_armed    (tap_armed),
     .status_tap_loading  (tap_loading),
     .status_tap_loaded   (tap_loaded),
-    .marker_error        (marker_error)
+    .marker_error        (marker_error),
+    .slot_skip           (slot_skip)
   );
 
   // ==========================================================================
@@ -349,7 +353,7 @@ module ucn_top (
     .sample_valid (sample_valid),
     .window       (window),
     .lane_enable  (lane_enable),
-    .slot_samples (slot_samples),
+    .slot_samples (slot_length),
     .sample_write (sample_write),
     .lane_data    (lane_samples),
     .marker       (writer_marker),
@@ -653,6 +657,7 @@ module ucn_top (
     .chain_head      (chain_head),
     .adc_discard     (adc_hold_core),
     .rx_discard      (rx_hold_core),
+    .slot_skip       (slot_skip),
     .link_rx_data    (link_rx_data),
     .link_rx_ctl     (link_rx_ctl),
     .link_tx_data    (link_tx_data),

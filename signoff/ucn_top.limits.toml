@@ -2,7 +2,9 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 32000                     # twice the 16,000-cell estimate of the top's own logic
+cells = 88000                     # twice the top's planned 44,000 cells of its own logic: the
+                                  # 16,000-cell estimate of the requirements, corrected at RTL
+                                  # freeze to the measured Gram engine, chain path and lane-sum chain
 
 [limits]
 ir_drop_pct = 2.0                 # top share of the 3% per-rail budget

@@ -153,9 +153,9 @@ reason = "uplink window level into adc_clk, held for the whole slot"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_registers.slot_samples", "u_schedule.lane_enable"]
+from   = ["u_schedule.slot_length", "u_schedule.lane_enable"]
 to     = ["u_slot_writer.slot_length", "u_slot_writer.slot_lanes"]
-reason = "quasi-static settings, changed only with the window closed and taken when the synchronized window rises"
+reason = "lane enables change only with the window closed and the slot length only when the window opens with the writer idle; both are taken when the synchronized window rises, at least two adc_clk cycles later"
 
 [[crossing]]
 scheme = "qualified"

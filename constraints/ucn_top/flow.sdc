@@ -70,9 +70,12 @@ if {$::sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# shift: divider bypassed, every gate open, every flop takes its scan input
+# shift: divider bypassed, every flop takes its scan input. OpenSTA passes no
+# clock through an ICG whose SE is held at 1, so the case is set on the
+# cfg_clk mux and not on test_mode, whose gate SE pins stay free.
 if {$shift} {
-  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_pins u_root_cluster/u_cfg_mux/u_mux/A2]
+  set_case_analysis 0 [get_pins u_root_cluster/u_cfg_mux/u_mux/B2]
   set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -189,6 +192,14 @@ set_max_delay 2000 -ignore_clock_latency -from [get_ports {rst_core_n rst_adc_n 
 # The synchronizers take the release a cycle late at worst
 set_false_path -hold -from [get_ports {rst_core_n rst_adc_n rst_chain_rx_n rst_chain_tx_n}]
 
+# The first cfg_clk edge must come no later than the core_clk edge that
+# releases core_rst, or the core_clk side reads cfg_clk registers that still
+# hold values from before the reset. The divider therefore takes the release
+# within 500 ps, so it sees it less than a core period after the core_clk
+# synchronizer even with the synchronizer's later clock. Flat timing reports
+# the difference at each corner.
+set_max_delay 500 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells u_root_cluster/divide*]
+
 # ============================================================================
 # Crossings
 # ============================================================================
@@ -248,13 +259,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_chain_path/u_link_t
 set_false_path -hold -from [get_cells {u_chain_path/u_link_tx/ps_first* u_chain_path/u_link_tx/gram_tag*}] \
   -to [get_clocks chain_tx_clk]
 
-# Lane enables and slot length are quasi-static. They change only with the
-# window closed and are taken in adc_clk when the synchronized window rises,
-# so they are bounded as the window itself.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {core_clk cfg_clk}] \
+# Lane enables change only with the window closed, and the schedule's copy of
+# the slot length only when the window opens with the writer idle. Both are
+# taken in adc_clk when the synchronized window rises, at least two adc_clk
+# cycles later, so they are bounded as the window itself.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] \
   -to [get_cells {u_slot_writer/slot_lanes* u_slot_writer/slot_length*}]
 # Stable at the capturing edge
-set_false_path -hold -from [get_clocks {core_clk cfg_clk}] \
+set_false_path -hold -from [get_clocks core_clk] \
   -to [get_cells {u_slot_writer/slot_lanes* u_slot_writer/slot_length*}]
 
 # ============================================================================
