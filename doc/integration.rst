@@ -65,9 +65,12 @@ previous one at any chip that has not yet forwarded it, and
 ===============
 
 The AXI4-Lite ports are timed on cfg_clk, which is core_clk divided by two at
-the block's clock root. ``cfg_phase`` is high during the core_clk cycle that
-ends with a cfg_clk rising edge. The chip's register bus must launch and
-capture on those edges. In scan test the divider is bypassed and cfg_clk is
+the block's clock root. ``cfg_phase`` is low during the core reset and the
+register unit's two following cfg_clk cycles. From the third cfg_clk rising
+edge after the release on (core_clk edge 5), it is high in every core_clk
+cycle that ends with a cfg_clk rising edge. No AXI handshake output can rise
+before that third edge. The chip's register bus must launch and capture on
+the marked edges. In scan test the divider is bypassed and cfg_clk is
 core_clk.
 
 5. Clocks and resets

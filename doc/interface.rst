@@ -112,7 +112,9 @@ the core reset qualifier. The ports are listed in the following table.
      - 1
      - core_clk
      - south
-     - High in the core_clk cycle that ends with a cfg_clk rising edge
+     - Low during the core reset and the register unit's two following
+       cfg_clk cycles. From the third cfg_clk rising edge after the release
+       on, high in every core_clk cycle that ends with a cfg_clk rising edge.
    * - ``sample_data``
      - in
      - 192
@@ -239,7 +241,22 @@ with 10 fF in the block's timing.
 A slot timer counts core_clk cycles from 0 to ``SLOT_CYCLES``-1 while
 ``CTRL.UPLINK_EN`` is set. The uplink window is open while the timer is below
 ``UPLINK_CYCLES``. The window is synchronized into adc_clk once, together with
-the applied lane enables and ``SLOT_SAMPLES``.
+the applied lane enables and the slot length.
+
+The slot length is taken from ``SLOT_SAMPLES`` when the window opens while
+the sample writer is idle and every filter round of the last slot has
+started. It then holds for the writer, the rounds and the start-of-frame
+flag until it is taken again, so a write to ``SLOT_SAMPLES`` acts from the
+next window that opens with the writer idle. Software may write it at any
+time.
+
+``SLOT_CYCLES`` must be greater than ``UPLINK_CYCLES``. Setting
+``UPLINK_EN`` starts the timer from 0, so the window opens at once. The first
+count takes the timer to 1, so the first window is one cycle shorter, and
+with ``UPLINK_CYCLES`` 1 it does not open in the first slot. This start is
+not a slot boundary. Clearing ``UPLINK_EN`` stops the timer and closes the
+window at once, and a slot whose marker was taken is still written and sent
+whole.
 
 The first sample of a slot (the marker) is the first adc_clk cycle inside the
 window in which ``sample_valid`` is high on every enabled lane. A marker is
@@ -248,7 +265,8 @@ seen inside the window. Otherwise the slot is skipped and ``MARKER_ERRORS``
 counts it. From the marker on, every enabled lane writes exactly
 ``SLOT_SAMPLES`` samples, one each adc_clk cycle, also if the window closes
 first. A sample whose own ``sample_valid`` bit is low is written as zero.
-Disabled lanes write nothing.
+Disabled lanes write nothing. With no lane enabled, no marker is taken and
+the slot is not counted in ``MARKER_ERRORS``.
 
 When a marker is taken, the slot timer is set to ``MARKER_OFFSET``, so that
 the timer follows the radio's timing and does not drift with core_clk.
@@ -320,16 +338,33 @@ out of place (a start of record where the second word is due, or a second
 word with no first), and when a local record finds the alignment buffer (256
 records) full.
 
+After ``rst_adc_n``, ``rst_chain_rx_n`` or a local record refused at a full
+alignment buffer, every local record already held is flushed, because the
+pairing of each has been broken. The local side restarts with a first record
+formed after the event. After an upstream word is dropped or out of place, or
+after a first-record mismatch, the local records held are kept and those
+ahead of the next local first record are discarded. The local stream is
+intact in these cases, so the next local first record flushes any record
+whose partner was lost before the next upstream first record arrives.
+
 Local records always lead the matching upstream records, because every chip
 takes the same sample at the same time and the upstream record has crossed
 the link. Two rules follow. An upstream record that finds no local record
 waiting has lost its partner and is dropped, and the upstream side resyncs.
 A local first record that finds older local records still waiting flushes
-them, because their partners can no longer arrive. Both rules need the gap
-between slots given in the integration notes, section 2. A record is sent
-whole or not at all. Discarded records are counted in ``LOCAL_DROPS``
-and ``UPSTREAM_DROPS``. A head chip drops every received partial-sum word and
-counts it in ``UPSTREAM_DROPS``.
+them, because their partners can no longer arrive. A slot skipped by the
+marker rule has no first record, so it flushes the local records still
+waiting once the previous slot's last filter round started 360 core_clk
+cycles before, and the skipped slot's upstream records then find no partner.
+These rules need the gap between slots given in the integration notes,
+section 2. A record is sent whole or not at all. Discarded records are
+counted in ``LOCAL_DROPS`` and ``UPSTREAM_DROPS``, and a record cut between
+its two words counts on both sides.
+
+A head chip drops every received partial-sum word and counts each record
+(each word with start of record) in ``UPSTREAM_DROPS``. ``CTRL.CHAIN_HEAD``
+may change between slots and acts from the next slot. The Gram engine uses
+it at once, so it must not change while a Gram set or frame is in progress.
 
 4.2 Pass-through
 ----------------
@@ -415,11 +450,16 @@ Every Gram word carries the epoch bit of its set. The chip forwards a frame
 when its own set is complete and, unless it is the chain head, an upstream
 frame is complete. The forwarded frame is the own sums (head) or the own plus
 the upstream sums (other chips). Each bin is cleared as it is sent, and the
-epoch then advances. ``est_ready`` stays low while a frame is forwarded.
-Upstream frames and own sets are matched by arrival, so the epoch bit serves
-as a label and a check. Every chip's estimator must start a set before the
-upstream frame of that set arrives (integration notes, section 3). The
-outcome of each event is given in the following table.
+epoch then advances. ``est_ready`` stays low while a frame is forwarded. A
+forward ends, and a frame counts in ``FRAMES_SENT``, when its last word
+enters the transmit buffer. A record counts in ``RECORDS_SENT`` when its
+second word enters the output register ahead of that buffer. A frame or
+record lost after that to ``rst_chain_tx_n`` is still counted. Upstream frames and own sets
+are matched by arrival, so the epoch bit serves as a label and a check.
+Every chip's estimator must start a set before the upstream frame of that set
+arrives (integration notes, section 3). An upstream frame is partly taken once
+the Gram engine has taken its first word. The outcome of each event is given
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -431,18 +471,18 @@ outcome of each event is given in the following table.
      - Every bin reads as empty, the epoch is unknown and upstream Gram words are dropped until the next start of frame. The first beat after the reset starts a set at bin 0. A head chip starts at epoch 0.
    * - Upstream start of frame while the own set is in progress or complete and no upstream frame is held
      - The frame is taken and its epoch adopted. The own beats are kept.
-   * - Upstream start of frame while the own set has not started (no beat since the last forward or discard)
+   * - Upstream start of frame while the own set has not started (no beat since the last forward or discard, other than beats dropped after a cut)
      - The whole frame is dropped
    * - Upstream start of frame while an upstream frame is held or a frame is forwarded
      - The whole frame is dropped
    * - First beat of a new own set while the previous own set is complete and unsent
-     - The old set is discarded and counted in ``GRAM_DISCARDS``, the epoch advances, and the beat starts the new set
+     - The old set is discarded and counted in ``GRAM_DISCARDS``, the epoch advances, and the beat starts the new set. An upstream frame held or partly taken is discarded with the set, and the rest of that frame is dropped.
    * - ``rst_chain_rx_n`` alone while an upstream frame is partly taken
      - The set and the partial frame are discarded and counted, the epoch becomes unknown, and upstream words are dropped until the next start of frame
    * - ``rst_chain_rx_n`` alone with no upstream word taken, with the frame complete, or while forwarding
      - Nothing is discarded, and the rows and the epoch are kept
-   * - Upstream word out of place (no start of record where one is due, a start of frame inside a frame, the other epoch inside a frame, or words lost at a full receive buffer)
-     - The word is dropped, and the set and the partial frame are discarded as after ``rst_chain_rx_n``
+   * - Upstream word out of place (no start of record where one is due, a start of record where none is due, a start of frame inside a frame, or the other epoch inside a frame)
+     - The word is dropped, and the set and the partial frame are discarded as after ``rst_chain_rx_n``. Words lost at a full receive buffer are found at the next word that is then out of place, so a frame whose last word is lost also loses the next frame, whose start of frame is then out of place. A word without start of frame after a complete frame is dropped, and the set and the frame are kept.
    * - Own beats after a discard that cut an own set in progress
      - Dropped up to and including the next ``est_last``, because the bin count restarts at the next set
    * - Upstream Gram words at a head chip
@@ -464,8 +504,10 @@ writes to them are ignored. ``axi_wstrb`` is ignored, so every write is a
 whole word. A write needs its address and data beats, in either order or
 together. One write and one read can be in progress at the same time. When a
 read and a write to the same address are accepted in the same cycle, the read
-returns the value from before the write. Counters are 16 bits, stop at
-0xFFFF, and are cleared by a write of any value.
+returns the value from before the write. Bits outside a register's fields
+read as zero, and writes to them are ignored. Counters are 16 bits, stop at
+0xFFFF, and are cleared by a write of any value. A read does not clear a
+counter.
 
 7.2 Register map
 ----------------
@@ -495,12 +537,12 @@ The registers are listed in the following table.
      - STATUS
      - RO
      -
-     - [0] window open, [1] sample writer busy, [2] tap set armed, [3] tap load running, [4] tap set loaded, [5] Gram frame pending or forwarding, [6] Gram epoch, [7] Gram epoch known, [15:8] applied lane enables
+     - [0] window open, [1] sample writer busy (set from the window's opening, as seen in adc_clk, until its slot is written and the window has closed), [2] tap set armed, [3] tap load running, [4] tap set loaded, [5] own Gram set complete and not yet sent, [6] Gram epoch, [7] Gram epoch known, [15:8] applied lane enables
    * - 0x00C
      - SLOT_CYCLES
      - RW
      - 0
-     - [23:0] slot length in core_clk cycles
+     - [23:0] slot length in core_clk cycles (0 means :math:`2^{24}`)
    * - 0x010
      - UPLINK_CYCLES
      - RW
@@ -523,49 +565,49 @@ The registers are listed in the following table.
      - [0] write 1 to arm a tap load, reads 1 while armed
    * - 0x020
      - FRAME_ERRORS
-     - RC
+     - RO/WC
      - 0
      - Partial-sum first-record mismatches
    * - 0x024
      - MARKER_ERRORS
-     - RC
+     - RO/WC
      - 0
      - Slots skipped by the marker rule
    * - 0x028
      - RX_DROPS
-     - RC
+     - RO/WC
      - 0
      - Words dropped at a full receive buffer
    * - 0x02C
      - LOCAL_DROPS
-     - RC
+     - RO/WC
      - 0
      - Local records discarded
    * - 0x030
      - UPSTREAM_DROPS
-     - RC
+     - RO/WC
      - 0
      - Upstream records discarded
    * - 0x034
      - GRAM_DROPS
-     - RC
+     - RO/WC
      - 0
      - Upstream Gram words dropped
    * - 0x038
      - GRAM_DISCARDS
-     - RC
+     - RO/WC
      - 0
      - Gram sets discarded
    * - 0x03C
      - RECORDS_SENT
-     - RC
+     - RO/WC
      - 0
-     - Partial-sum records sent
+     - Partial-sum records sent (section 6.3)
    * - 0x040
      - FRAMES_SENT
-     - RC
+     - RO/WC
      - 0
-     - Gram frames sent
+     - Gram frames sent (section 6.3)
    * - 0x800..0xBFC
      - TAP_STORE
      - RW
@@ -583,7 +625,9 @@ shadow taps of all eight lanes, whatever their enables, which takes about
 0) the lanes swap to the new taps together and ``STATUS[4]`` clears. A slot
 boundary with no complete load leaves the taps as they are. AXI reads and
 writes of the tap store wait while a load runs. Arming during a load starts a
-second load after the first.
+second load after the first. A second load overwrites the shadow taps, so
+``STATUS[4]`` clears when it starts, and a boundary reached from then until
+it completes keeps the active taps.
 
 8. Resets
 =========
@@ -608,7 +652,7 @@ following table.
      - The sample FIFOs and filter pipelines are cleared and the sample writer returns to idle. Records of the slot in progress are discarded, and the chain path waits for the next slot's first record. Registers and taps keep their values.
    * - ``rst_chain_rx_n``
      - 50 ns
-     - The receive buffer is emptied on both sides. Received words are dropped while the reset is active. Partial-sum records wait for the next slot's first record, and the Gram set is discarded as in section 6.3.
+     - The receive buffer is emptied on both sides. Received words are dropped while the reset is active. Whether words emptied from the receive buffer count in ``GRAM_DROPS`` is free. Partial-sum records wait for the next slot's first record, and the Gram set is discarded as in section 6.3.
    * - ``rst_chain_tx_n``
      - 50 ns
      - The transmit buffer is emptied on both sides and words offered for sending while the reset is active are lost. A record whose first word has been sent is completed, so ``link_tx`` carries at most three more words before it is idle. Pairing resyncs at the next slot's first record.
@@ -621,7 +665,9 @@ that clock after the reset pin rises.
 
 A window that opens while ``rst_adc_n`` is asserted is joined at the release
 if no ``sample_valid`` bit was high in it during the reset, and its marker
-is then taken by the rule of section 3.1. If a sample was valid in it, or
-the window was already open when the reset began, the slot is discarded
-without a count. A reset that begins and ends inside one window before its
-marker also loses that slot without a count.
+is then taken by the rule of section 3.1. For a window joined at the release,
+the first adc_clk cycle seen inside it is the first cycle after the release,
+so a burst whose marker falls there is skipped and counted. If a sample was
+valid in it, or the window was already open when the reset began, the slot is
+discarded without a count. A reset that begins and ends inside one window
+before its marker also loses that slot without a count.

@@ -142,14 +142,21 @@ choices below.
   holds the first record and discards on the other side until its next first
   record.
 * A resynchronization flushes the whole alignment buffer. The upstream side
-  then discards until a record with start of frame.
+  then discards until a record with start of frame. The design flushes the
+  whole buffer after a sample or receive reset, after a local record refused
+  at a full buffer, and for a slot skipped by the marker rule. After a fault
+  in the upstream stream it keeps the held records and discards those ahead
+  of the next local first record, because that record flushes any whose
+  partner was lost before the next upstream first record arrives.
 * A record that cannot be paired for lack of room in the transmit ring waits.
   Pairing has no other stall.
 * After a core reset the chip rejoins at the next slot marker, because software
   enables the uplink again in the meantime.
 * A start of frame while an upstream frame is partly taken, or an upstream word
   after a complete frame, discards the set as rule 6 does (rule 7), and the
-  start of frame itself is dropped.
+  start of frame itself is dropped. For a word without start of frame after a
+  complete frame, the design keeps the set and the frame where the model
+  discards them, and drops only the word.
 * A beat that starts a new set while the last one is complete and unsent
   discards that set (rule 4) and drops nothing of the new set.
 * The engine accepts beats only in a fixed beat phase, and the row read and
