@@ -30,10 +30,11 @@ step() {
 
 # Each group runs its steps in order in the background and writes one line
 # a step to LOGS/NAME.result; the groups of a phase end before the next
-# phase starts. The flows of both levels run on cores 0-7 with eight
-# threads, the lane's sign-off and the simulations beside them on 8-14.
-FLOW_SET="FLOW_CPUS=0-7 FLOW_CORES=8 TOP_CPUS=0-7 TOP_CORES=8 ECO_CPUS=0-7 ECO_CORES=8"
-SIDE_CPUS=${SIDE_CPUS:-8-14}
+# phase starts. The lane's flow runs on cores 0-7 with eight threads, the
+# top's flow and ECO on 0-11 with twelve, and the lane's sign-off and the
+# simulations beside them on 12-14.
+FLOW_SET="FLOW_CPUS=0-7 FLOW_CORES=8 TOP_CPUS=0-11 TOP_CORES=12 ECO_CPUS=0-11 ECO_CORES=12"
+SIDE_CPUS=${SIDE_CPUS:-12-14}
 rm -f "$LOGS"/*.result
 group() {
   local name
