@@ -63,6 +63,19 @@ ECO_ORFS = timeout $(ECO_TIMEOUT) nice taskset -c $(ECO_CPUS) $(MAKE) --no-print
            LANE_VIEW=$(ECO_LANE_VIEW) LANE_GDS=$(ECO_LANE_GDS) NUM_CORES=$(ECO_CORES) \
            DONT_USE_CELLS="$(TOP_DONT_USE)"
 
+# The ECO is redone when the content of its scripts or constraints, or of
+# the top's or the lane's inputs, changes. Dates are not compared, because a
+# fresh checkout gives every file a new one and the top's flow touches its
+# results whenever it is called.
+ECO_INPUTS := $(sort $(wildcard $(UCN_ROOT)/flow/eco.mk $(UCN_ROOT)/flow/eco/* $(UCN_ROOT)/constraints/ucn_top/*))
+ECO_HASH   := $(shell cat $(ECO_INPUTS) | md5sum | cut -c1-16)
+ECO_STAMP  := $(ECO_WORK)/inputs.$(ECO_HASH).$(TOP_HASH).$(LANE_HASH).stamp
+
+$(ECO_STAMP): | $(ECO_SOURCE)
+	mkdir -p $(ECO_WORK)
+	rm -rf $(ECO_ROUNDS) $(ECO_WORK)/6_final.* $(ECO_WORK)/inputs.*.stamp
+	touch $@
+
 # Arguments: script, log name, settings
 eco_session = $(3) $(ECO_ORFS) run RUN_SCRIPT=$(UCN_ROOT)/flow/eco/$(1) RUN_LOG_NAME_STEM=$(2)
 
@@ -84,18 +97,17 @@ eco_extract = $(call eco_session,extract.tcl,$(3),ECO_DB=$(1) ECO_SPEF=$(2).part
 
 # Arguments: mode, routed input, the other mode
 define eco_round
-$(ECO_ROUNDS)/$(1)_input.spef: $(2) $(UCN_ROOT)/flow/eco/extract.tcl
+$(ECO_ROUNDS)/$(1)_input.spef: $(ECO_STAMP) $(filter-out $(ECO_SOURCE),$(2)) | $(2)
 	mkdir -p $(ECO_ROUNDS) $(ECO_LOGS) $(ECO_REPORTS)
 	$$(call eco_extract,$(2),$$@,extract_$(1))
 
-$(ECO_ROUNDS)/$(1)_protect.txt: $(2) $(ECO_ROUNDS)/$(1)_input.spef $(UCN_ROOT)/flow/eco/protect.tcl
+$(ECO_ROUNDS)/$(1)_protect.txt: $(ECO_ROUNDS)/$(1)_input.spef
 	$$(call eco_session,protect.tcl,protect_$(1),ECO_DB=$(2) ECO_SPEF=$(ECO_ROUNDS)/$(1)_input.spef \
 	  ECO_SDC=$(UCN_ROOT)/constraints/ucn_top/$(3).sdc ECO_PROTECT_MARGIN=$(ECO_PROTECT_MARGIN) \
 	  ECO_PROTECT=$$@.partial) CORNERS=slow
 	mv $$@.partial $$@
 
-$(ECO_ROUNDS)/$(1)_repaired.odb: $(2) $(ECO_ROUNDS)/$(1)_input.spef $(ECO_ROUNDS)/$(1)_protect.txt $(UCN_ROOT)/flow/eco/repair.tcl \
-                                  $(UCN_ROOT)/flow/eco/clock_trim.tcl
+$(ECO_ROUNDS)/$(1)_repaired.odb: $(ECO_ROUNDS)/$(1)_input.spef $(ECO_ROUNDS)/$(1)_protect.txt
 	$$(call eco_session,repair.tcl,repair_$(1),ECO_MODE=$(1) ECO_INPUT=$(2) ECO_SPEF=$(ECO_ROUNDS)/$(1)_input.spef \
 	  ECO_SDC=$(UCN_ROOT)/constraints/ucn_top/$(1).sdc ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_PROTECT=$(ECO_ROUNDS)/$(1)_protect.txt \
@@ -103,7 +115,7 @@ $(ECO_ROUNDS)/$(1)_repaired.odb: $(2) $(ECO_ROUNDS)/$(1)_input.spef $(ECO_ROUNDS
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_EDITS=$(ECO_ROUNDS)/$(1)_edits.txt ECO_OUTPUT=$$@.partial)
 	mv $$@.partial $$@
 
-$(ECO_ROUNDS)/$(1).odb: $(ECO_ROUNDS)/$(1)_repaired.odb $(UCN_ROOT)/flow/eco/route.tcl
+$(ECO_ROUNDS)/$(1).odb: $(ECO_ROUNDS)/$(1)_repaired.odb
 	rm -f $(ECO_ROUNDS)/$(1)_retry_pins.txt
 	for attempt in 1 2 3; do \
 	  if $$(call eco_session,route.tcl,route_$(1),ECO_MODE=$(1) ECO_INPUT=$$< ECO_OUTPUT=$$@.partial \
@@ -126,16 +138,15 @@ $(eval $(call eco_round,shift,$(ECO_ROUNDS)/func.odb,func))
 # ============================================================================
 
 # Database, netlist, constraints and DEF, then the parasitics and the GDS
-# streamed as the flow does, with the lane's layout merged. Every step is
-# also redone when its script changes.
-$(ECO_WORK)/6_final.odb: $(ECO_ROUNDS)/shift.odb $(UCN_ROOT)/flow/eco/finish.tcl
+# streamed as the flow does, with the lane's layout merged.
+$(ECO_WORK)/6_final.odb: $(ECO_ROUNDS)/shift.odb
 	$(call eco_session,finish.tcl,finish,ECO_INPUT=$< ECO_SDC=$(UCN_ROOT)/constraints/ucn_top/flow.sdc ECO_OUTPUT=$@.partial)
 	mv $@.partial $@
 
 $(ECO_WORK)/6_final.spef: $(ECO_WORK)/6_final.odb
 	$(call eco_extract,$<,$@,extract_final)
 
-$(ECO_WORK)/6_final.gds: $(ECO_WORK)/6_final.odb $(ECO_LANE_GDS)
+$(ECO_WORK)/6_final.gds: $(ECO_WORK)/6_final.odb | $(ECO_LANE_GDS)
 	$(ECO_ORFS) do-gds
 
 # ============================================================================
@@ -152,10 +163,10 @@ eco_report = $(call eco_session,report.tcl,report_$(notdir $(basename $(4))),\
 	       ECO_FIGURES=$(4).partial) $(eco_corner_$(lastword $(subst _, ,$(3)))) NUM_CORES=1 \
 	     > /dev/null && mv $(4).partial $(4)
 
-$(ECO_REPORTS)/before_%.txt: $(ECO_SOURCE) $(ECO_ROUNDS)/func_input.spef $(UCN_ROOT)/flow/eco/report.tcl
+$(ECO_REPORTS)/before_%.txt: $(ECO_ROUNDS)/func_input.spef
 	$(call eco_report,$(ECO_SOURCE),$(ECO_ROUNDS)/func_input.spef,$*,$@)
 
-$(ECO_REPORTS)/after_%.txt: $(ECO_WORK)/6_final.odb $(ECO_WORK)/6_final.spef $(UCN_ROOT)/flow/eco/report.tcl
+$(ECO_REPORTS)/after_%.txt: $(ECO_WORK)/6_final.odb $(ECO_WORK)/6_final.spef
 	$(call eco_report,$(ECO_WORK)/6_final.odb,$(ECO_WORK)/6_final.spef,$*,$@)
 
 ECO_FIGURE_FILES := $(foreach stage,before after,$(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
