@@ -96,10 +96,10 @@
       "+test=taps",
       "+test=gram",
       "+test=resets",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
-      "+test=reset_min +seed=3",
-      "+test=fifo"
+      "+test=reset_min",
+      "+test=fifo",
+      "+test=resync",
+      "+test=slot_length"
     ],
     "timescale": "1ns/1ps"
   },

@@ -649,7 +649,7 @@ following table.
      - Everything returns to its reset state: registers, counters, slot timer, lane enables, taps (both banks zero), Gram sums and epoch, both link buffers and the sample FIFOs. The tap store is a memory and keeps its contents, which are undefined only at power-up. cfg_clk stops low and its first rising edge comes on the first core_clk edge after the release. AXI and ``est_ready`` stay low until the logic behind them is out of reset.
    * - ``rst_adc_n``
      - 100 ns
-     - The sample FIFOs and filter pipelines are cleared and the sample writer returns to idle. Records of the slot in progress are discarded, and the chain path waits for the next slot's first record. Registers and taps keep their values.
+     - The sample FIFOs and filter pipelines are cleared and the sample writer returns to idle. Records of the slot in progress are discarded, and the chain path waits for the next slot's first record. Only records already formed count in ``LOCAL_DROPS``, so samples still in a FIFO or filter are not counted. Registers and taps keep their values.
    * - ``rst_chain_rx_n``
      - 50 ns
      - The receive buffer is emptied on both sides. Received words are dropped while the reset is active. Whether words emptied from the receive buffer count in ``GRAM_DROPS`` is free. Partial-sum records wait for the next slot's first record, and the Gram set is discarded as in section 6.3.

@@ -454,7 +454,7 @@ module ucn_tb;
       word = record_queue.pop_front();
       link_hold = word[69];
       if (word[66]) begin
-        upstream_time[upstream_sent] = $realtime + link_period / 2.0;
+        if (upstream_sent < 1024) upstream_time[upstream_sent] = $realtime + link_period / 2.0;
         upstream_sent++;
       end
       link_rx_ctl <= word[68:64];
@@ -511,12 +511,21 @@ module ucn_tb;
   real    passthrough_max = 0.0;
   int     passthrough_records = 0;
 
+  // The fault runs collect the records sent and judge them slot by slot
+  bit           record_collect = 1'b0;
+  logic [128:0] sent_records [$];
+  int           records_judged = 0;
+
   function automatic bit loose_now();
     return record_pointer < record_count && expect_records[record_pointer][129];
   endfunction
 
   task automatic take_record(input logic [127:0] value, input bit frame_start);
     int found;
+    if (record_collect) begin
+      sent_records.push_back({frame_start, value});
+      return;
+    end
     if (record_pointer >= record_count) begin
       fail($sformatf("unexpected record %h", value));
       return;
@@ -645,17 +654,44 @@ module ucn_tb;
   end
 
   // AXI outputs come from cfg_clk registers, so they may change only at a
-  // core_clk edge that ends a cycle with cfg_phase high.
-  logic [39:0] axi_outputs;
-  logic [39:0] axi_outputs_last;
+  // cfg_clk edge. cfg_clk rises at the first core_clk edge after the core
+  // reset release and at every second edge from there. cfg_phase is low
+  // through the register unit's two cfg_clk cycles after the release and
+  // marks every cfg_clk edge from the third on. Both are judged from the
+  // first edge after each release, because the reset qualifier of the
+  // handshake outputs moves only then.
+  logic [40:0] axi_outputs;
+  logic [40:0] axi_outputs_last;
   logic        phase_last;
+  int          release_edges = 0;
+  bit          cfg_edge = 1'b0;
 
   assign axi_outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp,
                         axi_rdata};
 
+  always @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      release_edges <= 0;
+      cfg_edge <= 1'b0;
+    end else begin
+      if (release_edges < 5) release_edges <= release_edges + 1;
+      cfg_edge <= !cfg_edge;
+    end
+  end
+
   always @(negedge core_clk) begin
-    if (checks_on && rst_core_n && core_awake >= 40 && phase_last !== 1'b1 && axi_outputs !== axi_outputs_last) begin
-      fail("AXI output changed at a core_clk edge that is not a cfg_clk edge");
+    if (rst_core_n === 1'b1 && release_edges > 0) begin
+      if (!cfg_edge && axi_outputs !== axi_outputs_last) begin
+        fail($sformatf("AXI output changed at a core_clk edge that is not a cfg_clk edge (%h to %h)",
+                       axi_outputs_last, axi_outputs));
+      end
+      if (release_edges < 5 && phase_last !== 1'b0) begin
+        fail($sformatf("cfg_phase high before core_clk edge %0d after the core reset release", release_edges));
+      end
+      if (release_edges >= 5 && phase_last !== cfg_edge) begin
+        fail($sformatf("cfg_phase %b before a core_clk edge %s a cfg_clk edge", phase_last,
+                       cfg_edge ? "that is" : "that is not"));
+      end
     end
     axi_outputs_last <= axi_outputs;
     phase_last <= cfg_phase;
@@ -1457,27 +1493,33 @@ module ucn_tb;
     int  offset;
     real start;
     start_uplink(0, 1'b1, 8'hFF);
-    offset = $urandom_range(0, 7);
 
-    // Seed 1 resets after the first upstream record of the slot, seed 2
-    // between the first local and the first upstream record, seed 3 just
-    // after the marker.
-    case (seed % 3)
-      1:       start = 31.0 * adc_period;
-      2:       start = 12.0 * adc_period;
-      default: start = 3.0 * adc_period;
-    endcase
+    // Pass 1 resets after the first upstream record of the slot, pass 2
+    // between the first local and the first upstream record, pass 3 just
+    // after the marker. Every pass runs the case's ten slots.
+    for (int pass = 1; pass <= 3; pass++) begin
+      offset = $urandom_range(0, 7);
+      case (pass)
+        1:       start = 31.0 * adc_period;
+        2:       start = 12.0 * adc_period;
+        default: start = 3.0 * adc_period;
+      endcase
 
-    for (int step = 0; step < 5; step++) begin
-      // The reset starts a number of core cycles after a sample write, so
-      // the runs step it through the sample FIFO's crossing.
-      slot_reset_kind = step;
-      slot_reset_delay = start + real'((offset + step) % 8) * core_period;
-      run_slot(2 * step);
-      #(600.0);
-      if (step >= 3) start_uplink(0, 1'b0, 8'hFF);
-      run_slot(2 * step + 1);
-      wait_records(2 * step * slot_samples + 2 * slot_samples, 3000.0);
+      for (int step = 0; step < 5; step++) begin
+        // The reset starts a number of core cycles after a sample write, so
+        // the passes step it through the sample FIFO's crossing.
+        slot_reset_kind = step;
+        slot_reset_delay = start + real'((offset + step) % 8) * core_period;
+        run_slot(2 * step);
+        #(600.0);
+        if (step >= 3) start_uplink(0, 1'b0, 8'hFF);
+        run_slot(2 * step + 1);
+        wait_records(2 * step * slot_samples + 2 * slot_samples, 3000.0);
+      end
+      if (pass < 3) begin
+        if (record_pointer != record_count) fail($sformatf("%0d of %0d records checked", record_pointer, record_count));
+        record_pointer = 0;
+      end
     end
     finish_run(3000.0);
   endtask
@@ -1502,15 +1544,668 @@ module ucn_tb;
   endtask
 
   // ==========================================================================
+  // Fault runs: stimulus and reference records
+  // ==========================================================================
+
+  // The resync and slot_length runs drive the sample lines and tap set 0 of
+  // the taps case and form their expected records by the filter and
+  // lane-sum arithmetic of the interface specification. The first line of
+  // every slot is driven valid on every lane, so that it is the marker.
+  // Every second pass through the case's lines is driven inverted, so that
+  // a slot longer than the case repeats no record.
+  int line_total = 1;
+
+  function automatic logic [199:0] line_at(input int first_line, input int n);
+    logic [199:0] line;
+    line = sample_lines[(first_line + n) % line_total];
+    if ((first_line + n) / line_total % 2 == 1) line[191:0] = ~line[191:0];
+    if (n == 0) line[199:192] = 8'hFF;
+    return line;
+  endfunction
+
+  function automatic int clamp16(input longint value);
+    if (value > 32767) return 32767;
+    if (value < -32768) return -32768;
+    return int'(value);
+  endfunction
+
+  function automatic logic [127:0] model_record(input int first_line, input int n);
+    logic [127:0] record;
+    int           taps;
+    taps = tap_count / 32;
+    record = '0;
+    for (int layer = 0; layer < 4; layer++) begin
+      int sum_i;
+      int sum_q;
+      sum_i = 0;
+      sum_q = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        longint acc_re;
+        longint acc_im;
+        acc_re = 0;
+        acc_im = 0;
+        for (int t = 0; t < taps && t <= n; t++) begin
+          logic [199:0] line;
+          logic [23:0]  tap;
+          longint       x_i;
+          longint       x_q;
+          longint       h_i;
+          longint       h_q;
+          line = line_at(first_line, n - t);
+          tap = tap_words[(lane * 4 + layer) * taps + t];
+          if (line[192 + lane]) begin
+            x_i = longint'($signed(line[24 * lane + 12 +: 12]));
+            x_q = longint'($signed(line[24 * lane +: 12]));
+            h_i = longint'($signed(tap[23:12]));
+            h_q = longint'($signed(tap[11:0]));
+            acc_re += h_i * x_i - h_q * x_q;
+            acc_im += h_i * x_q + h_q * x_i;
+          end
+        end
+        sum_i += clamp16((acc_re + 1024) >>> 11);
+        sum_q += clamp16((acc_im + 1024) >>> 11);
+      end
+      record[32 * layer + 16 +: 16] = 16'(clamp16(longint'(sum_i)));
+      record[32 * layer +: 16] = 16'(clamp16(longint'(sum_q)));
+    end
+    return record;
+  endfunction
+
+  function automatic logic [127:0] add_records(input logic [127:0] local_value, input logic [127:0] upstream_value);
+    logic [127:0] sum;
+    for (int k = 0; k < 8; k++) begin
+      sum[16 * k +: 16] = 16'(clamp16(longint'($signed(local_value[16 * k +: 16])) +
+                                      longint'($signed(upstream_value[16 * k +: 16]))));
+    end
+    return sum;
+  endfunction
+
+  // The bench's own arithmetic must give the records of the case's first slot
+  task automatic check_model();
+    line_total = int'(config_words[5]) * int'(config_words[4]);
+    for (int n = 0; n < int'(config_words[4]); n++) begin
+      if (model_record(0, n) !== expect_records[n][127:0]) begin
+        fail($sformatf("reference record %0d is %h, the taps case has %h", n, model_record(0, n),
+                       expect_records[n][127:0]));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Fault runs: named slots of records
+  // ==========================================================================
+
+  logic [127:0] local_values [0:4095];
+  logic [127:0] upstream_values [0:4095];
+  int           local_used = 0;
+  int           upstream_used = 0;
+  string        slot_names [$];
+  bit           slot_upstream [$];
+  int           slot_first [$];
+  int           slot_size [$];
+
+  task automatic forget_slots();
+    slot_names.delete();
+    slot_upstream.delete();
+    slot_first.delete();
+    slot_size.delete();
+    local_used = 0;
+    upstream_used = 0;
+  endtask
+
+  function automatic int new_local_slot(input string name, input int first_line, input int count);
+    int first;
+    first = local_used;
+    for (int n = 0; n < count; n++) local_values[first + n] = model_record(first_line, n);
+    local_used += count;
+    slot_names.push_back(name);
+    slot_upstream.push_back(1'b0);
+    slot_first.push_back(first);
+    slot_size.push_back(count);
+    return first;
+  endfunction
+
+  function automatic logic [15:0] random_field();
+    return 16'($urandom_range(0, 32000)) - 16'd16000;
+  endfunction
+
+  function automatic int new_upstream_slot(input string name, input int count);
+    int first;
+    first = upstream_used;
+    for (int n = 0; n < count; n++) begin
+      for (int k = 0; k < 8; k++) upstream_values[first + n][16 * k +: 16] = random_field();
+    end
+    upstream_used += count;
+    slot_names.push_back(name);
+    slot_upstream.push_back(1'b1);
+    slot_first.push_back(first);
+    slot_size.push_back(count);
+    return first;
+  endfunction
+
+  // Name of entry index of the local or upstream values, as slot[n]
+  function automatic string entry_name(input bit upstream, input int index);
+    for (int s = 0; s < slot_names.size(); s++) begin
+      if (slot_upstream[s] == upstream && index >= slot_first[s] && index < slot_first[s] + slot_size[s]) begin
+        return $sformatf("%s[%0d]", slot_names[s], index - slot_first[s]);
+      end
+    end
+    return "?";
+  endfunction
+
+  // Upstream entry of the same slot and sample as local entry index, or -1
+  function automatic int partner(input int index);
+    for (int s = 0; s < slot_names.size(); s++) begin
+      if (!slot_upstream[s] && index >= slot_first[s] && index < slot_first[s] + slot_size[s]) begin
+        for (int u = 0; u < slot_names.size(); u++) begin
+          if (slot_upstream[u] && slot_names[u] == slot_names[s] && index - slot_first[s] < slot_size[u]) begin
+            return slot_first[u] + index - slot_first[s];
+          end
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Finds the local and upstream entries whose sum is the value (-1 where
+  // none), preferring a pair of one sample
+  task automatic find_pair(input logic [127:0] value, input bit head, output int local_index,
+                           output int upstream_index);
+    local_index = -1;
+    upstream_index = -1;
+    for (int l = 0; l < local_used; l++) begin
+      if (head) begin
+        if (local_values[l] === value) begin
+          local_index = l;
+          return;
+        end
+        continue;
+      end
+      for (int u = 0; u < upstream_used; u++) begin
+        if (add_records(local_values[l], upstream_values[u]) === value) begin
+          if (local_index < 0 || entry_name(1'b0, l) == entry_name(1'b1, u)) begin
+            local_index = l;
+            upstream_index = u;
+          end
+          if (entry_name(1'b0, l) == entry_name(1'b1, u)) return;
+        end
+      end
+    end
+  endtask
+
+  function automatic string record_text(input logic [128:0] record, input int local_index,
+                                        input int upstream_index, input bit head);
+    string text;
+    if (local_index < 0) text = $sformatf("value %h", record[127:0]);
+    else if (head) text = $sformatf("local %s", entry_name(1'b0, local_index));
+    else text = $sformatf("local %s + upstream %s", entry_name(1'b0, local_index), entry_name(1'b1, upstream_index));
+    if (record[128]) text = {text, " with start of frame"};
+    return text;
+  endfunction
+
+  // Compares the records sent since the last check with count records
+  // formed from local_first and upstream_first (head: local alone), record 0
+  // with start of frame, and reports the first difference in one line.
+  task automatic check_sent(input string label, input int local_first, input int upstream_first, input int count);
+    logic [128:0] expected;
+    bit           head;
+    int           wrong;
+    int           local_index;
+    int           upstream_index;
+    string        frames;
+    head = upstream_first < 0;
+    wrong = -1;
+    frames = "";
+    for (int n = 0; n < sent_records.size(); n++) begin
+      if (sent_records[n][128]) frames = {frames, $sformatf(" %0d", n)};
+    end
+    for (int n = 0; n < sent_records.size() || n < count; n++) begin
+      if (n >= sent_records.size() || n >= count) begin
+        wrong = n;
+        break;
+      end
+      expected[128] = n == 0;
+      expected[127:0] = head ? local_values[local_first + n] :
+                               add_records(local_values[local_first + n], upstream_values[upstream_first + n]);
+      if (sent_records[n] !== expected) begin
+        wrong = n;
+        break;
+      end
+    end
+    if (wrong >= 0) begin
+      string seen;
+      string wanted;
+      seen = "nothing";
+      wanted = "nothing";
+      if (wrong < sent_records.size()) begin
+        find_pair(sent_records[wrong][127:0], head, local_index, upstream_index);
+        seen = record_text(sent_records[wrong], local_index, upstream_index, head);
+      end
+      if (wrong < count) begin
+        wanted = head ? $sformatf("local %s", entry_name(1'b0, local_first + wrong)) :
+                        $sformatf("local %s + upstream %s", entry_name(1'b0, local_first + wrong),
+                                  entry_name(1'b1, upstream_first + wrong));
+        if (wrong == 0) wanted = {wanted, " with start of frame"};
+      end
+      fail($sformatf("%s: %0d records sent, expected %0d, start of frame on records%s; record %0d is %s, expected %s",
+                     label, sent_records.size(), count, frames == "" ? " none" : frames, wrong, seen, wanted));
+
+      // First record sent that is not the sum of one sample's local and
+      // upstream records
+      for (int n = 0; n < sent_records.size(); n++) begin
+        bit paired;
+        paired = 1'b0;
+        for (int l = 0; l < local_used && !paired; l++) begin
+          if (head) paired = local_values[l] === sent_records[n][127:0];
+          else if (partner(l) >= 0) paired = add_records(local_values[l], upstream_values[partner(l)]) === sent_records[n][127:0];
+        end
+        if (!paired) begin
+          if (n != wrong) begin
+            find_pair(sent_records[n][127:0], head, local_index, upstream_index);
+            fail($sformatf("%s: record %0d sent is %s", label, n,
+                           record_text(sent_records[n], local_index, upstream_index, head)));
+          end
+          break;
+        end
+      end
+    end
+    records_judged += sent_records.size();
+    sent_records.delete();
+  endtask
+
+  // Reads and clears every counter
+  task automatic read_counters(output int values [0:COUNTERS-1]);
+    logic [31:0] data;
+    for (int k = 0; k < COUNTERS; k++) begin
+      axi_read(REG_COUNTERS + 12'(4 * k), data);
+      values[k] = int'(data);
+      axi_write(REG_COUNTERS + 12'(4 * k), 32'h0);
+    end
+  endtask
+
+  // Counter order: FRAME_ERRORS, MARKER_ERRORS, RX_DROPS, LOCAL_DROPS,
+  // UPSTREAM_DROPS, GRAM_DROPS, GRAM_DISCARDS, RECORDS_SENT, FRAMES_SENT
+  task automatic expect_counters(input string label, input int expected [0:COUNTERS-1]);
+    string names [0:COUNTERS-1] = '{"FRAME_ERRORS", "MARKER_ERRORS", "RX_DROPS", "LOCAL_DROPS", "UPSTREAM_DROPS",
+                                    "GRAM_DROPS", "GRAM_DISCARDS", "RECORDS_SENT", "FRAMES_SENT"};
+    int    values [0:COUNTERS-1];
+    string text;
+    read_counters(values);
+    text = "";
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (expected[k] >= 0 && values[k] != expected[k]) begin
+        text = {text, $sformatf(" %s %0d (expected %0d)", names[k], values[k], expected[k])};
+      end
+    end
+    if (text != "") fail($sformatf("%s: counters%s", label, text));
+  endtask
+
+  // ==========================================================================
+  // Fault runs: slot driver
+  // ==========================================================================
+
+  task automatic send_records(input int first, input int count, input real start);
+    if (start > $realtime) #(start - $realtime);
+    for (int k = 0; k < count; k++) begin
+      record_queue.push_back({2'b00, k == 0, 3'b101, upstream_values[first + k][63:0]});
+      record_queue.push_back({6'b000001, upstream_values[first + k][127:64]});
+      if (k % 2 == 1) #(2.0 * adc_period);
+    end
+  endtask
+
+  // One slot from the next marker: every lane valid for lead_ns ahead of it,
+  // then count lines from first_line with the first forced lines valid on
+  // every lane, and up_count upstream records from up_delay after it. The
+  // pulse of slot_reset_kind, if set, starts slot_reset_delay after it.
+  task automatic drive_slot(input int first_line, input int count, input int forced, input real lead_ns,
+                            input int up_first, input int up_count, input real up_delay);
+    int  reset_kind;
+    real reset_at;
+    samples_busy = 1'b1;
+    align_marker();
+    while ($realtime + adc_half < marker_at) begin
+      sample_valid = $realtime + adc_half >= marker_at - lead_ns ? 8'hFF : 8'h00;
+      sample_data = {6{$urandom()}};
+      @(negedge adc_clk);
+    end
+    marker_time = $realtime + adc_half;
+    if (up_count > 0) begin
+      fork
+        send_records(up_first, up_count, marker_time + up_delay);
+      join_none
+    end
+    if (slot_reset_kind >= 0) begin
+      reset_kind = slot_reset_kind;
+      reset_at = marker_time + slot_reset_delay;
+      fork
+        begin
+          #(reset_at - $realtime);
+          pulse_resets(reset_kind);
+        end
+      join_none
+      slot_reset_kind = -1;
+    end
+    for (int n = 0; n < count; n++) begin
+      logic [199:0] line;
+      line = line_at(first_line, n);
+      sample_valid = n < forced ? 8'hFF : line[199:192];
+      sample_data = line[191:0];
+      @(negedge adc_clk);
+    end
+    sample_valid = 8'h00;
+    samples_busy = 1'b0;
+    marker_at = marker_time + real'(slot_cycles) * core_period;
+  endtask
+
+  task automatic end_run();
+    repeat (200) @(negedge core_clk);
+    if (have_word0) fail("partial-sum record left without its second word");
+    if (sent_records.size() > 0) fail($sformatf("%0d records sent after the last check", sent_records.size()));
+    $display("records judged %0d", records_judged);
+    $display("BENCH %s", errors == 0 ? "PASS" : "FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Resync: what a resynchronization flushes and counts
+  // ==========================================================================
+
+  // Slot A leaves its local records waiting without upstream partners. This
+  // chip then loses slot B, whose upstream records arrive whole, in one of
+  // three ways: a sample reset inside the window before the marker, a
+  // sample reset across the marker with every lane valid, or the marker
+  // rule. No record may combine A with B, and slot C must pair.
+  task automatic resync_lost_slot(input int way);
+    string label;
+    int    a_local;
+    int    b_upstream;
+    int    c_local;
+    int    c_upstream;
+    int    counts [0:COUNTERS-1];
+    case (way)
+      0:       label = "sample reset inside the window before the marker";
+      1:       label = "sample reset across the marker with every lane valid";
+      default: label = "slot skipped by the marker rule";
+    endcase
+    forget_slots();
+    a_local = new_local_slot("A", 64 * way, slot_samples);
+    b_upstream = new_upstream_slot("B", slot_samples);
+    c_local = new_local_slot("C", 64 * way + slot_samples, slot_samples);
+    c_upstream = new_upstream_slot("C", slot_samples);
+
+    drive_slot(64 * way, slot_samples, 0, 0.0, 0, 0, 0.0);
+
+    align_marker();
+    case (way)
+      0: begin
+        fork
+          begin
+            #(marker_at - real'(marker_offset) * core_period + 40.0 - $realtime);
+            rst_adc_n = 1'b0;
+            #(100.0);
+            rst_adc_n = 1'b1;
+          end
+        join_none
+        drive_slot(200, slot_samples, 0, 0.0, b_upstream, slot_samples, 300.0);
+      end
+      1: begin
+        fork
+          begin
+            #(marker_at - 50.0 - $realtime);
+            rst_adc_n = 1'b0;
+            #(200.0);
+            rst_adc_n = 1'b1;
+          end
+        join_none
+        drive_slot(200, slot_samples, 20, 60.0, b_upstream, slot_samples, 300.0);
+      end
+      default: begin
+        drive_slot(200, slot_samples, 0, real'(marker_offset) * core_period + 40.0, b_upstream, slot_samples, 300.0);
+      end
+    endcase
+
+    drive_slot(64 * way + slot_samples, slot_samples, 0, 0.0, c_upstream, slot_samples, 300.0);
+    #(marker_time + 1000.0 - $realtime);
+    check_sent(label, c_local, c_upstream, slot_samples);
+    counts = '{0, way == 2 ? 1 : 0, 0, slot_samples, slot_samples, -1, -1, slot_samples, -1};
+    expect_counters(label, counts);
+  endtask
+
+  // Upstream records about 270 samples behind: local record 257 finds the
+  // alignment buffer full, and no record of that slot may be paired. The
+  // slot is run at three lags, each followed by a slot without samples.
+  task automatic resync_full_buffer();
+    string label;
+    int    x_local;
+    int    x_upstream;
+    int    y_local;
+    int    y_upstream;
+    int    counts [0:COUNTERS-1];
+    slot_samples = 300;
+    axi_write(REG_SLOT_SAMPLES, slot_samples);
+    for (int lag = 2150; lag <= 2250; lag += 50) begin
+      label = $sformatf("alignment buffer full in a slot of 300 samples, upstream %0d ns behind", lag);
+      forget_slots();
+      x_local = new_local_slot("X", 0, slot_samples);
+      x_upstream = new_upstream_slot("X", slot_samples);
+      drive_slot(0, slot_samples, 0, 0.0, x_upstream, slot_samples, real'(lag));
+      #(marker_time + real'(lag) + real'(slot_samples) * adc_period + 300.0 - $realtime);
+      check_sent(label, x_local, x_upstream, 0);
+      counts = '{0, 0, 0, slot_samples, slot_samples, -1, -1, 0, -1};
+      expect_counters(label, counts);
+      marker_at += real'(slot_cycles) * core_period;
+    end
+
+    // The next slot pairs again
+    label = "slot after a full alignment buffer";
+    slot_samples = 32;
+    axi_write(REG_SLOT_SAMPLES, slot_samples);
+    forget_slots();
+    y_local = new_local_slot("Y", 0, slot_samples);
+    y_upstream = new_upstream_slot("Y", slot_samples);
+    drive_slot(0, slot_samples, 0, 0.0, y_upstream, slot_samples, 300.0);
+    #(marker_time + 1000.0 - $realtime);
+    check_sent(label, y_local, y_upstream, slot_samples);
+    counts = '{0, 0, 0, 0, 0, -1, -1, slot_samples, -1};
+    expect_counters(label, counts);
+  endtask
+
+  // A sample or transmit reset of the minimum length while a slot's
+  // records are paired. Every upstream record must be sent or counted in
+  // UPSTREAM_DROPS, and every local record sent or counted in LOCAL_DROPS.
+  task automatic resync_cut_records(input int kind, input int first_offset, input int step, input int resets);
+    string kind_name;
+    string upstream_missed;
+    string local_missed;
+    int    misses;
+    int    line;
+    int    local_first;
+    int    upstream_first;
+    int    counts [0:COUNTERS-1];
+    int    sent;
+    int    last;
+    int    formed;
+    kind_name = kind == 0 ? "sample reset" : "transmit reset";
+    upstream_missed = "";
+    local_missed = "";
+    misses = 0;
+    for (int r = 0; r < resets; r++) begin
+      int offset;
+      offset = first_offset + r * step;
+      line = (r * slot_samples) % line_total;
+      forget_slots();
+      local_first = new_local_slot("R", line, slot_samples);
+      upstream_first = new_upstream_slot("R", slot_samples);
+      slot_reset_kind = kind;
+      slot_reset_delay = real'(offset);
+      drive_slot(line, slot_samples, 0, 0.0, upstream_first, slot_samples, 300.0);
+      #(marker_time + 1000.0 - $realtime);
+      read_counters(counts);
+
+      // Records on link_tx: pairs of one sample in order, sample 0 alone
+      // with start of frame, at most as many as RECORDS_SENT
+      last = -1;
+      foreach (sent_records[n]) begin
+        int found;
+        found = -1;
+        for (int k = last + 1; k < slot_samples; k++) begin
+          if (sent_records[n] === {k == 0, add_records(local_values[local_first + k], upstream_values[upstream_first + k])}) begin
+            found = k;
+            break;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("%s %0d ns after the marker: record %h frame %0d on link_tx is no pair of one sample",
+                         kind_name, offset, sent_records[n][127:0], sent_records[n][128]));
+          break;
+        end
+        last = found;
+      end
+      sent = counts[7];
+      if (sent_records.size() > sent || (kind == 0 && sent_records.size() != sent)) begin
+        fail($sformatf("%s %0d ns after the marker: %0d records on link_tx, RECORDS_SENT %0d", kind_name, offset,
+                       sent_records.size(), sent));
+      end
+      records_judged += sent_records.size();
+      sent_records.delete();
+      if (sent + counts[4] != slot_samples) begin
+        upstream_missed = {upstream_missed, $sformatf(" %0d ns (%0d sent, %0d dropped)", offset, sent, counts[4])};
+        misses++;
+      end
+      // A sample reset clears the samples whose records are not yet formed.
+      // Every sample taken 100 ns before the reset has formed its record.
+      formed = kind == 0 ? $rtoi((real'(offset) - 100.0) / adc_period) + 1 : slot_samples;
+      if (formed > slot_samples) formed = slot_samples;
+      if (sent + counts[3] > slot_samples || sent + counts[3] < formed) begin
+        local_missed = {local_missed, $sformatf(" %0d ns (%0d sent, %0d dropped)", offset, sent, counts[3])};
+      end
+      if (counts[0] != 0 || counts[2] != 0) begin
+        fail($sformatf("%s %0d ns after the marker: FRAME_ERRORS %0d, RX_DROPS %0d", kind_name, offset, counts[0],
+                       counts[2]));
+      end
+    end
+    if (upstream_missed != "") begin
+      fail($sformatf("upstream records of %0d slots neither sent nor counted after a %s at%s, of %0d each", misses,
+                     kind_name, upstream_missed, slot_samples));
+    end
+    if (local_missed != "") begin
+      fail($sformatf("local records neither sent nor counted after a %s at%s, of %0d each", kind_name,
+                     local_missed, slot_samples));
+    end
+  endtask
+
+  task automatic run_resync();
+    record_collect = 1'b1;
+    chain_head = 1'b0;
+    slot_cycles = 3000;
+    uplink_cycles = 1200;
+    marker_offset = 300;
+    slot_samples = 32;
+    check_model();
+    start_uplink(0, 1'b1, 8'hFF);
+    marker_at = axi_write_time + real'(slot_cycles + marker_offset - 4) * core_period;
+    for (int way = 0; way < 3; way++) resync_lost_slot(way);
+    resync_full_buffer();
+
+    slot_cycles = 1500;
+    uplink_cycles = 600;
+    marker_offset = 64;
+    slot_samples = 40;
+    start_uplink(0, 1'b0, 8'hFF);
+    marker_at = axi_write_time + real'(slot_cycles + marker_offset - 4) * core_period;
+    resync_cut_records(0, 300, 10, 36);
+    resync_cut_records(2, 300, 30, 12);
+    end_run();
+  endtask
+
+  // ==========================================================================
+  // Slot length: SLOT_SAMPLES written during a slot
+  // ==========================================================================
+
+  // A new SLOT_SAMPLES acts from the next window, and record 0 of every
+  // slot, and only it, carries start of frame. It is written inside the
+  // window before the marker, and with the window closed while the writer
+  // still writes.
+  task automatic run_slot_length();
+    int lengths [0:7] = '{30, 6, 6, 50, 50, 50, 20, 20};
+    int line;
+    int local_first;
+    int total;
+    int counts [0:COUNTERS-1];
+    logic [31:0] status;
+    record_collect = 1'b1;
+    chain_head = 1'b1;
+    slot_cycles = 3000;
+    uplink_cycles = 1200;
+    marker_offset = 420;
+    slot_samples = 30;
+    check_model();
+    start_uplink(0, 1'b1, 8'hFF);
+    marker_at = axi_write_time + real'(slot_cycles + marker_offset - 4) * core_period;
+    line = 0;
+    total = 0;
+    for (int slot = 0; slot < 8; slot++) begin
+      real window_at;
+      // The sample reset realigns every slot count, so that the write with
+      // the window closed is judged from a clean start.
+      if (slot == 5) begin
+        rst_adc_n = 1'b0;
+        #(100.0);
+        rst_adc_n = 1'b1;
+        uplink_cycles = 500;
+        axi_write(REG_UPLINK_CYCLES, uplink_cycles);
+      end
+      align_marker();
+      window_at = marker_at - real'(marker_offset) * core_period;
+      if (slot == 0 || slot == 2) begin
+        fork
+          begin
+            #(window_at + 150.0 - $realtime);
+            axi_write(REG_SLOT_SAMPLES, lengths[slot + 1]);
+            if (axi_write_time < window_at + 60.0 || axi_write_time > window_at + 300.0) begin
+              fail($sformatf("SLOT_SAMPLES written %0.1f ns after the window opened", axi_write_time - window_at));
+            end
+            axi_expect(REG_STATUS, 32'h01, 32'h01);
+          end
+        join_none
+      end
+      if (slot == 5) begin
+        fork
+          begin
+            #(window_at + real'(uplink_cycles) * core_period + 100.0 - $realtime);
+            axi_expect(REG_STATUS, 32'h02, 32'h03);
+            axi_write(REG_SLOT_SAMPLES, lengths[slot + 1]);
+          end
+        join_none
+      end
+      forget_slots();
+      local_first = new_local_slot($sformatf("S%0d", slot), line, lengths[slot]);
+      drive_slot(line, lengths[slot], 0, 0.0, 0, 0, 0.0);
+      #(300.0);
+      check_sent($sformatf("slot %0d of %0d samples", slot, lengths[slot]), local_first, -1, lengths[slot]);
+      line = (line + lengths[slot]) % line_total;
+      total += lengths[slot];
+    end
+    counts = '{0, 0, 0, 0, -1, -1, -1, total, -1};
+    expect_counters("slot length", counts);
+    end_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   initial begin
     real watchdog_ns;
     #(0.0);
-    load_case(test_name);
+    load_case(test_name == "resync" || test_name == "slot_length" ? "taps" : test_name);
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
-    watchdog_ns = 60000.0;
+    case (test_name)
+      "resync":    watchdog_ns = 200000.0;
+      "reset_min": watchdog_ns = 120000.0;
+      default:     watchdog_ns = 60000.0;
+    endcase
     fork
       begin
         #(watchdog_ns);
@@ -1531,6 +2226,8 @@ module ucn_tb;
       "resets":    run_resets();
       "reset_min": run_reset_min();
       "fifo":      run_fifo();
+      "resync":    run_resync();
+      "slot_length": run_slot_length();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
