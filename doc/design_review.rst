@@ -282,3 +282,65 @@ listed in the following table, with the fix and the run that covers it.
      - moderate
      - Open. The design report judges the channel widths and cells
      - Not covered
+
+6. Faults found at the ports
+============================
+
+Driving the ports of the first released design, and reading its constraints
+against the RTL, gave the cases below. Each has a bench case or a check that
+fails on the design before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A chip loses slot B by ``rst_adc_n`` or the marker rule while the upstream chip lost slot A. Slot A's first record, stored before the resync, survives it, and every record of slot B leaves as local A[i] + upstream B[i]
+     - serious
+     - A sample or receive reset empties the alignment buffer in the next cycle. A skipped slot flushes it once the previous slot's last round is 360 core_clk cycles old
+     - Bench ``resync``
+   * - F2
+     - A 300-record slot with upstream records 2.2 us late fills the alignment buffer. Record 257 is refused, and later records leave as local 296 + upstream 257 and so on
+     - serious
+     - A refused local record empties the alignment buffer, so both sides discard to the next slot
+     - Bench ``resync``
+   * - F3
+     - ``SLOT_SAMPLES`` written inside a window moves the start-of-frame flag of every later slot, because the schedule counts rounds modulo the live register. The writer takes the register straight from cfg_clk flops, so a write at its capture edge can give a mix of old and new bits
+     - serious
+     - One slot length register in the schedule, taken when the window opens with the writer idle, for the writer and the rounds
+     - Bench ``slot_length``, crossing check of the sign-off run
+   * - F4
+     - A resync between the two words of a record counts the local record but not the upstream one
+     - moderate
+     - The upstream half of a cut record is counted at the cut on a non-head chip
+     - Bench ``resync``
+   * - F5
+     - The shift mode held ``test_mode`` at 1, which stops the clock of every regional ICG in OpenSTA, so sign-off timed no gated register in shift
+     - serious
+     - The case is set on the cfg_clk mux pins, in the block's constraints and in the chip SDC
+     - Shift mode of the sign-off run
+   * - F6
+     - Nothing bounded how much later than the core_clk synchronizer the divider may see the release of ``rst_core_n``. A period late, the core_clk side reads stale cfg_clk registers
+     - moderate
+     - The divider's release path is bounded to 500 ps, and flat timing holds the difference to 900 ps
+     - Flat timing in func at SS and FF
+   * - F7
+     - The AXI qualifier's multicycle path claimed a bench check that ran only from 40 core cycles after each core reset
+     - minor
+     - The check runs from the first edge after each release, with cfg_phase checked against the cfg_clk edges
+     - Every bench run
+   * - F8
+     - The committed chip SDC held the clock arrivals of an older run than the one handed off
+     - moderate
+     - The views step writes the chip SDC and fails when the committed files differ
+     - ``make views``
+   * - F9
+     - The receive buffer marks a word after words lost at a full buffer, but the Gram engine does not take the mark, so a lost Gram word is found only at the next word out of place
+     - moderate
+     - Open (signoff/pending, gram_gap_late). The interface specification states the outcome
+     - Not covered
