@@ -129,7 +129,13 @@ receive buffer's memory.
 In the functional mode ``test_mode`` and ``scan_en`` are 0. In the shift
 mode both are 1, every clock runs at 10 ns, the divider is bypassed so that
 cfg_clk is core_clk, and every regional gate is open through its test
-enable. The block's 80 chains are listed in the following table. Each
+enable. OpenSTA passes no rising clock edge through a gate whose SE is held
+at 1, so a case of 1 on ``test_mode``, or on the chip net that drives it,
+leaves every register behind the ten regional gates untimed. When the
+block's netlist is timed in shift, ``test_mode`` must be left free and the
+divider bypass set on the select pins of the cfg_clk mux
+(``u_root_cluster/u_cfg_mux/u_mux``, A2 at 1 and B2 at 0), as the block's
+own shift constraints do. The block's 80 chains are listed in the following table. Each
 chain shifts on the rising edge of its clock with ``scan_en`` high, and its
 flops are inverted in pairs as the scan chain listing of the flow gives.
 
@@ -192,8 +198,13 @@ the same parasitics. The views are listed in the following table.
        from
 
 The netlists, parasitics, GDS and the views written from them are not
-committed. The chip constraints are committed under ``constraints/chip/``,
-and ``make views-constraints`` writes them there again from a new run.
+committed. The chip constraints are committed under ``constraints/chip/``
+and must be those of the run that is handed off. ``make views`` fails while
+they differ from the files it has just written, and names each file that
+differs. ``make views-constraints VIEWS=folder`` copies both files from a
+finished views folder, whose ``MANIFEST.txt`` must list them as they stand,
+and ``make views-committed`` repeats the comparison without building the
+views again.
 
 The tables of sections 8.2 to 8.4 are generated from a views folder by
 ``make views-notes VIEWS_RUN_NAME=name``, which writes them to
@@ -252,8 +263,15 @@ The model is used as follows:
 
 ``func.sdc`` and ``shift.sdc`` under ``constraints/chip/`` are written by
 ``scripts/views/write_chip_sdc.tcl`` and give the block's clocks at its
-pins, the case analysis of ``test_mode`` and ``scan_en``, and the port
-budgets of the interface specification. In func, cfg_clk is put on the
+pins, the case analysis of each mode, and the port budgets of the
+interface specification. In func, ``test_mode`` and ``scan_en`` are held at
+0. In shift, ``scan_en`` is held at 1 and ``test_mode`` is left free. The
+Liberty model holds no gate and needs no other case. On the block's
+netlist, ``shift.sdc`` sets the bypass on the select pins of the cfg_clk
+mux, which it finds by instance name relative to the block, so the block
+must be the current instance when the file is read. ``func.sdc`` is written
+for the Liberty model only; on the netlist it leaves the cfg_clk registers
+without a clock. In func, cfg_clk is put on the
 core_clk pin as a clock divided by two, because the model times the AXI
 ports from that pin, and each port is then timed in its own clock alone. In
 shift every clock runs at 10 ns and the AXI ports run on core_clk.

@@ -141,10 +141,10 @@ views-compare: views-lib
 
 # Written from the mean clock arrivals that the comparison measured at each
 # corner, and read on the slow and the fast model in a wrapper, each with
-# its own corner's arrivals. views-constraints puts them under
-# constraints/chip/, where they are committed.
-.PHONY: views-sdc views-constraints
-views-sdc: views-compare
+# its own corner's arrivals. The shift mode is also read on both netlists,
+# where every clock gate and register must keep its clock.
+.PHONY: views-sdc
+views-sdc: views-compare views-netlists
 	tclsh $(VIEWS_SCRIPTS)/write_chip_sdc.tcl $(VIEWS) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/arrivals_$(corner).txt)
 	for mode in func shift; do \
 	  for corner in SS FF; do \
@@ -156,10 +156,44 @@ views-sdc: views-compare
 	    echo "$$mode at $$corner"; cat $(VIEWS)/sdc_check_$${mode}_$$corner.txt; \
 	  done; \
 	done
+	VIEWS_NETLISTS="$(VIEWS)/ucn_lane.v $(VIEWS)/ucn_top.v" VIEWS_SDC=$(VIEWS)/shift.sdc VIEWS_SDC_CORNER=SS \
+	  $(VIEWS_RUN) $(VIEWS)/logs/check_sdc_shift_netlist.log sta $(VIEWS_SCRIPTS)/check_chip_sdc.tcl \
+	  > $(VIEWS)/sdc_check_shift_netlist.txt || { cat $(VIEWS)/sdc_check_shift_netlist.txt; exit 1; }
+	echo "shift on the netlists"; cat $(VIEWS)/sdc_check_shift_netlist.txt
 
-views-constraints: views-sdc
-	mkdir -p $(UCN_ROOT)/constraints/chip
-	cp $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(UCN_ROOT)/constraints/chip/
+# The chip constraints are committed under constraints/chip/, and make views
+# fails while they differ from those it has just written. views-constraints
+# copies them there from a views folder whose MANIFEST.txt lists them, so
+# only the constraints of a finished views run are committed.
+VIEWS_CHIP_SDC ?= $(UCN_ROOT)/constraints/chip
+
+views_committed = status=0; \
+	for mode in func shift; do \
+	  if ! test -s $(VIEWS)/$$mode.sdc; then \
+	    echo "FAIL    chip_sdc  no $(VIEWS)/$$mode.sdc; make views writes it"; status=1; \
+	  elif ! cmp -s $(VIEWS_CHIP_SDC)/$$mode.sdc $(VIEWS)/$$mode.sdc; then \
+	    diff -u $(VIEWS_CHIP_SDC)/$$mode.sdc $(VIEWS)/$$mode.sdc 2>&1 | head -n 20 || true; \
+	    echo "FAIL    chip_sdc  $(VIEWS_CHIP_SDC)/$$mode.sdc differs from $(VIEWS)/$$mode.sdc;" \
+	         "make views-constraints VIEWS=$(VIEWS) copies the new files there"; \
+	    status=1; \
+	  else \
+	    echo "PASS    chip_sdc  $(VIEWS_CHIP_SDC)/$$mode.sdc is the one in $(VIEWS)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: views-committed views-constraints
+views-committed:
+	$(views_committed)
+
+views-constraints:
+	for mode in func shift; do \
+	  (cd $(VIEWS) && grep -E "^[0-9a-f]{32}  $$mode\.sdc$$" MANIFEST.txt | md5sum --check --status) || \
+	    { echo "FAIL    chip_sdc  $(VIEWS)/$$mode.sdc is not listed as it stands in $(VIEWS)/MANIFEST.txt; make views writes both"; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_CHIP_SDC)
+	cp $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS_CHIP_SDC)/
+	echo "PASS    chip_sdc  $(VIEWS_CHIP_SDC)/func.sdc and shift.sdc copied from $(VIEWS)"
 
 # ============================================================================
 # Clock tables
@@ -201,6 +235,7 @@ views: views-gds views-lef views-netlists views-lib views-compare views-sdc view
 	  func.sdc shift.sdc > MANIFEST.txt
 	cat $(VIEWS_INPUTS)/source.txt >> $(VIEWS)/MANIFEST.txt
 	echo "views written to $(VIEWS)"
+	$(views_committed)
 
 # ============================================================================
 # Tables of the integration notes
@@ -279,6 +314,12 @@ views-self-test:
 	grep -v cfg_clk $(VIEWS)/arrivals_FF.txt > $(VIEWS_TEST)/arrivals_FF.txt
 	$(call views_expect,sdc_arrivals,^FAIL +chip_sdc .*no arrival of cfg_clk,tclsh $(VIEWS_SCRIPTS)/write_chip_sdc.tcl \
 	  $(VIEWS_TEST)/sdc $(VIEWS)/arrivals_SS.txt $(VIEWS_TEST)/arrivals_FF.txt $(VIEWS)/arrivals_TT.txt)
+# Shift constraints that hold test_mode, read on both netlists
+	sed 's/^set_case_analysis 1 \[get_ports scan_en\]$$/&\nset_case_analysis 1 [get_ports test_mode]/' \
+	  $(VIEWS)/shift.sdc > $(VIEWS_TEST)/test_mode_case.sdc
+	$(call views_expect,sdc_gates,^FAIL +gate_clock ,VIEWS_NETLISTS="$(VIEWS)/ucn_lane.v $(VIEWS)/ucn_top.v" \
+	  VIEWS_SDC=$(VIEWS_TEST)/test_mode_case.sdc VIEWS_SDC_CORNER=SS \
+	  $(VIEWS_RUN) $(VIEWS_TEST)/sdc_gates.log sta $(VIEWS_SCRIPTS)/check_chip_sdc.tcl)
 # Clock reports cut short, or failing on their inputs
 	mkdir -p $(VIEWS_TEST)/clock_short $(VIEWS_TEST)/clock_inputs
 	cp $(VIEWS_CLOCK)/clock_*.rpt $(VIEWS_TEST)/clock_short/
@@ -290,3 +331,49 @@ views-self-test:
 	  > $(VIEWS_TEST)/clock_inputs/clock_SS_func.rpt
 	$(call views_expect,clock_inputs,^FAIL +clock_tables .*another reason than a limit,tclsh $(VIEWS_SCRIPTS)/clock_tables.tcl \
 	  $(VIEWS_TEST)/clock_inputs $(VIEWS_TEST)/clock_inputs.tables)
+
+# ============================================================================
+# Chip constraints on small inputs
+# ============================================================================
+
+# The writer, the netlist check and the committed copy on the small top of
+# tests/cases/views_sdc_netlist, with the arrivals of tests/cases/views_notes.
+# It needs no build, so it runs with the other self-tests in CI.
+checks-self-test: views-sdc-self-test
+
+VIEWS_SDC_TEST  := $(BUILD)/checks_self_test/views_sdc
+VIEWS_SDC_CASES := $(UCN_ROOT)/tests/cases
+VIEWS_SDC_CHECK  = VIEWS_NETLISTS="$(VIEWS_SDC_CASES)/views_sdc_netlist/ucn_lane.v $(VIEWS_SDC_CASES)/views_sdc_netlist/ucn_top.v" \
+                   VIEWS_SDC_CORNER=SS $(VIEWS_RUN)
+VIEWS_SDC_MAKE   = $(MAKE) --no-print-directory -C $(UCN_ROOT) VIEWS=$(abspath $(VIEWS_SDC_TEST))/views \
+                   VIEWS_CHIP_SDC=$(abspath $(VIEWS_SDC_TEST))/committed
+
+.PHONY: views-sdc-self-test
+views-sdc-self-test: VIEWS_TEST := $(VIEWS_SDC_TEST)
+views-sdc-self-test:
+	rm -rf $(VIEWS_SDC_TEST)
+	mkdir -p $(VIEWS_SDC_TEST)/views
+	tclsh $(VIEWS_SCRIPTS)/write_chip_sdc.tcl $(VIEWS_SDC_TEST)/views \
+	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SDC_CASES)/views_notes/arrivals_$(corner).txt)
+	VIEWS_SDC=$(VIEWS_SDC_TEST)/views/shift.sdc $(VIEWS_SDC_CHECK) $(VIEWS_SDC_TEST)/clean.log sta \
+	  $(VIEWS_SCRIPTS)/check_chip_sdc.tcl > $(VIEWS_SDC_TEST)/clean.txt || \
+	  { cat $(VIEWS_SDC_TEST)/clean.txt; echo "FAIL    self_test  shift constraints failed on the small netlist"; exit 1; }
+	echo "PASS    self_test  clean: $$(grep -m1 '^FIGURE' $(VIEWS_SDC_TEST)/clean.txt | tr -s ' ')"
+# Shift constraints that hold test_mode, which stops both gates
+	sed 's/^set_case_analysis 1 \[get_ports scan_en\]$$/&\nset_case_analysis 1 [get_ports test_mode]/' \
+	  $(VIEWS_SDC_TEST)/views/shift.sdc > $(VIEWS_SDC_TEST)/test_mode_case.sdc
+	$(call views_expect,test_mode_case,^FAIL +gate_clock +u_root_cluster/g_gate\[0\]\.u_gate/u_icg passes no clock,\
+	  VIEWS_SDC=$(VIEWS_SDC_TEST)/test_mode_case.sdc $(VIEWS_SDC_CHECK) $(VIEWS_SDC_TEST)/test_mode_case.log sta \
+	  $(VIEWS_SCRIPTS)/check_chip_sdc.tcl)
+# Committed constraints copied from a finished views folder, then changed
+	cd $(VIEWS_SDC_TEST)/views && md5sum func.sdc shift.sdc > MANIFEST.txt
+	$(VIEWS_SDC_MAKE) views-constraints > $(VIEWS_SDC_TEST)/copy.log 2>&1 || \
+	  { cat $(VIEWS_SDC_TEST)/copy.log; echo "FAIL    self_test  views-constraints failed"; exit 1; }
+	$(VIEWS_SDC_MAKE) views-committed > $(VIEWS_SDC_TEST)/committed.log 2>&1 || \
+	  { cat $(VIEWS_SDC_TEST)/committed.log; echo "FAIL    self_test  the copied constraints differ"; exit 1; }
+	echo "PASS    self_test  committed: $$(grep -c '^PASS' $(VIEWS_SDC_TEST)/committed.log) files as written"
+	sed -i '/^  SS {/ s/chain_rx_clk [0-9.]*/chain_rx_clk 167.9/' $(VIEWS_SDC_TEST)/committed/shift.sdc
+	$(call views_expect,stale_committed,^FAIL +chip_sdc .*/committed/shift.sdc differs from .*make views-constraints,\
+	  $(VIEWS_SDC_MAKE) views-committed)
+	echo "# changed" >> $(VIEWS_SDC_TEST)/views/func.sdc
+	$(call views_expect,stale_manifest,^FAIL +chip_sdc .*func.sdc is not listed as it stands,$(VIEWS_SDC_MAKE) views-constraints)

@@ -1,9 +1,11 @@
 # ============================================================================
-# check_chip_sdc.tcl  Chip constraints on the block's Liberty view
+# check_chip_sdc.tcl  Chip constraints on the block's views
 # ============================================================================
 
-# The view stands alone in a wrapper whose ports carry the block's names,
-# which is how the chip reads the constraints on the block's instance
+# On the Liberty view, the view stands alone in a wrapper whose ports carry
+# the block's names, which is how the chip reads the constraints on the
+# block's instance. With VIEWS_NETLISTS set, the block's netlists are linked
+# alone instead, and every clock gate and register must keep a clock.
 
 set report_kind views_sdc
 set failures 0
@@ -22,19 +24,118 @@ proc finish {} {
   exit [expr {$::failures ? 1 : 0}]
 }
 
-foreach name {VIEWS_LIBERTY VIEWS_SDC VIEWS_WRAPPER} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
+proc setting {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+
+set netlists [setting VIEWS_NETLISTS]
+set inputs [expr {$netlists eq "" ? {VIEWS_LIBERTY VIEWS_SDC VIEWS_WRAPPER} : {VIEWS_SDC FLOW_HOME}}]
+foreach name $inputs {
+  if {[setting $name] eq ""} {
     failure inputs "$name is not set"
     finish
   }
 }
-foreach name {VIEWS_LIBERTY VIEWS_SDC} {
-  if {![file readable $::env($name)]} {
-    failure inputs "$name names no file: $::env($name)"
-    finish
+foreach name [expr {$netlists eq "" ? {VIEWS_LIBERTY VIEWS_SDC} : {VIEWS_NETLISTS VIEWS_SDC}}] {
+  foreach path [setting $name] {
+    if {![file readable $path]} {
+      failure inputs "$name names no file: $path"
+      finish
+    }
   }
 }
 source [file join [file dirname [info script]] liberty.tcl]
+
+# The constraints take the mean clock arrivals of the view's own corner
+set ucn_top_corner [expr {[setting VIEWS_SDC_CORNER] ne "" ? [setting VIEWS_SDC_CORNER] : "SS"}]
+if {$ucn_top_corner ni {SS FF TT}} {
+  failure inputs "VIEWS_SDC_CORNER must be SS, FF or TT, not '$ucn_top_corner'"
+  finish
+}
+line INFO corner "arrivals of $ucn_top_corner"
+
+# ============================================================================
+# Netlist
+# ============================================================================
+
+# Standard cells of the corner and the kit's memories, as the views session
+# reads them. Clock arrivals need no parasitics.
+proc read_kit {corner} {
+  suppress_msg 1212
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach flavour {RVT LVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+      set files [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${release}.lib*]
+      if {[llength $files] != 1} {
+        failure inputs "no single $group $flavour $corner Liberty in $lib_dir"
+        finish
+      }
+      read_liberty [lindex $files 0]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_256x32 fakeregfile_64x64} {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
+# A clock pin must see a clock and both of its edges. A gate whose SE is
+# held at 1 still passes the falling edge in OpenSTA, but no rising one,
+# and a data arrival alone, from the divider flop, is no clock.
+proc clocked {pin} {
+  if {[llength [get_property $pin clocks]] == 0} {
+    return 0
+  }
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      return 0
+    }
+  }
+  return 1
+}
+
+if {$netlists ne ""} {
+  read_kit $ucn_top_corner
+  foreach path $netlists {
+    read_verilog $path
+  }
+  if {![link_design -no_black_boxes ucn_top]} {
+    failure link "ucn_top did not link"
+    finish
+  }
+  read_sdc $::env(VIEWS_SDC)
+  set_propagated_clock [all_clocks]
+  # The arrival properties below crash this OpenSTA unless the search has
+  # run first
+  sta::find_timing
+
+  # Every register behind a gate that passes no clock is untimed
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
+  if {[llength $gates] == 0} {
+    failure gates "no clock gate in the netlist"
+  }
+  set open 0
+  foreach gate $gates {
+    if {[clocked [get_pins -of_objects $gate -filter "direction == output"]]} {
+      incr open
+    } else {
+      failure gate_clock "[get_full_name $gate] passes no clock"
+    }
+  }
+
+  set pins [all_registers -clock_pins]
+  set unclocked {}
+  foreach pin $pins {
+    if {![clocked $pin]} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  if {[llength $unclocked]} {
+    failure unclocked "[llength $unclocked] of [llength $pins] register clock pins, first [lrange $unclocked 0 2]"
+  }
+  line FIGURE views_sdc_clocked "$open of [llength $gates] gates, [expr {[llength $pins] - [llength $unclocked]}] of [llength $pins] register clock pins"
+  finish
+}
 
 # ============================================================================
 # Wrapper
@@ -80,9 +181,6 @@ if {![link_design ucn_chip]} {
   failure link "the wrapper did not link"
   finish
 }
-# The constraints take the mean clock arrivals of the view's own corner
-set ucn_top_corner [expr {[info exists ::env(VIEWS_SDC_CORNER)] ? $::env(VIEWS_SDC_CORNER) : "SS"}]
-line INFO corner "arrivals of $ucn_top_corner"
 read_sdc $::env(VIEWS_SDC)
 
 # The views carry the block's insertion in their arcs. With ideal clocks

@@ -135,9 +135,21 @@ proc write_mode {path mode} {
   append text "\n"
 
   append text [rule "Test mode"] "\n"
-  set value [expr {$shift ? 1 : 0}]
-  append text "set_case_analysis $value \[get_ports test_mode\]\n"
-  append text "set_case_analysis $value \[get_ports scan_en\]\n\n"
+  if {$shift} {
+    append text "# test_mode selects the cfg_clk bypass and also drives SE of the ten\n"
+    append text "# regional clock gates. OpenSTA passes no rising clock edge through a gate\n"
+    append text "# whose SE is held at 1, so on the block's netlist the bypass is set on\n"
+    append text "# the mux's select pins and test_mode is left free. The Liberty views hold\n"
+    append text "# no gate and need no case.\n"
+    append text "if {\[llength \[get_cells -quiet u_root_cluster/u_cfg_mux/u_mux\]\]} {\n"
+    append text "  set_case_analysis 1 \[get_pins u_root_cluster/u_cfg_mux/u_mux/A2\]\n"
+    append text "  set_case_analysis 0 \[get_pins u_root_cluster/u_cfg_mux/u_mux/B2\]\n"
+    append text "}\n"
+    append text "set_case_analysis 1 \[get_ports scan_en\]\n\n"
+  } else {
+    append text "set_case_analysis 0 \[get_ports test_mode\]\n"
+    append text "set_case_analysis 0 \[get_ports scan_en\]\n\n"
+  }
 
   append text [rule "Port budgets"] "\n"
   append text "# Each budget counts from the mean arrival of its clock at the block's own\n"

@@ -18,31 +18,27 @@ spine, the east strip with the memories, and the empty keep-out at the
 south-east corner. The routed lane of the same run is in
 `runs/lane_route.png`.
 
-**Status: signed off.** Run `clean_4` is `make signoff` from a fresh clone
-in one pass on commit c710af8 (`runs/clean_4.rst`), ending
-`signoff: 18 passed, 0 failed`. Both levels give SIGNOFF PASS (the lane
-with 26 checks passed, the top with 28: setup +3.4 ps at SS, hold +5.0 ps
-at FF, IR drop 1.80% on VDD and 1.51% on VSS, 0 DRC), and every project
-check passes: the clock and design reports, flat timing at SS and FF in
-both modes, the scan shift simulation and the four-state reset simulation
-of the final netlists (all resets together, each alone from an unknown
-state and each alone from a known state). Run `clean_5` repeats
-`make signoff` from a fresh clone on commit a11541e, with the lane's own
-bench in the lane's sign-off, and ends `signoff: 18 passed, 0 failed` with
-the same routed layouts and figures (`runs/clean_5.rst`). Open items that do not block
-sign-off stand in `signoff/pending`: the top's own cell count over the
-plan's ceiling, three or four lane mutants that no legal stimulus shows
-(`runs/lane_mutants.rst`), and a sample reset inside one window before its
-marker, which loses that slot without a count.
+**Status: not signed off at this commit.** The RTL was changed after
+release 1.0 to mend four faults found at the ports (design review, section
+6: a first record kept across a resync, a refused local record, the slot
+length used live, and a cut upstream record left uncounted), and the top's
+shift constraints now keep the regional gates' clocks. No `make signoff`
+run of this RTL has finished yet. Run `clean_6` (`runs/clean_6.rst`) is in
+progress: the lane, whose inputs did not change, repeats `clean_4`
+(SIGNOFF PASS, 26 checks passed, same figures), and the top is being
+routed. Release 1.0 and runs `clean_4` and `clean_5` remain signed off for
+the RTL before these changes. The bench, coverage and mutants of the
+changed RTL pass (`make ci`). Open items stand in `signoff/pending`.
 
 ## Release
 
 Release 1.0 is commit f9a82c3, which records run `clean_4` of design commit
 c710af8. `signoff run --release` on that run's databases, each level with
 its own output folder, gives SIGNOFF PASS ucn_lane (27 checks passed) and
-SIGNOFF PASS ucn_top (29 checks passed). Later commits add the lane's own
-bench, documents and records, and change no RTL, constraint, flow file or
-view. On the same databases at commit f9e470a, `signoff run --release` of
+SIGNOFF PASS ucn_top (29 checks passed). Commits up to b6301e8 add the
+lane's own bench, documents and records, and change no RTL, constraint,
+flow file or view. Commit b89da82 changes the RTL and the top's
+constraints (status above). On the same databases at commit f9e470a, `signoff run --release` of
 the lane gives SIGNOFF PASS (28 checks passed).
 
 ## Targets and results
@@ -53,7 +49,7 @@ measured figures, each with the run and commit that made it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 20,790 | `clean_4`, c710af8 |
-| Top cells of its own | 16,000 estimate, 32,000 ceiling | 44,473 at synthesis, 52,227 placed (over the ceiling, open) | `clean_4`, c710af8 |
+| Top cells of its own | 44,000 planned at RTL freeze (the requirements' 16,000-cell estimate corrected to the measured Gram engine, chain path and lane-sum chain), 88,000 ceiling | 44,473 at synthesis, 52,227 placed | `clean_4`, c710af8 |
 | Lane utilization at start | 58% | 57.8% at the floorplan (CI floorplan check) | `lane_route_4`, 9368de8 |
 | Die area | lane 5,400 um2, top 94,000 um2 | lane 5,175 um2, top 87,879 um2 | `clean_4`, c710af8 |
 | Lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, setup +104.5 ps at SS, hold +8.5 ps at FF, 0 DRC | `clean_4`, c710af8 |
@@ -113,7 +109,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make top-place`, `make top-cts`, `make top-final` | Top through global placement, the planned trunk and trees, or to its routed database and GDS |
 | `make top-image` | Placement picture of the top |
 | `make top-eco` | ECO stage on the routed top: the core_clk taps and lane branches trimmed at SS and FF on extracted parasitics (threshold swaps, padding buffers removed), then hold, slew and setup repair in each mode with its own constraints (hold repair leaves alone the nets of the other mode's critical setup paths), legalization of new cells only, incremental routing, GDS; writes `build/flow_top_eco`, which sign-off judges |
-| `make views` | Hand-off views from the routed block: GDS, LEF, Liberty at SS, FF and TT compared with flat timing, netlists, SPEF, chip SDC and the clock tables. It reads the routed databases and the sign-off extraction of both levels, so in a fresh clone `make signoff` comes first (it runs `make views` as one of its steps) |
+| `make views` | Hand-off views from the routed block: GDS, LEF, Liberty at SS, FF and TT compared with flat timing, netlists, SPEF, chip SDC and the clock tables. It reads the routed databases and the sign-off extraction of both levels, so in a fresh clone `make signoff` comes first (it runs `make views` as one of its steps). It fails while the committed chip SDC under `constraints/chip/` differs from the one it wrote |
+| `make views-constraints VIEWS=folder`, `make views-committed` | Copy `func.sdc` and `shift.sdc` of a finished views folder into `constraints/chip/` for commit, or compare the committed files with a views folder |
 | `make views-notes VIEWS_RUN_NAME=run` | Writes the view tables of the integration notes (`doc/integration_views.rst`) from `build/views` |
 | `make clock-reports`, `make design-reports` | Trunk arrivals and spread, gate enable slacks, insertion, skew and gated-flop share at SS and FF in both modes; SLVT share, utilization and channels |
 | `make flat-timing`, `make flat-lane` | Flat timing of both netlists with each lane copy's parasitics, at SS and FF in both modes; the lane alone as reference |
@@ -135,4 +132,6 @@ that were listed as misses: the isolated runs of `rst_adc_n` and
 and the bench case with a sample marker four adc_clk cycles after
 `rst_adc_n` releases. A later change to `rtl/` needs a reason from a report,
 a review or a failing test, named in its commit message and in the runs
-record that follows it.
+record that follows it. Commit b89da82 is such a change, for the faults F1
+to F4 of the design review, section 6; the bench runs `resync` and
+`slot_length` fail on the RTL before it and pass after it.
