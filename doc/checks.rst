@@ -38,7 +38,7 @@ Target                   Runs                                                 Co
 ``reset-sim-final``      The same on the newest stitched databases            1             11.4 min
 ``reset-sim-search``     Shortest passing pulse of each reset alone           1             96 s
 ``reset-sim-self-test``  Bad inputs of the reset check                        1             5 s
-``checks-self-test``     Bad inputs of the scan and reset checks              1             11 s
+``checks-self-test``     Bad inputs of the scan, reset and top checks         1             1.5 min
 ``flat-timing``          Flat timing of the routed top, four runs             1 (core 14)
 ``flat-lane``            The lane alone, as reference for the lane paths      1 (core 14)
 ``flat-timing-early``    Flat timing of a placed or clock-tree top            1 (core 14)   5 to 6 min a run
@@ -46,6 +46,9 @@ Target                   Runs                                                 Co
 ``clock-reports``        Lane design report, then four clock reports          2 (12, 13)
 ``design-reports``       Design reports of the lane and the top               2 (12, 13)
 ``reports-self-test``    Bad inputs of the clock and design reports           2 (12, 13)
+``top-check``            Floorplan and chain length checks of the final top   1 (core 13)
+``top-ci``               The top to pin placement, then the same checks       4 (8 to 11)   4.6 min on 1 core
+``top-check-self-test``  Bad inputs of the top checks                         1             5 s
 =======================  ===================================================  ============  ======================
 
 2. Scan and reset
@@ -58,7 +61,9 @@ Every functional flop of both levels is an SDFH scan flop, except the
 synchronizer stages, the divider flop and the reset synchronizers, which
 stay plain flops. The chains are stitched after global placement in
 placement order. Each chain lies in one clock domain on the balanced tree,
-so no lockup latches are used, and holds at most 500 flops. The stitcher
+so no lockup latches are used, and holds at most 500 flops. The lane's
+floorplan check (``make lane-check``) judges the length of the lane's chains
+and the top check (section 6) that of the top's own chains. The stitcher
 writes the chain listing ``scan_chains.txt`` beside the databases of its
 level, with the ports, clock, flop count and inversions of each chain.
 
@@ -556,11 +561,11 @@ Two additions follow the SDC:
   their synchronizers and the entries into core_clk are bounded to 1000 ps
   without clock latency and cut for hold. A new exception in the lane SDC
   must be added to the script as well.
-* In ``shift``, the ``test_mode`` case is moved from the port to the select
+* In ``shift``, the top's constraints set the divider bypass on the select
   inputs of the cfg_clk mux (``u_root_cluster/u_cfg_mux/u_mux``, A2 at 1
-  and B2 at 0). OpenSTA passes no rising edge through an ICG whose SE pin
-  is held at 1, so the case at the port would leave every gated register,
-  the lanes included, without a clock.
+  and B2 at 0) and leave ``test_mode`` free. OpenSTA passes no rising edge
+  through an ICG whose SE pin is held at 1, so a case on the port would
+  leave every gated register, the lanes included, without a clock.
 
 3.3 Path classes
 ----------------
@@ -631,7 +636,18 @@ Figure                                                       Unit       Limit
 ``flat_core_skew_u_laneN``, ``flat_core_skew_top``           ps         at most 80
 ``flat_core_skew_block``                                     ps         at most 100
 ``flat_unannotated_drivers``, ``flat_partial_drivers``       drivers    0
+``flat_reset_divider``, ``flat_reset_sync`` (func, top)      ps
+``flat_reset_order`` (func, top)                             ps         at most 900
 ===========================================================  =========  ===========
+
+The reset order is the release of ``rst_core_n`` at the divider flop less
+its release at the core_clk reset synchronizer, each counted from its own
+flop's clock: the latest data arrival at the divider less its earliest
+clock arrival, against the earliest data arrival at the synchronizer less
+its latest clock arrival. The register unit needs the first cfg_clk edge no
+later than the core_clk edge that releases core_rst, which holds while the
+difference is under a core period. The limit leaves 100 ps of it for the
+divider's recovery time.
 
 A flat run passes only when sta exits normally, each log line has one of the
 forms above, each required line is present, no line starts with ``FAIL`` and
@@ -713,6 +729,9 @@ given. The cases run on the lane alone unless they need the hierarchy.
    * - ``time_out``
      - A limit of 5 s
      - ``FAIL flat_run time-out``
+   * - ``reset_order``
+     - The top in func at SS, with 1500 ps annotated on the wire from the ``rst_core_n`` buffer to the divider flop
+     - ``FAIL flat_reset_order_func_ss``
    * - ``short``
      - Log of the clean run cut after 12 lines
      - ``FAIL flat_log missing``
@@ -859,13 +878,13 @@ the keep-out, and the cells and taps in each channel.
 4.3 Shift mode and cfg_clk
 --------------------------
 
-OpenSTA passes no rising edge through an ICG whose SE is held at 1, so with
-the shift constraints as written every gated region would have no clock. In
-``shift`` the clock report moves the ``test_mode`` case from the port to the
-two select inputs of the cfg_clk mux (``u_root_cluster/u_cfg_mux/u_mux``),
-which keeps the divider bypassed and leaves the SE pins free. The gates then
-pass core_clk as they do in silicon. The enable slacks are printed in
-``shift`` but not judged, because ``test_mode`` holds all gates open.
+OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the
+shift constraints set no case on ``test_mode``. They keep the divider
+bypassed through the two select inputs of the cfg_clk mux
+(``u_root_cluster/u_cfg_mux/u_mux``) and leave the SE pins free, and the
+gates then pass core_clk as they do in silicon. The enable slacks are
+printed in ``shift`` but not judged, because ``test_mode`` holds all gates
+open.
 
 The timer lists the cfg_clk registers behind the divider mux among the
 core_clk registers. Insertion and skew therefore take only registers whose
@@ -1122,6 +1141,14 @@ and on a port that has arcs in the model but no budget. Ports held
 constant in the mode are left out. The worst setup and hold slack of each
 interface is printed.
 
+The shift constraints are also read at SS on both netlists, with
+``ucn_top`` linked alone. The check fails when a clock gate passes no clock,
+or when a register clock pin lacks a clock with both edges. ``make views``
+then compares ``func.sdc`` and ``shift.sdc`` with the files committed under
+``constraints/chip/`` and fails on a difference, naming the file and
+``make views-constraints``, which copies the files of a finished views
+folder whose manifest lists them as they stand.
+
 5.5 Clock tables
 ----------------
 
@@ -1183,6 +1210,9 @@ first.
    * - ``sdc_arrivals``
      - Fast arrivals without cfg_clk
      - ``FAIL chip_sdc ... no arrival of cfg_clk``
+   * - ``sdc_gates``
+     - Shift constraints with ``test_mode`` held at 1, read on both netlists
+     - ``FAIL gate_clock``
    * - ``clock_short``
      - A clock report cut after 30 lines
      - ``FAIL clock_tables ... no REPORT line``
@@ -1195,6 +1225,21 @@ been seen to fail: the disagreement of the two margin methods, the
 combinational path from an input to an output, a SPEF of another design or
 a lane instance that is missing in the views session, and a tool warning
 while the chip constraints are read.
+
+``make views-sdc-self-test`` needs no build and is part of
+``make checks-self-test``, so it runs in CI. It reads the shift constraints
+on a small netlist (``tests/cases/views_sdc_netlist``) and compares chip
+constraint files, with the cases in the following table.
+
+=====================  =========================================================
+Case                   Expected line
+=====================  =========================================================
+``clean``              must pass
+``test_mode_case``     ``FAIL gate_clock u_root_cluster/g_gate[0]...``
+``committed``          must pass
+``stale_committed``    ``FAIL chip_sdc ... differs from ... make views-constraints``
+``stale_manifest``     ``FAIL chip_sdc ... is not listed as it stands``
+=====================  =========================================================
 
 5.7 Limitations
 ---------------
@@ -1305,3 +1350,255 @@ target, so it runs in CI.
 ``make views-notes-self-test`` passed every case above, and
 ``doc/integration_views.rst`` was written from the views of run
 ``clean_2t``.
+
+6. Top floorplan and scan chains
+================================
+
+6.1 Floorplan check
+-------------------
+
+``scripts/check_top_floorplan.tcl`` reads one database of the top in
+OpenROAD and holds it to the floorplan of the design specification,
+section 10.2. The keep-out is the placement blockage in the die's
+south-east corner. The rules and their failing conditions are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Rule
+     - Failure when
+   * - ``design``
+     - The block is not ``ucn_top``
+   * - ``keepout``
+     - The south-east corner holds other than one placement blockage, or its
+       area is less than 10% of the die, or a row's area (0.27 um times its
+       width) or more above 10%
+   * - ``obstruction_M1`` to ``obstruction_M7``
+     - The layer has no obstruction over the keep-out's full width from its
+       south edge, or that obstruction ends more than half a row (0.135 um)
+       below the keep-out's north edge, or above it
+   * - ``keepout_cells``
+     - An instance of any kind, taps, fillers and macros included, overlaps
+       the keep-out by a positive area
+   * - ``keepout_routing``
+     - A shape on M1 to M7 overlaps the routing-free area, or no shape was
+       read. Signal wires, vias, supply wires and vias, pins and fill are
+       read
+   * - ``pin_edges``
+     - A signal pin lies on another edge than its interface's, touches two
+       edges, reaches outside the die or lies above M7, or has no shape
+   * - ``pin_clearance``
+     - An east pin starts less than four rows (1.08 um) above the keep-out,
+       a south pin ends less than four rows west of it, or either edge has
+       no pin
+   * - ``macro NAME``
+     - The macro's orientation differs from the plan, a lane stands in the
+       other row, or the macro is not fixed (``FIRM``, ``FIXED`` or
+       ``LOCKED``)
+   * - ``macros MASTER``
+     - The count of a macro differs from the plan, or a block is placed that
+       the plan does not hold
+
+The routing-free area is the keep-out up to its routing obstructions, as
+they are built and measured. They end half a row (0.135 um) below the
+keep-out's north edge, so that the rail of the first row above keeps its
+vias to the grid. The lower half of that rail (0.009 um on M1 and M2) lies
+in the band between, which is not judged. The check prints where each
+layer's obstruction ends.
+
+The planned edge of each interface is given in the following table.
+
+=========  ==================================================================
+Edge       Ports
+=========  ==================================================================
+West       ``sample_*``
+East       ``link_*``, ``chain_rx_clk``, ``chain_tx_clk``
+North      ``axi_*``, ``est_*``
+South      ``core_clk``, ``adc_clk``, ``rst_*``, ``test_mode``, ``scan_*``,
+           ``cfg_phase``
+=========  ==================================================================
+
+A kit memory has its signal pins on its west edge in R0 and on its east
+edge in MY. The planned orientations are given in the following table.
+Lanes are numbered from the end of their instance names.
+
+=====================  ==============================================  ===========
+Macro                  Instances                                       Orientation
+=====================  ==============================================  ===========
+``ucn_lane``           lanes 0 to 3, south row                         R0
+``ucn_lane``           lanes 4 to 7, north row                         MX
+``fakeram7_64x256``    west Gram memory                                MY
+``fakeram7_64x256``    east Gram memory                                R0
+``fakeram7_256x32``    tap store                                       R0
+``fakeram_256x128``    alignment buffer                                MY
+``fakeregfile_64x64``  receive and transmit buffers                    R0
+=====================  ==============================================  ===========
+
+On a placed database (``TOP_CHECK_STAGE=placed``) the cells in the keep-out
+are printed but not judged, because global placement leaves cells that
+legalization moves out. Such a database has no signal routing yet, so the
+routing rule then reads the grid and the pins only.
+
+6.2 Chain length check
+----------------------
+
+``scripts/check_scan_chains.tcl`` runs in ``tclsh`` on the chain listing
+that the stitcher writes (section 2.1) and on the list of chain clocks that
+the stitcher is given (``SCAN_CHAIN_CLOCKS`` of the top's flow settings,
+read through the flow's ``print-`` target). The top's listing holds the
+sixteen chains of its own logic on ports 64 to 79. It fails on any of the
+following:
+
+* A missing listing, a line that does not parse, a flop position out of
+  order, or no chain at all.
+* A flop listed twice.
+* A chain of more than 500 flops, or one whose flop lines differ in number
+  from its chain line.
+* Chain clocks in port order that differ from the list given, including an
+  empty list.
+
+The listing is read as written. That it matches the stitched netlist is
+checked by the scan shift simulation in ``make signoff`` (section 2.2).
+
+6.3 Running
+-----------
+
+``make top-check`` copies the top database (``TOP_CHECK_ODB``, by default
+``build/flow_top_eco/6_final.odb``) and the chain listing
+(``TOP_CHECK_CHAINS``, by default the ``CHECK_TOP_CHAINS`` of section 2.2)
+to ``build/top_check`` and runs both checks there. A check passes only when
+the tool ends normally, its log holds no ``[ERROR`` line and its last line
+is ``CHECK PASS``. The floorplan check has a limit of 1800 s
+(``TOP_CHECK_TIMEOUT``). ``make signoff`` runs ``make top-check`` in its
+last phase on the top that is handed off.
+
+The rest of CI builds the top only to synthesis. ``make top-ci`` runs the
+top's flow on from synthesis to pin placement (``3_2_place_iop``), which
+includes the floorplan, the power grid and the chain stitching after global
+placement without pins, and then runs ``make top-check`` on that database
+and its listing with ``TOP_CHECK_STAGE=placed``. On one core the stages
+after synthesis took 4.6 min (floorplan 2.7 min, global placement without
+pins 1.5 min, pin placement 25 s) and the checks 5 s, so the step adds
+about 5 min to CI.
+
+6.4 Bad inputs
+--------------
+
+``make top-check-self-test``, part of ``make checks-self-test``, needs no
+build. Its good floorplan is written by ``tests/cases/top_floorplan/make_good.tcl``
+with the top's outline, lane array, keep-out and obstructions and the six
+memories at their planned sites and orientations. A lane is an empty block
+of the lane's outline, and a few pins, cells, a routed net, M7 straps and
+the rail on the keep-out's edge stand for the rest. The good floorplan must
+pass. Each bad database is made from it by the recipe of its case, and must
+fail on its own rule alone, with the line given in the following table.
+``TOP_SELF_TEST_ODB`` runs the same recipes on another top database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Case
+     - Input
+     - Expected failure line
+   * - ``missing_database``
+     - ``CHECK_ODB`` names no file
+     - ``FAIL inputs``
+   * - ``truncated_database``
+     - The first 20,000 bytes of the good database
+     - ``FAIL inputs ... cannot be read``
+   * - ``top_keepout_cell``
+     - A buffer in the middle of the keep-out
+     - ``FAIL keepout_cells 1 instances ...``
+   * - ``top_keepout_wire``
+     - A signal wire on M3 across the keep-out
+     - ``FAIL keepout_routing 1 shapes ... keepout_wire M3``
+   * - ``top_keepout_grid``
+     - A VDD strap on M5 from the die's south edge through the keep-out
+     - ``FAIL keepout_routing 1 shapes ... VDD M5``
+   * - ``top_obstruction_short``
+     - The M5 obstruction ending 0.405 um below the keep-out's north edge
+     - ``FAIL obstruction_M5``
+   * - ``top_pin_edge``
+     - ``axi_awvalid`` on the east edge
+     - ``FAIL pin_edges ... axi_awvalid``
+   * - ``top_pin_clearance``
+     - ``chain_rx_clk`` one row above the keep-out
+     - ``FAIL pin_clearance ... chain_rx_clk``
+   * - ``top_macro_orientation``
+     - The alignment buffer in R0
+     - ``FAIL macro ... fakeram_256x128 R0``
+
+The chain check is run with the clocks ``core_clk adc_clk chain_rx_clk``.
+The listing in ``tests/cases/top_scan_chains`` must pass, and each case in
+the following table must fail with the line given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Case
+     - Input
+     - Expected failure line
+   * - ``top_scan_long``
+     - The adc_clk chain with 501 flops, written by the case's recipe
+     - ``FAIL chain 65 adc_clk, 501 flops listed``
+   * - ``top_scan_count``
+     - A chain line of 4 flops over 3 flop lines
+     - ``FAIL chain 65 ... 4 on its chain line``
+   * - ``top_scan_garbled``
+     - A flop line with a word added
+     - ``FAIL listing ... unparsed line 11``
+   * - ``missing_listing``
+     - No listing
+     - ``FAIL inputs no chain listing``
+   * - ``chain_clocks``
+     - The good listing against two planned clocks
+     - ``FAIL chain_clocks ... chain 3 is on chain_rx_clk, planned on none``
+
+6.5 Limitations
+---------------
+
+* The keep-out is taken from the database's own blockage. Its corner and
+  area are judged, but not its width, which the plan sets to the strip's.
+* Pins are judged by edge and by their distance from the keep-out, not by
+  their span along the edge (the samples at the spine, the estimate and
+  AXI pins over the gap between the Gram memories, the south pins in the
+  channels).
+* Layers above M7 are not judged over the keep-out.
+* In CI the floorplan check reads a placed top, so neither cells in the
+  keep-out nor signal routing are judged there.
+
+6.6 Results
+-----------
+
+``make top-check-self-test`` passed every case of section 6.4 on the
+generated floorplan (5 s), and with ``TOP_SELF_TEST_ODB`` set to a top
+placed to its pins (35 s) and to a routed top (2.2 min). Both checks
+passed on the top of run ``clean_6`` (b89da82) placed to its pins,
+legalized (``3_place``), with its clock tree (``4_cts``) and routed by the
+flow (``build/flow_top/.../6_final.odb``), with the results in the
+following table. Only the routing rule differs between the stages. The
+routed top took 15 s and each earlier stage 4 s.
+
+=====================  ======================================================
+Rule                   Result
+=====================  ======================================================
+``keepout``            104.57 x 84.24 um at x 270.408 um, 10.02% of the die
+Obstructions           M1 to M7 end at y 84.105 um, 0.135 um below the
+                       keep-out's north edge
+``keepout_cells``      0 (printed only at pin placement)
+``keepout_routing``    0 shapes, of 1,034,274 read on 55,627 routed nets on
+                       the routed top and 64,135 (grid and pins) before it
+``pin_edges``          714 of 714 (west 200, east 140, north 205, south 169)
+``pin_clearance``      lowest east pin 1.10 um above the keep-out, last south
+                       pin 67.15 um west of it
+Macros                 14 in their planned orientations, all fixed
+Chains                 16 chains, 6,186 flops, longest 452 (chain 77,
+                       adc_clk), core_clk chains 420 or 421
+=====================  ======================================================
+
+The ECO stage's final database, which ``make signoff`` checks, was not yet
+written when these runs were made.

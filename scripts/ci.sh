@@ -47,6 +47,7 @@ flow_steps() {
   step lane_early signoff run signoff/ucn_lane.toml --early build/flow_lane/results/asap7/ucn_lane/base/3_3_place_gp.odb --out build/ci/lane_early -j 4
   step top_synth make --no-print-directory top-synth LANE_ABSTRACT_SOURCE=4_cts
   step top_early signoff run signoff/ucn_top.toml --early build/flow_top/results/asap7/ucn_top/base/1_2_yosys.v --out build/ci/top_early -j 4
+  step top_floorplan_check make --no-print-directory top-ci LANE_ABSTRACT_SOURCE=4_cts
 }
 
 function_steps > build/ci/function.out 2>&1 &

@@ -63,6 +63,7 @@ run_views()        { step views make --no-print-directory views VIEWS_CPUS=14; }
 # What the sign-off command does not measure
 run_clock_reports()    { step clock_reports make --no-print-directory clock-reports REPORT_CPUS=12-13; }
 run_design_reports()   { step design_reports make --no-print-directory design-reports; }
+run_top_check()        { step top_check taskset -c 13 make --no-print-directory top-check; }
 run_flat_timing()      { step flat_timing make --no-print-directory flat-timing FLAT_CPUS=11; }
 run_scan_shift_lane()  { step scan_shift_lane taskset -c "$SIDE_CPUS" make --no-print-directory scan-sim; }
 run_scan_shift_top()   { step scan_shift_top taskset -c 12-14 make --no-print-directory scan-sim-top; }
@@ -85,7 +86,7 @@ parallel "top_gds top_eco" \
          "lane_signoff scan_shift_lane reset_rtl writer_sim checks_self_test"
 parallel "top_signoff" "scan_shift_top reset_final"
 parallel "views views_self_test" \
-         "clock_reports design_reports reports_self_test" \
+         "clock_reports design_reports top_check reports_self_test" \
          "flat_timing flat_self_test"
 
 passed=$(grep -c '^PASS' "$LOGS"/*.result /dev/null | awk -F: '{n += $2} END {print n + 0}')

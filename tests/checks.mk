@@ -213,3 +213,133 @@ views-notes-self-test:
 	grep -Eq '^FAIL +views_notes +VIEWS_RUN_NAME must name' $(NOTES_OUT)/no_run_name.log
 	cmp -s $(NOTES_OUT)/good.rst $(NOTES_OUT)/tables.rst
 	echo "PASS    self_test  no_run_name: $$(grep -m1 -E '^FAIL +views_notes' $(NOTES_OUT)/no_run_name.log | tr -s ' ')"
+
+# ============================================================================
+# Top floorplan and scan chains
+# ============================================================================
+
+# The handed-off top is the ECO stage's final database. A placed database
+# can stand in (TOP_CHECK_STAGE=placed), where cells in the keep-out are
+# printed but not judged, since legalization has not yet moved them.
+TOP_CHECK_ODB     ?= $(CHECK_TOP_RESULTS)/6_final.odb
+TOP_CHECK_CHAINS  ?= $(CHECK_TOP_CHAINS)
+TOP_CHECK_STAGE   ?= final
+TOP_CHECK_OUT     ?= $(BUILD)/top_check
+TOP_CHECK_TIMEOUT ?= 1800
+
+# Chain clocks in port order, as the stitcher takes them
+TOP_CHAIN_CLOCKS = $(shell $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) \
+                     print-SCAN_CHAIN_CLOCKS | sed -n 's/^SCAN_CHAIN_CLOCKS: *//p')
+
+TOP_CHECK_RUN = timeout $(TOP_CHECK_TIMEOUT) nice openroad -threads 1 -no_init -no_splash -exit \
+                $(UCN_ROOT)/scripts/check_top_floorplan.tcl
+
+# A check passes only when the tool ends normally on a CHECK PASS line.
+# $(1) log
+check_passed = tail -n 1 $(1) | grep -qx 'CHECK PASS' && ! grep -q '^\[ERROR' $(1)
+
+.PHONY: top-check top-ci top-check-self-test
+top-check:
+	rm -rf $(TOP_CHECK_OUT)
+	mkdir -p $(TOP_CHECK_OUT)
+	cp $(TOP_CHECK_ODB) $(TOP_CHECK_OUT)/top.odb
+	cp $(TOP_CHECK_CHAINS) $(TOP_CHECK_OUT)/scan_chains.txt
+	@failed=0; \
+	CHECK_ODB=$(TOP_CHECK_OUT)/top.odb CHECK_STAGE=$(TOP_CHECK_STAGE) $(TOP_CHECK_RUN) \
+	  > $(TOP_CHECK_OUT)/floorplan.log 2>&1 && $(call check_passed,$(TOP_CHECK_OUT)/floorplan.log) || failed=1; \
+	grep -hE '^(PASS|FAIL|INFO|CHECK|\[ERROR)' $(TOP_CHECK_OUT)/floorplan.log; \
+	tclsh scripts/check_scan_chains.tcl $(TOP_CHECK_OUT)/scan_chains.txt "$(TOP_CHAIN_CLOCKS)" \
+	  > $(TOP_CHECK_OUT)/chains.log 2>&1 && $(call check_passed,$(TOP_CHECK_OUT)/chains.log) || failed=1; \
+	cat $(TOP_CHECK_OUT)/chains.log; \
+	exit $$failed
+
+# CI builds the top only to its pin placement, after the chains are
+# stitched, and checks that database and the chain listing
+top-ci: top-synth
+	$(TOP_ORFS) $(TOP_RESULTS)/3_2_place_iop.odb
+	$(MAKE) --no-print-directory top-check TOP_CHECK_ODB=$(TOP_RESULTS)/3_2_place_iop.odb TOP_CHECK_STAGE=placed \
+	  TOP_CHECK_CHAINS=$(TOP_RESULTS)/scan_chains.txt
+
+# ============================================================================
+# Top checks on bad inputs
+# ============================================================================
+
+# Each bad database is the good one changed by its case's recipe. The good
+# one is a top floorplan with a few cells that the recipe in
+# tests/cases/top_floorplan writes, or any top database passed as
+# TOP_SELF_TEST_ODB.
+TOP_SELF_TEST        := $(SELF_TEST_OUT)/top_check
+TOP_SELF_TEST_ODB    ?=
+TOP_SELF_TEST_CLOCKS := core_clk adc_clk chain_rx_clk
+
+# $(1) case, $(2) check command, $(3) pattern of the expected line
+top_expect = $(2) > $(TOP_SELF_TEST)/$(1).log 2>&1 && { echo "FAIL  self_test  $(1) passed"; exit 1; }; \
+	grep -qE '$(3)' $(TOP_SELF_TEST)/$(1).log || \
+	  { cat $(TOP_SELF_TEST)/$(1).log; echo "FAIL  self_test  $(1) failed for another reason"; exit 1; }; \
+	echo "PASS  self_test  $(1): $$(grep -m1 -E '$(3)' $(TOP_SELF_TEST)/$(1).log | tr -s ' ')"
+
+# $(1) case
+top_bad_odb = GOOD_ODB=$(TOP_SELF_TEST)/good.odb BAD_ODB=$(TOP_SELF_TEST)/$(1).odb \
+	nice openroad -threads 1 -no_init -no_splash -exit tests/cases/$(1)/make_bad.tcl > $(TOP_SELF_TEST)/$(1).make.log 2>&1 || \
+	  { tail -5 $(TOP_SELF_TEST)/$(1).make.log; exit 1; }
+
+# The floorplan cases must fail on their own rule alone
+top_floorplan_check = CHECK_ODB=$(TOP_SELF_TEST)/$(1).odb $(TOP_CHECK_RUN)
+top_floorplan_only  = grep -qx 'CHECK FAIL (1 rules)' $(TOP_SELF_TEST)/$(1).log || \
+	{ grep -E '^(FAIL|CHECK)' $(TOP_SELF_TEST)/$(1).log; echo "FAIL  self_test  $(1) failed on other rules too"; exit 1; }
+top_chain_check     = tclsh scripts/check_scan_chains.tcl $(1) "$(TOP_SELF_TEST_CLOCKS)"
+
+top-check-self-test:
+	rm -rf $(TOP_SELF_TEST)
+	mkdir -p $(TOP_SELF_TEST)
+	@if [ -n "$(TOP_SELF_TEST_ODB)" ]; then \
+	  cp $(TOP_SELF_TEST_ODB) $(TOP_SELF_TEST)/good.odb; \
+	else \
+	  GOOD_ODB=$(TOP_SELF_TEST)/good.odb FLOW_HOME=$(FLOW_HOME) nice openroad -threads 1 -no_init -no_splash -exit \
+	    tests/cases/top_floorplan/make_good.tcl > $(TOP_SELF_TEST)/good.make.log 2>&1 || \
+	    { tail -5 $(TOP_SELF_TEST)/good.make.log; exit 1; }; \
+	fi
+	@$(call top_floorplan_check,good) > $(TOP_SELF_TEST)/good.log 2>&1 && $(call check_passed,$(TOP_SELF_TEST)/good.log) || \
+	  { grep -E '^(FAIL|CHECK)' $(TOP_SELF_TEST)/good.log; echo "FAIL  self_test  good floorplan failed"; exit 1; }
+	@echo "PASS  self_test  good floorplan: $$(grep -c '^PASS' $(TOP_SELF_TEST)/good.log) rules pass"
+
+# Floorplan rules
+	@$(call top_expect,missing_database,$(call top_floorplan_check,missing),^FAIL +inputs +CHECK_ODB)
+	@head -c 20000 $(TOP_SELF_TEST)/good.odb > $(TOP_SELF_TEST)/truncated.odb
+	@$(call top_expect,truncated_database,$(call top_floorplan_check,truncated),^FAIL +inputs .* cannot be read)
+	@$(call top_bad_odb,top_keepout_cell)
+	@$(call top_expect,top_keepout_cell,$(call top_floorplan_check,top_keepout_cell),^FAIL +keepout_cells +1 instances .*keepout_buffer)
+	@$(call top_floorplan_only,top_keepout_cell)
+	@$(call top_bad_odb,top_keepout_wire)
+	@$(call top_expect,top_keepout_wire,$(call top_floorplan_check,top_keepout_wire),^FAIL +keepout_routing +1 shapes .*keepout_wire M3)
+	@$(call top_floorplan_only,top_keepout_wire)
+	@$(call top_bad_odb,top_keepout_grid)
+	@$(call top_expect,top_keepout_grid,$(call top_floorplan_check,top_keepout_grid),^FAIL +keepout_routing +1 shapes .*VDD M5)
+	@$(call top_floorplan_only,top_keepout_grid)
+	@$(call top_bad_odb,top_obstruction_short)
+	@$(call top_expect,top_obstruction_short,$(call top_floorplan_check,top_obstruction_short),^FAIL +obstruction_M5 +to y = [0-9.]+ um, 0.405 um below)
+	@$(call top_floorplan_only,top_obstruction_short)
+	@$(call top_bad_odb,top_pin_edge)
+	@$(call top_expect,top_pin_edge,$(call top_floorplan_check,top_pin_edge),^FAIL +pin_edges .*axi_awvalid)
+	@$(call top_floorplan_only,top_pin_edge)
+	@$(call top_bad_odb,top_pin_clearance)
+	@$(call top_expect,top_pin_clearance,$(call top_floorplan_check,top_pin_clearance),^FAIL +pin_clearance .*chain_rx_clk)
+	@$(call top_floorplan_only,top_pin_clearance)
+	@$(call top_bad_odb,top_macro_orientation)
+	@$(call top_expect,top_macro_orientation,$(call top_floorplan_check,top_macro_orientation),^FAIL +macro .* fakeram_256x128 R0.*\(MY\))
+	@$(call top_floorplan_only,top_macro_orientation)
+
+# Chain listings
+	@$(call top_chain_check,tests/cases/top_scan_chains/scan_chains.txt) > $(TOP_SELF_TEST)/chains_good.log 2>&1 && \
+	  $(call check_passed,$(TOP_SELF_TEST)/chains_good.log) || \
+	  { cat $(TOP_SELF_TEST)/chains_good.log; echo "FAIL  self_test  good chain listing failed"; exit 1; }
+	@echo "PASS  self_test  good chain listing: $$(grep '^PASS  chain_clocks' $(TOP_SELF_TEST)/chains_good.log | tr -s ' ')"
+	@tclsh tests/cases/top_scan_long/make_listing.tcl $(TOP_SELF_TEST)/scan_long.txt
+	@$(call top_expect,top_scan_long,$(call top_chain_check,$(TOP_SELF_TEST)/scan_long.txt),^FAIL +chain 65 +adc_clk, 501 flops listed)
+	@$(call top_expect,top_scan_count,$(call top_chain_check,tests/cases/top_scan_count/scan_chains.txt),^FAIL +chain 65 +adc_clk, 3 flops listed, 4 on its chain line)
+	@$(call top_expect,top_scan_garbled,$(call top_chain_check,tests/cases/top_scan_garbled/scan_chains.txt),^FAIL +listing .*unparsed line 11)
+	@$(call top_expect,missing_listing,$(call top_chain_check,$(TOP_SELF_TEST)/missing.txt),^FAIL +inputs +no chain listing)
+	@$(call top_expect,chain_clocks,tclsh scripts/check_scan_chains.tcl tests/cases/top_scan_chains/scan_chains.txt "core_clk adc_clk",^FAIL +chain_clocks .*chain 3 is on chain_rx_clk, planned on none)
+	@echo "CHECK PASS (self-test)"
+
+checks-self-test: top-check-self-test

@@ -62,8 +62,11 @@ measured figures, each with the run and commit that made it.
 | Gate enable setup against the gate's own clock | positive | all ten pass, worst 422.2 ps at SS | `clean_4`, c710af8 |
 | core_clk flops behind a regional gate | 90% | 98.4% | `clean_4`, c710af8 |
 | SLVT share of cells | 32% | 0% | `clean_4`, c710af8 |
+| Keep-out of the top | 10% of the outline at the south-east corner, no cells, no routing on M1 to M7 | 104.57 x 84.24 um, 10.02%; 0 cells, 0 shapes on M1 to M7 up to 0.135 um below its north edge, where the obstructions end (`make top-check`) | `clean_6` before its ECO, b89da82 |
+| Pin edges and macro orientation of the top | planned edge, four rows clear of the keep-out; planned orientation | 714 of 714 pins on their planned edge, east pins 1.10 um above the keep-out; 14 macros in their planned orientation | `clean_6` before its ECO, b89da82 |
 | Channels between partitions | 12 um, no logic | 11.976 um and 12.000 um, no cell | `clean_4`, c710af8 |
 | Scan chains | 500 flops, one domain each | 80 chains, 29,261 flops, longest 452, all shifted in simulation of the final netlists | `clean_4`, c710af8 |
+| Scan chains of the top, held by `make top-check` | 500 flops | 16 chains, 6,186 flops, longest 452 (adc_clk) | `clean_6` before its ECO, b89da82 |
 | Four-state reset simulation, final netlists | no control output unknown | pass: together 3 of 3, each reset alone from an unknown state 4 of 4, from a known state 4 of 4 | `clean_4`, c710af8 |
 | Round interval | 8 cycles | 8 (longest interval, measured at the ports) | bench `+test=lanes`, `clean_4` |
 | Gram beat interval | 5 cycles | 5 | bench `+test=workload`, `clean_4` |
@@ -102,7 +105,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants (signoff), four-state reset simulation, the slot writer test, the checks' self-test, the lane through global placement with its floorplan check and scan shift simulation, the top's synthesis, and the early checks of both levels |
+| `make ci` | The test command: bench, coverage and mutants (signoff), four-state reset simulation, the slot writer test, the checks' self-test, the lane through global placement with its floorplan check and scan shift simulation, the top's synthesis and its placement to its pins with the floorplan and chain checks, and the early checks of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, the top's ECO stage, `signoff run --record` on each, the hand-off views, then the clock and design reports, flat timing, scan shift and reset simulations of the final netlists and the self-tests of those checks; prints `signoff: N passed, M failed` |
 | `make lane-place`, `make lane-final` | Lane through global placement, or to its routed database and GDS |
 | `make lane-views` | The lane's LEF and its slow, fast and typical Liberty views, each corner in a session of its own |
@@ -112,6 +115,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make views` | Hand-off views from the routed block: GDS, LEF, Liberty at SS, FF and TT compared with flat timing, netlists, SPEF, chip SDC and the clock tables. It reads the routed databases and the sign-off extraction of both levels, so in a fresh clone `make signoff` comes first (it runs `make views` as one of its steps). It fails while the committed chip SDC under `constraints/chip/` differs from the one it wrote |
 | `make views-constraints VIEWS=folder`, `make views-committed` | Copy `func.sdc` and `shift.sdc` of a finished views folder into `constraints/chip/` for commit, or compare the committed files with a views folder |
 | `make views-notes VIEWS_RUN_NAME=run` | Writes the view tables of the integration notes (`doc/integration_views.rst`) from `build/views` |
+| `make top-check`, `make top-ci` | Floorplan and chain-length checks of the final top (keep-out, pin edges, macro orientation, chains of at most 500 flops), or of the top placed to its pins as in CI |
 | `make clock-reports`, `make design-reports` | Trunk arrivals and spread, gate enable slacks, insertion, skew and gated-flop share at SS and FF in both modes; SLVT share, utilization and channels |
 | `make flat-timing`, `make flat-lane` | Flat timing of both netlists with each lane copy's parasitics, at SS and FF in both modes; the lane alone as reference |
 | `make scan-sim`, `make scan-sim-top` | Scan shift simulation of every lane chain, or of all 80 chains of the top with the lane netlist |
