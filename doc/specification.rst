@@ -250,12 +250,13 @@ are captured on the window's rising edge in adc_clk. All eight FIFO write
 sides therefore see them on the same edge.
 
 The slot length is one core_clk register in the schedule, loaded from
-``SLOT_SAMPLES`` when the window opens while the writer reads idle and the
-round count stands at zero. The writer captures that register and the
+``SLOT_SAMPLES`` in the cycle after the window opens, while the writer reads
+idle and the round count stands at zero. The writer captures that register and the
 schedule counts rounds modulo it, so the start-of-frame flag always marks
-the first round of the writer's slot. The register changes only at the
-window's opening in core_clk, at least two adc_clk cycles before the writer
-captures it through the window synchronizer.
+the first round of the writer's slot. The register changes only in
+that cycle, more than 15 ns before the writer captures it through the window
+synchronizer. Its load enable comes from registers, because the slot timer's
+compare chain that makes the window leaves no time for more logic.
 
 The writer's state is reported back to core_clk through a synchronizer. The
 schedule changes the applied lane enables only after that state has read idle

@@ -127,17 +127,17 @@ module ucn_schedule (
     end
   end
 
-  logic window_next;
-
-  assign window_next = uplink_enable && (slot_time_next < uplink_cycles);
+  logic window_seen;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      slot_time <= '0;
-      window    <= 1'b0;
+      slot_time   <= '0;
+      window      <= 1'b0;
+      window_seen <= 1'b0;
     end else begin
-      slot_time <= slot_time_next;
-      window    <= window_next;
+      slot_time   <= slot_time_next;
+      window      <= uplink_enable && (slot_time_next < uplink_cycles);
+      window_seen <= window;
     end
   end
 
@@ -178,14 +178,14 @@ module ucn_schedule (
     end
   end
 
-  // Slot length of the writer and the rounds. It is taken when the window
-  // opens with the writer idle and every round of the last slot started, and
-  // held until then, so the writer takes the same value through the window's
-  // synchronizer and the rounds wrap where its slots end.
+  // Slot length of the writer and the rounds. It is taken in the cycle after
+  // the window opens, with the writer idle and every round of the last slot
+  // started, and held until then, so the writer takes the same value through
+  // the window's synchronizer and the rounds wrap where its slots end.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       slot_length <= '0;
-    end else if (window_next && !window && !busy_now && round_count == '0) begin
+    end else if (window && !window_seen && !busy_now && round_count == '0) begin
       slot_length <= slot_samples;
     end
   end

@@ -155,7 +155,7 @@ reason = "uplink window level into adc_clk, held for the whole slot"
 scheme = "qualified"
 from   = ["u_schedule.slot_length", "u_schedule.lane_enable"]
 to     = ["u_slot_writer.slot_length", "u_slot_writer.slot_lanes"]
-reason = "lane enables change only with the window closed and the slot length only when the window opens with the writer idle; both are taken when the synchronized window rises, at least two adc_clk cycles later"
+reason = "lane enables change only with the window closed and the slot length only in the cycle after the window opens, with the writer idle; both are taken when the synchronized window rises, more than 15 ns later"
 
 [[crossing]]
 scheme = "qualified"

@@ -260,9 +260,9 @@ set_false_path -hold -from [get_cells {u_chain_path/u_link_tx/ps_first* u_chain_
   -to [get_clocks chain_tx_clk]
 
 # Lane enables change only with the window closed, and the schedule's copy of
-# the slot length only when the window opens with the writer idle. Both are
-# taken in adc_clk when the synchronized window rises, at least two adc_clk
-# cycles later, so they are bounded as the window itself.
+# the slot length only in the cycle after the window opens, with the writer
+# idle. Both are taken in adc_clk when the synchronized window rises, more
+# than 15 ns later, so they are bounded as the window itself.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] \
   -to [get_cells {u_slot_writer/slot_lanes* u_slot_writer/slot_length*}]
 # Stable at the capturing edge
