@@ -91,6 +91,14 @@ name      = "cfg_phase"
 modes     = ["shift"]
 output_ns = [0.0, 0.5]
 
+# test_mode is held through the whole test. In shift it is free, so that the
+# regional gates keep their clocks, and keeps the 400 ps that the flow's
+# constraints give the test pins
+[[timing.port]]
+name     = "test_mode"
+modes    = ["shift"]
+input_ns = [0.0, 0.4]
+
 # ----------------------------------------------------------------------------
 # Netlist structure
 # ----------------------------------------------------------------------------

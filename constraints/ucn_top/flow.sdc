@@ -178,6 +178,14 @@ if {$::sdc_mode eq "flow"} {
   }
 }
 
+# In shift test_mode is left free, so that the regional gates keep their
+# clocks. It then reaches only core_clk endpoints, the gates' SE pins and
+# the cfg_phase flop, and keeps the flow's 400 ps against core_clk.
+if {$shift} {
+  set_input_delay {*}$core_reference -max 400 [get_ports test_mode]
+  set_input_delay {*}$core_reference -min 0   [get_ports test_mode]
+}
+
 # ============================================================================
 # Resets
 # ============================================================================
