@@ -23,12 +23,14 @@ release 1.0 to mend four faults found at the ports (design review, section
 6: a first record kept across a resync, a refused local record, the slot
 length used live, and a cut upstream record left uncounted), and the top's
 shift constraints now keep the regional gates' clocks. No `make signoff`
-run of this RTL has finished yet. Run `clean_6` (`runs/clean_6.rst`) is in
-progress: the lane, whose inputs did not change, repeats `clean_4`
-(SIGNOFF PASS, 26 checks passed, same figures), and the top is being
-routed. Release 1.0 and runs `clean_4` and `clean_5` remain signed off for
-the RTL before these changes. The bench, coverage and mutants of the
-changed RTL pass (`make ci`). Open items stand in `signoff/pending`.
+run of this RTL has finished. Run `clean_6` (`runs/clean_6.rst`) routed
+the top of b89da82 and was stopped in the ECO on a setup miss of the new
+slot length register, mended in 4d9aeb2. Run `clean_7`, `make signoff` on
+fdb626d over the same build, was still in the top's flow when this commit
+was made; its lane repeats `clean_4`. Release 1.0 and runs `clean_4` and
+`clean_5` remain signed off for the RTL before these changes. The bench,
+coverage and mutants of the changed RTL pass (`make ci`). Open items stand
+in `signoff/pending`.
 
 ## Release
 
