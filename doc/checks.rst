@@ -643,8 +643,9 @@ Figure                                                       Unit       Limit
 The reset order is the release of ``rst_core_n`` at the divider flop less
 its release at the core_clk reset synchronizer, each counted from its own
 flop's clock: the latest data arrival at the divider less its earliest
-clock arrival, against the earliest data arrival at the synchronizer less
-its latest clock arrival. The register unit needs the first cfg_clk edge no
+clock arrival, against the synchronizer's latest clock arrival taken
+negative. The reset ports are cut for hold, so no early data arrival
+exists, and the synchronizer's data arrival is taken as zero. The register unit needs the first cfg_clk edge no
 later than the core_clk edge that releases core_rst, which holds while the
 difference is under a core period. The limit leaves 100 ps of it for the
 divider's recovery time.

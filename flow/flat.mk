@@ -137,7 +137,7 @@ flat_expect = if env $(3) $(UCN_ROOT)/scripts/flat_timing.sh $(FLAT_TEST)/$(1).l
 	echo "PASS    self_test  $(1)"
 
 .PHONY: flat-self-test
-flat-self-test: flat-lane-inputs
+flat-self-test: flat-inputs
 	rm -rf $(FLAT_TEST)
 	mkdir -p $(FLAT_TEST)
 	env $(FLAT_LANE_ALONE) $(UCN_ROOT)/scripts/flat_timing.sh $(FLAT_TEST)/clean.log > $(FLAT_TEST)/clean.txt 2>&1 || \
@@ -171,6 +171,10 @@ flat-self-test: flat-lane-inputs
 	  EXTRA_SDC=$(FLAT_CASES)/flat_tight_clock/extra.sdc)
 	grep -Eq '^FAIL +flat_hold_slack_top_shift_ss ' $(FLAT_TEST)/tight_clock.txt
 	$(call flat_expect,time_out,^FAIL +flat_run +time-out,$(FLAT_LANE_ALONE) FLAT_TIMEOUT=5)
+# The reset order is judged on the top alone, in func at SS
+	$(call flat_expect,reset_order,^FAIL +flat_reset_order_func_ss ,CORNER=SS MODE=func FLOW_HOME=$(FLOW_HOME) \
+	  FLAT_CPUS=$(FLAT_CPUS) FLAT_TIMEOUT=$(FLAT_TIMEOUT) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF_SS) \
+	  LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF_SS) EXTRA_SDC=$(FLAT_CASES)/flat_reset_order/extra.sdc)
 # Logs cut short or holding a stray tool line, judged without a run
 	head -n 12 $(FLAT_TEST)/clean.log > $(FLAT_TEST)/short.log
 	sed '10a Error: 1670 stray line' $(FLAT_TEST)/clean.log > $(FLAT_TEST)/stray.log

@@ -90,8 +90,21 @@ registers. The bench, coverage and mutants pass on that RTL.
 
 The top's ECO, both sign-off runs of the top, the views, the clock and
 design reports, flat timing, the scan shift and reset simulations of the
-final netlists were not run on this RTL. The flat-timing check of the reset
-order was tried on the flow's routed top, where its first form read no
-early arrival at the synchronizer (the reset ports are cut for hold) and
-the log check failed on the ``-inf`` figure; the check now takes that
-arrival as zero.
+final netlists were not run on this RTL.
+
+The flat-timing check of the reset order was tried on the flow's routed top
+in func at SS. Its first form read no early arrival at the synchronizer,
+because the reset ports are cut for hold, and the log check failed on the
+``-inf`` figure. The check now takes that arrival as zero and reads the
+following, where the other two failures of that session are the top's setup
+(-40.8 ps) and skew (91.2 ps) before the ECO.
+
+::
+
+  FIGURE  flat_reset_divider_func_ss                     46.3 ps
+  FIGURE  flat_reset_sync_func_ss                      -431.9 ps
+  PASS    flat_reset_order_func_ss                      478.2 ps limit <= 900.0
+
+With 1500 ps assigned to the wire into the divider flop (the self-test case
+``reset_order``) the same session gives
+``FAIL flat_reset_order_func_ss 2044.2 ps limit <= 900.0``.

@@ -45,17 +45,6 @@ info_line "lane view [file tail $lane_lib]"
 
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so
-# in shift every gated region would lose its clock. The test_mode case is
-# moved from the port to the cfg_clk mux, which keeps the divider bypassed
-# and leaves the gates' SE pins free.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-  set_case_analysis 1 [get_pins u_root_cluster/u_cfg_mux/u_mux/A2]
-  set_case_analysis 0 [get_pins u_root_cluster/u_cfg_mux/u_mux/B2]
-  info_line "test_mode case set on the cfg_clk mux only, gate SE pins left free"
-}
-
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   if {[catch {read_spef $::env(SPEF)} message]} {
     failure inputs "SPEF: [lindex [split $message \n] 0]"

@@ -98,6 +98,9 @@ for partition in $lanes top; do
 done
 required+=("FIGURE:flat_core_insertion_min_$suffix" "FIGURE:flat_core_insertion_mean_$suffix"
            "VERDICT:flat_core_insertion_max_$suffix" "VERDICT:flat_core_skew_block_$suffix")
+if [[ ${TOP_DESIGN:-ucn_top} == ucn_top && $mode == func ]]; then
+  required+=("FIGURE:flat_reset_divider_$suffix" "FIGURE:flat_reset_sync_$suffix" "VERDICT:flat_reset_order_$suffix")
+fi
 
 missing=0
 for entry in "${required[@]}"; do

@@ -226,17 +226,6 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
-# shift every gated region would lose its clock. The test_mode case is moved
-# from the port to the cfg_clk mux, which keeps the divider bypassed and
-# leaves the gates' SE pins free.
-if {$mode eq "shift" && $top_design eq "ucn_top"} {
-  unset_case_analysis [get_ports test_mode]
-  set_case_analysis 1 [get_pins u_root_cluster/u_cfg_mux/u_mux/A2]
-  set_case_analysis 0 [get_pins u_root_cluster/u_cfg_mux/u_mux/B2]
-  info_line "test_mode case set on the cfg_clk mux only"
-}
-
 # Sample FIFO crossings of every lane, bounded as in the lane's own
 # constraints. The top's constraints do not reach inside a lane.
 foreach lane $lanes {
@@ -511,5 +500,63 @@ if {[llength $all_arrivals]} {
 }
 
 elapsed "clock arrivals"
+
+# ============================================================================
+# Core reset release order
+# ============================================================================
+
+# The register unit needs the first cfg_clk edge no later than the core_clk
+# edge that releases core_rst, so the divider flop must see the release of
+# rst_core_n less than a core period after the core_clk synchronizer. Each
+# arrival counts from its own flop's clock, the divider's early clock and
+# the synchronizer's late one. The reset ports are cut for hold, so no early
+# data arrival exists and the synchronizer's is taken as zero. The 900 ps
+# limit leaves 100 ps of the period for the divider's recovery time.
+if {$mode eq "func" && $top_design eq "ucn_top"} {
+  set divider_lead {}
+  set sync_lead {}
+  foreach {group pattern} {divider u_root_cluster/divide* sync u_core_rst_sync/*} {
+    foreach cell [get_cells -quiet $pattern] {
+      set clock_pin {}
+      set reset_pins {}
+      foreach pin [get_pins -of_objects $cell] {
+        switch -- [get_property $pin lib_pin_name] {
+          CLK {
+            set clock_pin $pin
+          }
+          SETN - RESETN {
+            lappend reset_pins $pin
+          }
+        }
+      }
+      if {$clock_pin eq ""} {
+        continue
+      }
+      foreach pin $reset_pins {
+        # A tied pin has no arrival
+        set rise [get_property $pin arrival_max_rise]
+        if {![string is double -strict $rise] || abs($rise) > 1e6} {
+          continue
+        }
+        if {$group eq "divider"} {
+          set data [tcl::mathfunc::max $rise [get_property $pin arrival_max_fall]]
+          lappend divider_lead [expr {$data - [get_property $clock_pin arrival_min_rise]}]
+        } else {
+          lappend sync_lead [expr {-[get_property $clock_pin arrival_max_rise]}]
+        }
+      }
+    }
+  }
+  if {![llength $divider_lead] || ![llength $sync_lead]} {
+    failure flat_reset_order_$suffix "no timed reset pin on the divider flop or the core_clk synchronizer"
+  } else {
+    figure flat_reset_divider_$suffix [tcl::mathfunc::max {*}$divider_lead] ps
+    figure flat_reset_sync_$suffix [tcl::mathfunc::min {*}$sync_lead] ps
+    judge flat_reset_order_$suffix \
+      [expr {[tcl::mathfunc::max {*}$divider_lead] - [tcl::mathfunc::min {*}$sync_lead]}] <= 900.0
+  }
+  elapsed "reset order"
+}
+
 puts "REPORT  flat [expr {$failures ? "FAIL ($failures failures)" : "PASS"}]"
 exit [expr {$failures ? 1 : 0}]
