@@ -59,6 +59,8 @@ clean_5         lane   GDS, sign-off PASS     +104.5     0             +8.5     
 clean_5         top    ECO, sign-off PASS     +3.4       0             +5.0         0         0      29 pass, same DEF           a11541e
 clean_6         lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      26 pass, same figures       b89da82
 clean_6         top    GDS, ECO stopped       -50.4      -1,044        n/a          0         0      flow's own figures          b89da82
+clean_7         lane   stamp, sign-off PASS   +104.5     0             +8.5         0         0      26 pass, same figures       fdb626d
+clean_7         top    GDS, ECO running       -9.2       -20.0         n/a          0         0      flow's own figures          fdb626d
 ==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
 
 The top's figures from ``top_place_3`` on are read in the func mode with
@@ -76,7 +78,8 @@ bench (``lane_mutants_2``, a full lane sign-off run on the lane databases of
 reset flags on the synthesized top (``reset_iso_1``), and ``clean_4.rst``
 the fourth whole ``make signoff``, the signed-off run, and ``clean_5.rst``
 its repeat on a11541e with the lane's own bench, and ``clean_6.rst`` the
-first ``make signoff`` of the mended RTL, stopped in the ECO.
+first ``make signoff`` of the mended RTL, stopped in the ECO, and
+``clean_7.rst`` the second, over the same build.
 Runs marked trial were made on the working tree ahead of its commit. From
 ``top_route_1`` on, the top's slack is sign-off's, at SS for setup and the
 worst corner for hold, and its DRC column counts routing violations. For ``trim_1``, which had no

@@ -26,8 +26,9 @@ shift constraints now keep the regional gates' clocks. No `make signoff`
 run of this RTL has finished. Run `clean_6` (`runs/clean_6.rst`) routed
 the top of b89da82 and was stopped in the ECO on a setup miss of the new
 slot length register, mended in 4d9aeb2. Run `clean_7`, `make signoff` on
-fdb626d over the same build, was still in the top's flow when this commit
-was made; its lane repeats `clean_4`. Release 1.0 and runs `clean_4` and
+fdb626d over the same build (`runs/clean_7.rst`), had routed the top with
+setup at -9.2 ps at SS before the ECO when this commit was made; its lane
+repeats `clean_4`. Release 1.0 and runs `clean_4` and
 `clean_5` remain signed off for the RTL before these changes. The bench,
 coverage and mutants of the changed RTL pass (`make ci`). Open items stand
 in `signoff/pending`.
