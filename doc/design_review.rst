@@ -302,7 +302,7 @@ fails on the design before the fix.
    * - F1
      - A chip loses slot B by ``rst_adc_n`` or the marker rule while the upstream chip lost slot A. Slot A's first record, stored before the resync, survives it, and every record of slot B leaves as local A[i] + upstream B[i]
      - serious
-     - A sample or receive reset empties the alignment buffer in the next cycle. A skipped slot flushes it once the previous slot's last round is 360 core_clk cycles old
+     - A sample or receive reset empties the alignment buffer in the next cycle. For the marker rule, see F10
      - Bench ``resync``
    * - F2
      - A 300-record slot with upstream records 2.2 us late fills the alignment buffer. Record 257 is refused, and later records leave as local 296 + upstream 257 and so on
@@ -344,3 +344,8 @@ fails on the design before the fix.
      - moderate
      - Open (signoff/pending, gram_gap_late). The interface specification states the outcome
      - Not covered
+   * - F10
+     - As F1, with the skipped burst starting 150 to 330 ns before this chip's window and upstream records 120 to 200 ns behind their samples. The skip is seen only at the window, after the first upstream records of slot B arrive, and the first 3 to 26 records of slot B leave as local A[i] + upstream B[i]
+     - serious
+     - Upstream records must arrive within 1 us of their samples, and the alignment buffer is flushed 1,023 core_clk cycles after the last round, whether or not a skip is seen. The gap between slots is at least 1.2 us
+     - Bench ``resync``

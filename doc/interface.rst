@@ -349,15 +349,23 @@ whose partner was lost before the next upstream first record arrives.
 
 Local records always lead the matching upstream records, because every chip
 takes the same sample at the same time and the upstream record has crossed
-the link. Two rules follow. An upstream record that finds no local record
-waiting has lost its partner and is dropped, and the upstream side resyncs.
-A local first record that finds older local records still waiting flushes
-them, because their partners can no longer arrive. A slot skipped by the
-marker rule has no first record, so it flushes the local records still
-waiting once the previous slot's last filter round started 360 core_clk
-cycles before, and the skipped slot's upstream records then find no partner.
-These rules need the gap between slots given in the integration notes,
-section 2. A record is sent whole or not at all. Discarded records are
+the link. An upstream record must reach ``link_rx`` no later than 1 us after
+its sample was taken at the sample ports. A chain of eight chips meets this
+when each link, PHYs included, delays a word by at most 90 ns. The head
+sends a record within 60 ns of its sample, and each of the six chips
+between the head and the last adds at most 40 ns (section 4.2), so the last
+chip receives it within 60 + 240 + 630 = 930 ns.
+
+Three rules follow from these two bounds. An upstream record that finds no
+local record waiting has lost its partner and is dropped, and the upstream
+side resyncs. A local first record that finds older local records still
+waiting flushes them, because their partners can no longer arrive. Local
+records still waiting 1,023 core_clk cycles after the last filter round
+started are flushed for the same reason, since a round starts at least 19 ns
+after its sample. A slot skipped by the marker rule has no first record, so
+the last rule flushes the previous slot's records before the skipped slot's
+upstream records can arrive, and those then find no partner. These rules
+need the gap between slots given in the integration notes, section 2. A record is sent whole or not at all. Discarded records are
 counted in ``LOCAL_DROPS`` and ``UPSTREAM_DROPS``, and a record cut between
 its two words counts on both sides.
 

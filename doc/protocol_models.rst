@@ -66,10 +66,11 @@ reset is not modelled.
 The model relies on three timing properties of the chain, and the
 specification must state each of them as a requirement:
 
-1. The marker of an uplink slot comes at least the chain's pass-through
-   latency after the last sample of the previous slot (8 x 40 ns = 320 ns,
-   about 40 samples). In the model the next marker waits until no
-   partial-sum word of the last slot is on a link or in a receive buffer.
+1. An upstream record reaches each chip within 1 us of its sample, and the
+   marker of an uplink slot, or the first sample of a skipped burst, comes
+   at least 1.2 us after the last sample of the previous slot. In the model
+   the next marker waits until no partial-sum word of the last slot is on a
+   link or in a receive buffer.
 2. Every Gram word of one estimate set is forwarded or dropped at every chip
    before the first beat of the next set reaches any chip.
 3. A chip's estimator starts a set before the upstream frame of that set

@@ -15,7 +15,7 @@ module ucn_chain_path (
   input  logic         chain_head,
   input  logic         adc_discard,
   input  logic         rx_discard,
-  input  logic         slot_skip,
+  input  logic         partners_lost,
   input  logic [63:0]  link_rx_data,
   input  logic [4:0]   link_rx_ctl,
   output logic [63:0]  link_tx_data,
@@ -141,9 +141,9 @@ module ucn_chain_path (
 
   logic discard_hold;
   logic discard_taken;
-  logic skip_hold;
-  logic skip_taken;
-  logic skip_request;
+  logic lost_hold;
+  logic lost_taken;
+  logic lost_request;
 
   // Each request is held on the ungated clock until the chain clock has
   // sampled it, so a pulse that comes while the chain gate is closed is kept.
@@ -159,25 +159,25 @@ module ucn_chain_path (
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      skip_hold <= 1'b0;
-    end else if (slot_skip) begin
-      skip_hold <= 1'b1;
-    end else if (skip_taken) begin
-      skip_hold <= 1'b0;
+      lost_hold <= 1'b0;
+    end else if (partners_lost) begin
+      lost_hold <= 1'b1;
+    end else if (lost_taken) begin
+      lost_hold <= 1'b0;
     end
   end
 
   always_ff @(posedge chain_clk) begin
     if (core_rst) begin
       discard_taken <= 1'b0;
-      skip_taken    <= 1'b0;
+      lost_taken    <= 1'b0;
     end else begin
       discard_taken <= discard_hold;
-      skip_taken    <= skip_hold;
+      lost_taken    <= lost_hold;
     end
   end
 
-  assign skip_request = skip_hold & ~skip_taken;
+  assign lost_request = lost_hold & ~lost_taken;
 
   // ==========================================================================
   // Dispatch by kind
@@ -334,10 +334,10 @@ module ucn_chain_path (
 
   // A sample or receive reset and a refused local record break the pairing
   // of every record held, so the alignment buffer is emptied in the next
-  // cycle and no first record stored before can pair afterwards. A skipped
-  // slot flushes it as the slot's first record would have. A fault in the
-  // upstream stream keeps the held records, because the next local first
-  // record flushes any whose partner was lost before the next upstream
+  // cycle and no first record stored before can pair afterwards. The
+  // schedule's partner timeout empties it as well. A fault in the upstream
+  // stream keeps the held records, because the next local first record or
+  // the timeout flushes any whose partner was lost before the next upstream
   // first record arrives.
   always_ff @(posedge chain_clk) begin
     if (core_rst) begin
@@ -347,7 +347,7 @@ module ucn_chain_path (
     end
   end
 
-  assign drop_all = local_break | skip_request;
+  assign drop_all = local_break | lost_request;
 
   // Core reset leaves both sides discarding to the next first record,
   // because the rest of a record cut by the reset can still arrive.
@@ -468,7 +468,7 @@ module ucn_chain_path (
   // Waiting for upstream words is not busy, because they wake the gate
   // through the receive monitor.
   assign busy = rx_read_busy | out_valid | tx_write_busy | (align_busy & (chain_head | local_discard))
-              | (discard_hold & ~discard_taken) | skip_request | local_break
+              | (discard_hold & ~discard_taken) | lost_request | local_break
               | frame_error | local_drop | (flush_dropped != '0) | (single_dropped != '0)
               | (local_drop_backlog != '0) | upstream_drop | record_sent;
 

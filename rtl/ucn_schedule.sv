@@ -39,7 +39,7 @@ module ucn_schedule (
   output logic                       status_tap_loading,
   output logic                       status_tap_loaded,
   output logic                       marker_error,
-  output logic                       slot_skip
+  output logic                       partners_lost
 );
 
   localparam int LANES = ucn_pkg::LANES;
@@ -55,10 +55,10 @@ module ucn_schedule (
   // cycles after it closed, so enables wait this long after window and busy.
   localparam logic [5:0] DRAIN_CYCLES = 6'd48;
 
-  // A slot's marker comes at least 320 ns after the previous slot's last
-  // sample, so that slot's upstream records have all arrived this long after
-  // its last round started.
-  localparam logic [8:0] PARTNER_CYCLES = 9'd360;
+  // An upstream record arrives within 1 us of its sample, and a round starts
+  // at least 19 cycles after the sample, so a local record still waiting
+  // this long after the last round has lost its partner.
+  localparam logic [9:0] PARTNER_CYCLES = 10'd1023;
 
   // ==========================================================================
   // Writer reports
@@ -204,33 +204,25 @@ module ucn_schedule (
   end
 
   // ==========================================================================
-  // Skipped slots
+  // Partner timeout
   // ==========================================================================
 
-  // A skipped slot has no first record to flush the local records still
-  // waiting in the alignment buffer, so the flush is requested here. It waits
-  // until the previous slot's partners can no longer arrive, and a round that
-  // starts first leaves the flush to its slot's first record.
-  logic [8:0] since_last_round;
-  logic       skip_pending;
+  // A slot whose upstream records are lost, followed by a slot skipped by the
+  // marker rule, has no local first record to flush its records, and the
+  // skip is seen only when this chip's window opens, which can be after the
+  // skipped slot's upstream records arrive. The flush is therefore timed
+  // from the last round alone.
+  logic [9:0] since_last_round;
 
   always_ff @(posedge clk) begin
     if (core_rst || round_go) begin
       since_last_round <= '0;
     end else if (since_last_round != PARTNER_CYCLES) begin
-      since_last_round <= since_last_round + 9'd1;
+      since_last_round <= since_last_round + 10'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_rst || round_go || slot_skip) begin
-      skip_pending <= 1'b0;
-    end else if (error_now) begin
-      skip_pending <= 1'b1;
-    end
-  end
-
-  assign slot_skip = skip_pending && (since_last_round == PARTNER_CYCLES);
+  assign partners_lost = (since_last_round == PARTNER_CYCLES - 10'd1);
 
   // ==========================================================================
   // Lane enables

@@ -274,7 +274,7 @@ module ucn_top (
   // ==========================================================================
 
   logic [15:0]      slot_length;
-  logic             slot_skip;
+  logic             partners_lost;
   logic             writer_busy;
   logic             writer_marker;
   logic             writer_error;
@@ -336,7 +336,7 @@ module ucn_top (
     .status_tap_loading  (tap_loading),
     .status_tap_loaded   (tap_loaded),
     .marker_error        (marker_error),
-    .slot_skip           (slot_skip)
+    .partners_lost       (partners_lost)
   );
 
   // ==========================================================================
@@ -657,7 +657,7 @@ module ucn_top (
     .chain_head      (chain_head),
     .adc_discard     (adc_hold_core),
     .rx_discard      (rx_hold_core),
-    .slot_skip       (slot_skip),
+    .partners_lost   (partners_lost),
     .link_rx_data    (link_rx_data),
     .link_rx_ctl     (link_rx_ctl),
     .link_tx_data    (link_tx_data),

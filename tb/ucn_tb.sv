@@ -1972,6 +1972,73 @@ module ucn_tb;
     expect_counters(label, counts);
   endtask
 
+  // Slot B is skipped by the marker rule as in way 2, but its burst starts
+  // lead ns before the window opens and each upstream record follows its
+  // sample by lag ns. B's first upstream records can then arrive before the
+  // skip is seen, while A's local records still wait. About 2 us pass from
+  // A's last sample to B's burst.
+  task automatic resync_skipped_burst();
+    int    leads [0:3] = '{183, 311, 150, 330};
+    int    lags [0:3] = '{191, 127, 200, 120};
+    string label;
+    int    line;
+    int    a_local;
+    int    b_upstream;
+    int    c_local;
+    int    c_upstream;
+    int    counts [0:COUNTERS-1];
+    real   burst_at;
+    real   first_sample;
+    slot_samples = 55;
+    axi_write(REG_SLOT_SAMPLES, slot_samples);
+    for (int r = 0; r < 4; r++) begin
+      label = $sformatf("slot skipped with its burst %0d ns before the window, upstream %0d ns behind", leads[r],
+                        lags[r]);
+      line = 2 * slot_samples * r;
+      forget_slots();
+      a_local = new_local_slot("A", line, slot_samples);
+      b_upstream = new_upstream_slot("B", slot_samples);
+      c_local = new_local_slot("C", line + slot_samples, slot_samples);
+      c_upstream = new_upstream_slot("C", slot_samples);
+
+      drive_slot(line, slot_samples, 0, 0.0, 0, 0, 0.0);
+
+      // Burst of slot B
+      samples_busy = 1'b1;
+      align_marker();
+      burst_at = marker_at - real'(marker_offset) * core_period - real'(leads[r]);
+      while ($realtime + adc_half < burst_at) begin
+        sample_valid = 8'h00;
+        sample_data = {6{$urandom()}};
+        @(negedge adc_clk);
+      end
+      first_sample = $realtime + adc_half;
+      fork
+        send_records(b_upstream, slot_samples, first_sample + real'(lags[r]));
+      join_none
+      for (int n = 0; n < slot_samples; n++) begin
+        logic [199:0] burst_line;
+        burst_line = line_at(200, n);
+        sample_valid = 8'hFF;
+        sample_data = burst_line[191:0];
+        @(negedge adc_clk);
+      end
+      sample_valid = 8'h00;
+      samples_busy = 1'b0;
+      marker_at += real'(slot_cycles) * core_period;
+      #(first_sample + real'(lags[r]) + 600.0 - $realtime);
+      check_sent(label, a_local, b_upstream, 0);
+
+      drive_slot(line + slot_samples, slot_samples, 0, 0.0, c_upstream, slot_samples, 300.0);
+      #(marker_time + 1000.0 - $realtime);
+      check_sent(label, c_local, c_upstream, slot_samples);
+      counts = '{0, 1, 0, slot_samples, slot_samples, -1, -1, slot_samples, -1};
+      expect_counters(label, counts);
+    end
+    slot_samples = 32;
+    axi_write(REG_SLOT_SAMPLES, slot_samples);
+  endtask
+
   // Upstream records about 270 samples behind: local record 257 finds the
   // alignment buffer full, and no record of that slot may be paired. The
   // slot is run at three lags, each followed by a slot without samples.
@@ -2106,6 +2173,7 @@ module ucn_tb;
     start_uplink(0, 1'b1, 8'hFF);
     marker_at = axi_write_time + real'(slot_cycles + marker_offset - 4) * core_period;
     for (int way = 0; way < 3; way++) resync_lost_slot(way);
+    resync_skipped_burst();
     resync_full_buffer();
 
     slot_cycles = 1500;
