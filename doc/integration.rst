@@ -33,10 +33,13 @@ the window, and must rise inside it. The window must therefore open at least
 one sample period ahead of the burst. A burst that is already running when
 the window opens is skipped and counted in ``MARKER_ERRORS``.
 
-A slot's marker must come at least 320 ns (40 samples) after the last sample
-of the previous slot. This is eight times the pass-through bound, so the
-records of one slot have left every chip before the next slot's first record
-is formed, and no first record can pair with one of another slot.
+A slot's marker must come at least 1.2 us (148 samples) after the last
+sample of the previous slot, and so must the first sample of a burst that
+the marker rule skips. Upstream records arrive within 1 us of their samples
+(interface specification, section 4.1), so every record of one slot has been
+paired or flushed at every chip before the next slot's first record is formed
+or its first upstream record arrives, and no record can pair with one of
+another slot.
 
 ``MARKER_OFFSET`` should be set to the slot-timer value at which the marker
 reaches core_clk. That is the marker's position in the slot plus the
@@ -77,15 +80,30 @@ core_clk.
 ====================
 
 core_clk enters at the foot of the centre channel on the south edge and
-runs the block's planned trunk. On the routed top of run ``clean_1`` its
-late arrival at the top's registers is at most 436.7 ps at SS and 277.4 ps
-at FF, and at the lanes' clock pins 229.5 to 248.8 ps at SS, the lanes' own
-trees adding about 170 ps. The chip's clock tree must balance the block to
-the mean core_clk arrival at its port registers, which sign-off measured as
-368 ps at SS, 280 ps at TT and 231 ps at FF. The port budgets of the
-specification count from that mean. adc_clk enters on the south edge in the
+runs the block's planned trunk. adc_clk enters on the south edge in the
 same channel, and the link clocks enter on the east edge beside the link
 pins.
+
+The chip's clock tree must balance the block to the mean core_clk arrival
+at its port registers, from which the port budgets of the specification
+count. The chip constraints hold the same mean for each corner
+(section 8.3). The means of run |views_run| are given in the following
+table.
+
+.. include:: integration_views.rst
+   :start-after: .. begin core-clk-means
+   :end-before: .. end core-clk-means
+
+The clock reports of the routed top give the late arrivals of core_clk at
+SS and FF with the 5% derate. The latest arrival at the top's own registers
+and the range of arrivals at the eight lane clock pins on run |views_run|
+are given in the following table, with the clock tree paths of the lane's
+timing view from its clock pin to its earliest and latest register, which
+each lane adds to its pin's arrival.
+
+.. include:: integration_views.rst
+   :start-after: .. begin core-clk-tree
+   :end-before: .. end core-clk-tree
 
 All clocks must run while any reset is asserted. The minimum reset lengths
 are 64 ns for ``rst_core_n``, 100 ns for ``rst_adc_n`` and 50 ns for each
@@ -95,33 +113,62 @@ link reset. After ``rst_core_n``, software writes the slot registers and then
 6. Outline, keep-out and supplies
 =================================
 
-The block is a rectangle of 374.976 x 234.360 um, delivered in R0. Its pins
-stand on the edges given in the following table.
+The block is a rectangle delivered in R0, with a keep-out at its south-east
+corner. The outline and the keep-out of run |views_run| are given in the
+following table.
 
-===================================  =====  ======================================
-Pins                                 Edge   Place
-===================================  =====  ======================================
-``sample_data``, ``sample_valid``    west   at the spine, about y 96 to 138 um
-``link_rx_*``, ``chain_rx_clk``      east   above the keep-out
-``link_tx_*``, ``chain_tx_clk``      east   above the receive pins
-``est_*``, ``axi_*``                 north  over the gap between the Gram memories
-Clocks, resets, test, ``cfg_phase``  south  centre channel, about x 124 to 136 um
-Scan 64 to 79                        south  centre channel
-Scan 0 to 31 and 32 to 63            south  the channels west and east of it
-===================================  =====  ======================================
+.. include:: integration_views.rst
+   :start-after: .. begin outline
+   :end-before: .. end outline
 
-The south-east corner, 104.57 x 84.24 um or 10% of the block, holds no cells
-and no routing on M1 to M7. The sampling PLL and its regulator are placed
-there by the chip team. The block's routing obstructions end 0.135 um below
-the keep-out's north edge, so that the rail on that edge keeps its vias.
+The keep-out holds no cells of the block and none of its routing on M1 to
+M7. The sampling PLL and its regulator are placed there by the chip team,
+which may place cells in the keep-out and route in it on every layer. The
+block's routing obstructions end 0.135 um (half a row) below the keep-out's
+north edge, because the rail on that edge and the vias beside it stand in
+that strip, so the chip's shapes on M1 to M7 must stay below it. M8 and M9
+are not obstructed anywhere in the abstract and are the chip's over the
+whole block.
+
+In ``ucn_top.lef`` the SIZE is the bounding rectangle, and the block's own
+footprint, the rectangle less the keep-out, is a polygon on the OVERLAP
+layer. A placer therefore sees the PLL beside the block and not on it. The
+obstructions on M1 to M7 cover the footprint and the 0.135 um strip, and
+those on the threshold-voltage implant layers cover the footprint alone. The
+chip's technology LEF must define a layer of TYPE OVERLAP, which the ASAP7
+technology LEF leaves commented out. Without it OpenROAD warns (ODB-0176) and
+ignores the footprint, but keeps the obstructions, which stand before it.
+
+The pins of each interface stand together on one edge. The sample pins
+enter at the spine, the link receive pins stand above the keep-out with the
+transmit pins above them, and the estimate and AXI pins lie over the gap
+between the Gram memories. The clock, reset and test pins and the top's
+scan ports are in the centre channel of the south edge, and the lanes' scan
+ports in the channels west and east of it. The edge, layer and span of each
+group on run |views_run| are given in the following table.
+
+.. include:: integration_views.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
 
 VDD and VSS are brought out on the top's M7 straps. The chip connects them
 from M8 and M9. The static IR drop budget of 3% per rail, measured from
 the block's supply pins, is shared as 1.0% in the lane and 2.0% in the top,
 and assumes that the chip's grid holds every M7 strap pin at the nominal
-supply. The lane's share was measured (run ``lane_route_4``). The top's
-drop on run ``clean_1`` is 1.80% on VDD and 1.51% on VSS, both at the
-receive buffer's memory.
+supply. The drop of each level on run |views_run|, as the sign-off run of
+the same layouts measured it, is given in the following table with the
+place of the worst drop. The top's figures rest on the planned macro powers
+and are therefore estimates.
+
+.. include:: integration_views.rst
+   :start-after: .. begin ir-drop
+   :end-before: .. end ir-drop
+
+The tables of sections 5 and 6 are written by ``make views-notes`` with
+those of section 8 (section 8.1). The IR drop is read from the sign-off
+output that ``VIEWS_SIGNOFF`` names, by default ``build/signoff``, where
+``make signoff`` writes it, and the command fails unless that output was
+made from the layouts of the views.
 
 7. Modes and scan
 =================
@@ -178,9 +225,10 @@ the same parasitics. The views are listed in the following table.
        chip must take their layout from elsewhere.
    * - ``ucn_top.lef``
      - Abstract with every signal pin on the edge and layer of the routed
-       top, VDD and VSS on the 33 M7 straps each, and an obstruction over
-       the whole die on M1 to M7, which holds the keep-out. M8 and M9 are
-       free for the chip.
+       top, VDD and VSS on the M7 straps, the footprint on the OVERLAP
+       layer, and obstructions on M1 to M7 over the footprint and the
+       0.135 um strip at the keep-out's north edge (section 6). M8 and M9
+       are free for the chip.
    * - ``ucn_top_slow.lib``, ``ucn_top_fast.lib``, ``ucn_top_typical.lib``
      - Timing model at SS, FF and TT (section 8.2)
    * - ``ucn_top.v``, ``ucn_lane.v``
@@ -250,8 +298,8 @@ The model is used as follows:
 * The setup and hold arcs are scalars for an input slew of zero.
 * Each clock-to-output table holds the longest path, and a hold check uses
   the same table. The shortest path to an output can be some tens of ps
-  earlier (``views_output_hold_gap`` in each corner's comparison, 49.6 ps
-  at SS in run ``clean_3``).
+  earlier, as ``views_output_hold_gap`` in each corner's comparison
+  (``compare_SS.txt`` and so on) gives.
 * The AXI arcs at the core_clk pin hold at the core_clk edges that are
   cfg_clk rising edges, which ``cfg_phase`` marks (section 4).
 * The model is written with ``test_mode`` at 0. In shift the divider is

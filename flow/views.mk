@@ -242,7 +242,8 @@ views: views-gds views-lef views-netlists views-lib views-compare views-sdc view
 # ============================================================================
 
 # The run name goes into the tables as given, so it has no default that a
-# table could carry for a run that did not make the views
+# table could carry for a run that did not make the views. The IR drop is
+# read from VIEWS_SIGNOFF, whose layouts must be those of the views.
 VIEWS_RUN_NAME ?=
 VIEWS_NOTES    ?= $(UCN_ROOT)/doc/integration_views.rst
 
@@ -250,7 +251,37 @@ VIEWS_NOTES    ?= $(UCN_ROOT)/doc/integration_views.rst
 views-notes:
 	test -n "$(VIEWS_RUN_NAME)" || \
 	  { echo "FAIL    views_notes  VIEWS_RUN_NAME must name the run that made $(VIEWS)"; exit 1; }
-	python3 $(VIEWS_SCRIPTS)/notes_tables.py $(VIEWS) $(VIEWS_RUN_NAME) $(VIEWS_NOTES)
+	VIEWS_SIGNOFF=$(VIEWS_SIGNOFF) python3 $(VIEWS_SCRIPTS)/notes_tables.py $(VIEWS) $(VIEWS_RUN_NAME) $(VIEWS_NOTES)
+
+# Sign-off part of the notes on bad inputs
+# ----------------------------------------------------------------------------
+
+# The cases of views-notes-self-test read the good case's sign-off folder.
+# Those below each read the sign-off folder of their own copy of the good
+# case, and are judged by the same case macro after those have run.
+views-notes-self-test: export VIEWS_SIGNOFF := $(UCN_ROOT)/tests/cases/views_notes/signoff
+checks-self-test: views-notes-signoff-self-test
+
+.PHONY: views-notes-signoff-self-test
+views-notes-signoff-self-test: views-notes-self-test
+	cp -r $(NOTES_GOOD) $(NOTES_OUT)/ir_unparsed
+	cp $(NOTES_BAD)/signoff/ucn_top/report.json $(NOTES_OUT)/ir_unparsed/signoff/ucn_top/
+	export VIEWS_SIGNOFF=$(NOTES_OUT)/ir_unparsed/signoff; \
+	  $(call notes_expect,ir_unparsed,^FAIL +notes_tables +ucn_top/report.json: drop/VSS does not parse)
+
+	cp -r $(NOTES_GOOD) $(NOTES_OUT)/other_layout
+	echo "another layout" >> $(NOTES_OUT)/other_layout/signoff/ucn_lane/layout/final.odb
+	export VIEWS_SIGNOFF=$(NOTES_OUT)/other_layout/signoff; \
+	  $(call notes_expect,other_layout,^FAIL +notes_tables +ucn_lane/layout/final.odb: checksum [0-9a-f]+ is not that of ucn_lane.odb)
+
+	cp -r $(NOTES_GOOD) $(NOTES_OUT)/no_signoff
+	export VIEWS_SIGNOFF=$(NOTES_OUT)/no_signoff/absent; \
+	  $(call notes_expect,no_signoff,^FAIL +notes_tables +.*/absent: no sign-off folder$$)
+
+	cp -r $(NOTES_GOOD) $(NOTES_OUT)/clock_short
+	head -n 30 $(NOTES_GOOD)/clock/clock_FF_func.rpt > $(NOTES_OUT)/clock_short/clock/clock_FF_func.rpt
+	export VIEWS_SIGNOFF=$(NOTES_OUT)/clock_short/signoff; \
+	  $(call notes_expect,clock_short,^FAIL +notes_tables +clock/clock_FF_func.rpt: no REPORT line)
 
 # ============================================================================
 # Checks on bad inputs
@@ -294,13 +325,26 @@ views-self-test:
 	sed '3a Error: 1670 stray line' $(VIEWS)/logs/compare_SS.log > $(VIEWS_TEST)/stray.log
 	$(call views_expect,stray_line,^FAIL +views_log +unparsed line 4: Error,VIEWS_JUDGE=1 $(VIEWS_RUN) $(VIEWS_TEST)/stray.log sta none)
 # LEF abstracts without the M7 obstruction, or with a pin on another layer
-	awk '/^  OBS/ { obstruction = 1 } obstruction && /LAYER M7 ;/ { getline; next } { print }' \
-	  $(VIEWS)/ucn_top.lef > $(VIEWS_TEST)/no_m7.lef
+	awk '/^  OBS/ { obstruction = 1 } /^  END$$/ { obstruction = 0 } obstruction && $$1 == "LAYER" { layer = $$2 } \
+	  !(obstruction && layer == "M7") { print }' $(VIEWS)/ucn_top.lef > $(VIEWS_TEST)/no_m7.lef
 	$(call views_expect,lef_obstruction,^FAIL +obstruction +M7 ,VIEWS_ODB=$(VIEWS_INPUTS)/ucn_top.odb VIEWS_LEF=$(VIEWS_TEST)/no_m7.lef \
 	  $(VIEWS_RUN) $(VIEWS_TEST)/lef_obstruction.log openroad $(VIEWS_SCRIPTS)/check_lef.tcl)
 	sed '/PIN core_clk/,/END core_clk/ s/LAYER M5 ;/LAYER M4 ;/' $(VIEWS)/ucn_top.lef > $(VIEWS_TEST)/pin_layer.lef
 	$(call views_expect,lef_pin_layer,^FAIL +pin_layer +core_clk ,VIEWS_ODB=$(VIEWS_INPUTS)/ucn_top.odb VIEWS_LEF=$(VIEWS_TEST)/pin_layer.lef \
 	  $(VIEWS_RUN) $(VIEWS_TEST)/lef_pin_layer.log openroad $(VIEWS_SCRIPTS)/check_lef.tcl)
+# LEF abstracts obstructed over the whole die, or on M1 over the footprint
+# alone, which leaves the rail on the keep-out's north edge uncovered
+	awk '$$1 == "SIZE" { whole = "      RECT 0 0 " $$2 " " $$4 " ;" } /^  OBS/ { obstruction = 1 } \
+	  obstruction && $$1 == "LAYER" && $$2 != "OVERLAP" { print; print whole; next } \
+	  obstruction && $$1 ~ /^(LAYER|RECT|POLYGON)$$/ { next } { print }' $(VIEWS)/ucn_top.lef > $(VIEWS_TEST)/whole_die.lef
+	$(call views_expect,lef_whole_die,^FAIL +footprint +no OVERLAP ,VIEWS_ODB=$(VIEWS_INPUTS)/ucn_top.odb VIEWS_LEF=$(VIEWS_TEST)/whole_die.lef \
+	  $(VIEWS_RUN) $(VIEWS_TEST)/lef_whole_die.log openroad $(VIEWS_SCRIPTS)/check_lef.tcl)
+	grep -Eq '^FAIL +keepout_free +.*M1 ' $(VIEWS_TEST)/lef_whole_die.txt
+	awk 'NR == FNR { if ($$1 == "POLYGON") footprint = $$0; next } /^  OBS/ { obstruction = 1 } /^  END$$/ { obstruction = 0 } \
+	  obstruction && $$1 == "LAYER" { layer = $$2; if (layer == "M1") { print; print footprint; next } } \
+	  obstruction && layer == "M1" { next } { print }' $(VIEWS)/ucn_top.lef $(VIEWS)/ucn_top.lef > $(VIEWS_TEST)/edge.lef
+	$(call views_expect,lef_edge,^FAIL +block_shapes .* on M1 at ,VIEWS_ODB=$(VIEWS_INPUTS)/ucn_top.odb VIEWS_LEF=$(VIEWS_TEST)/edge.lef \
+	  $(VIEWS_RUN) $(VIEWS_TEST)/lef_edge.log openroad $(VIEWS_SCRIPTS)/check_lef.tcl)
 # GDS of the lane alone, and a keep-out moved west over the lane array
 	$(call views_expect,gds_lane_only,^FAIL +top_cell ,VIEWS_GDS=$(VIEWS_INPUTS)/ucn_lane.gds VIEWS_LEF=$(VIEWS)/ucn_top.lef \
 	  VIEWS_KEEPOUT="100 0 180 80" $(VIEWS_RUN) $(VIEWS_TEST)/gds_lane_only.log klayout $(VIEWS_SCRIPTS)/check_gds.py)

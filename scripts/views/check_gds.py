@@ -121,11 +121,12 @@ else:
 # Keep-out
 # ============================================================================
 
-# No metal of M1 to M7 may reach inside the keep-out. Its edge is shrunk by
-# 0.1 um, because rails and straps end on it.
+# No metal of M1 to M7 may reach inside the keep-out. Its edges are shrunk by
+# 0.1 um, because rails and straps end on them, and the north edge by half a
+# row (0.135 um), where the abstract's obstructions end.
 units = layout.dbu
 inner = pya.Box(int(round((keepout[0] + 0.1) / units)), int(round((keepout[1] + 0.1) / units)),
-                int(round((keepout[2] - 0.1) / units)), int(round((keepout[3] - 0.1) / units)))
+                int(round((keepout[2] - 0.1) / units)), int(round((keepout[3] - 0.135) / units)))
 for name, number in sorted(METALS.items()):
     index = layout.find_layer(number, 0)
     if index is None:
