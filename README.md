@@ -18,26 +18,23 @@ spine, the east strip with the memories, and the empty keep-out at the
 south-east corner. The routed lane of the same run is in
 `runs/lane_route.png`.
 
-**Status: signed off (run `clean_8`).** The RTL was changed after release
-1.0 to mend four faults found at the ports (design review, section 6: a
-first record kept across a resync, a refused local record, the slot length
-used live, and a cut upstream record left uncounted), and the top's shift
-constraints now keep the regional gates' clocks. Run `clean_8`
-(`runs/clean_8.rst`) is `make signoff` on 95e5465, a clean checkout, over
-the build folder of runs `clean_6` and `clean_7`, whose flows it took from
-their content stamps. It gives SIGNOFF PASS ucn_lane (27 checks passed) and
-SIGNOFF PASS ucn_top (29 checks passed, setup +6.2 ps at SS, hold +5.0 ps at
-FF in both modes) on the top of the new threshold-swap stage, which swapped
-10 cells to LVT after the ECO had ended 0.9 ps short at SS. The run ended
-`signoff: 19 passed, 1 failed (views)`: the views step failed only on its
-last rule, which fails while the committed chip SDC differs from the one it
-has just written, and the committed files were an older run's. They were
-then copied from the run's views (`make views-constraints`) and committed,
-and `make views-committed` passes on them; `make views` run again at
-febedd3 passes with that rule. The hand-off views, the chip SDC under `constraints/chip/`, the integration
-notes' tables and the targets below come from that run. Release 1.0 and
-runs `clean_4` and `clean_5` remain signed off for the RTL before these
-changes. Open items stand in `signoff/pending`.
+**Status: not signed off at the present RTL.** Commit cc7d2ef changes the
+RTL for fault F10 of the design review, section 6: after a slot whose
+upstream records were lost, a slot skipped by the marker rule could pair
+its first upstream records with the waiting local records. The alignment
+buffer is now flushed 1,023 core_clk cycles after the last filter round,
+and the interface specification (section 4.1) bounds how late an upstream
+record may arrive. Commit ec3cbc3 gives the LEF abstract the block's own
+footprint, leaving the keep-out to the chip, and generates every run figure
+of the integration notes from the views and sign-off output of one run.
+Run `clean_9` (`runs/clean_9.rst`) is `make signoff` on ec3cbc3 from a clean
+checkout with an empty build folder, and it has not finished. Until it
+does, the hand-off views, the chip SDC under `constraints/chip/`, the
+integration notes' tables and the targets below are those of run `clean_8`
+(commit 95e5465), which signed off the RTL before cc7d2ef: SIGNOFF PASS
+ucn_lane (27 checks passed) and SIGNOFF PASS ucn_top (29 checks passed,
+setup +6.2 ps at SS, hold +5.0 ps at FF in both modes), with every project
+check passing. Open items stand in `signoff/pending`.
 
 ## Release
 
@@ -128,7 +125,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make top-swap` | Threshold-swap stage on the ECO's routed top: RVT combinational cells on functional paths under 5 ps of setup slack at SS swapped to their LVT twins (same footprint and pins, so nothing moves and no wire changes), leaving alone every cell that drives a net under 20 ps of hold slack at FF in either mode; writes `build/flow_top_swap`, which sign-off, the views and the project's checks read |
 | `make views` | Hand-off views from the routed block: GDS, LEF, Liberty at SS, FF and TT compared with flat timing, netlists, SPEF, chip SDC and the clock tables. It reads the routed databases and the sign-off extraction of both levels, so in a fresh clone `make signoff` comes first (it runs `make views` as one of its steps). It fails while the committed chip SDC under `constraints/chip/` differs from the one it wrote |
 | `make views-constraints VIEWS=folder`, `make views-committed` | Copy `func.sdc` and `shift.sdc` of a finished views folder into `constraints/chip/` for commit, or compare the committed files with a views folder |
-| `make views-notes VIEWS_RUN_NAME=run` | Writes the view tables of the integration notes (`doc/integration_views.rst`) from `build/views` |
+| `make views-notes VIEWS_RUN_NAME=run` | Writes the run tables of the integration notes (sections 5, 6 and 8.2 to 8.4, in `doc/integration_views.rst`) from `build/views` and the sign-off output in `build/signoff` (`VIEWS_SIGNOFF`), whose databases must be those of the views |
 | `make top-check`, `make top-ci` | Floorplan and chain-length checks of the final top (keep-out, pin edges, macro orientation, chains of at most 500 flops), or of the top placed to its pins as in CI |
 | `make clock-reports`, `make design-reports` | Trunk arrivals and spread, gate enable slacks, insertion, skew and gated-flop share at SS and FF in both modes; SLVT share, utilization and channels |
 | `make flat-timing`, `make flat-lane` | Flat timing of both netlists with each lane copy's parasitics, at SS and FF in both modes; the lane alone as reference |
@@ -153,4 +150,6 @@ and the bench case with a sample marker four adc_clk cycles after
 a review or a failing test, named in its commit message and in the runs
 record that follows it. Commit b89da82 is such a change, for the faults F1
 to F4 of the design review, section 6; the bench runs `resync` and
-`slot_length` fail on the RTL before it and pass after it.
+`slot_length` fail on the RTL before it and pass after it. Commit cc7d2ef
+is another, for fault F10; three of the four rounds that it adds to the
+bench run `resync` fail on the RTL before it, and all pass after it.
