@@ -356,7 +356,7 @@ sends a record within 60 ns of its sample, and each of the six chips
 between the head and the last adds at most 40 ns (section 4.2), so the last
 chip receives it within 60 + 240 + 630 = 930 ns.
 
-Three rules follow from these two bounds. An upstream record that finds no
+Three rules follow from the lead and the bound. An upstream record that finds no
 local record waiting has lost its partner and is dropped, and the upstream
 side resyncs. A local first record that finds older local records still
 waiting flushes them, because their partners can no longer arrive. Local
@@ -365,9 +365,11 @@ started are flushed for the same reason, since a round starts at least 19 ns
 after its sample. A slot skipped by the marker rule has no first record, so
 the last rule flushes the previous slot's records before the skipped slot's
 upstream records can arrive, and those then find no partner. These rules
-need the gap between slots given in the integration notes, section 2. A record is sent whole or not at all. Discarded records are
-counted in ``LOCAL_DROPS`` and ``UPSTREAM_DROPS``, and a record cut between
-its two words counts on both sides.
+need the gap between slots given in the integration notes, section 2.
+
+A record is sent whole or not at all. Discarded records are counted in
+``LOCAL_DROPS`` and ``UPSTREAM_DROPS``, and a record cut between its two
+words counts on both sides.
 
 A head chip drops every received partial-sum word and counts each record
 (each word with start of record) in ``UPSTREAM_DROPS``. ``CTRL.CHAIN_HEAD``
