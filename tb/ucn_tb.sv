@@ -2039,6 +2039,103 @@ module ucn_tb;
     axi_write(REG_SLOT_SAMPLES, slot_samples);
   endtask
 
+  // Slot P has its upstream records just inside the 1 us bound and must
+  // pair whole, alone and then followed by a burst that the marker rule
+  // skips. Slot Q has them 1.6 us behind, after the partner timeout, so
+  // every record of Q is dropped on both sides. Slot R must pair again.
+  task automatic resync_late_upstream();
+    string label;
+    int    line;
+    int    p_local;
+    int    p_upstream;
+    int    b_upstream;
+    int    q_local;
+    int    q_upstream;
+    int    r_local;
+    int    r_upstream;
+    int    counts [0:COUNTERS-1];
+    real   first_sample;
+    slot_samples = 55;
+    axi_write(REG_SLOT_SAMPLES, slot_samples);
+
+    // Partners inside the bound
+    // Records leave in pairs every two sample periods, so with the first
+    // pushed 945 ns after the marker every word of every record reaches
+    // link_rx 943 to 952 ns after its own sample, 48 ns inside the bound.
+    for (int burst = 0; burst < 2; burst++) begin
+      label = burst == 0 ? "upstream 945 ns behind its samples" :
+                           "upstream 945 ns behind its samples, then a burst skipped by the marker rule";
+      line = burst * slot_samples;
+      forget_slots();
+      p_local = new_local_slot("P", line, slot_samples);
+      p_upstream = new_upstream_slot("P", slot_samples);
+      drive_slot(line, slot_samples, 0, 0.0, p_upstream, slot_samples, 945.0);
+
+      if (burst == 0) begin
+        #(marker_time + 1550.0 - $realtime);
+      end else begin
+        // Burst 200 ns ahead of the window
+        b_upstream = new_upstream_slot("B", slot_samples);
+        samples_busy = 1'b1;
+        align_marker();
+        while ($realtime + adc_half < marker_at - real'(marker_offset) * core_period - 200.0) begin
+          sample_valid = 8'h00;
+          sample_data = {6{$urandom()}};
+          @(negedge adc_clk);
+        end
+        first_sample = $realtime + adc_half;
+        fork
+          send_records(b_upstream, slot_samples, first_sample + 150.0);
+        join_none
+        for (int n = 0; n < slot_samples; n++) begin
+          logic [199:0] burst_line;
+          burst_line = line_at(200, n);
+          sample_valid = 8'hFF;
+          sample_data = burst_line[191:0];
+          @(negedge adc_clk);
+        end
+        sample_valid = 8'h00;
+        samples_busy = 1'b0;
+        marker_at += real'(slot_cycles) * core_period;
+        #(first_sample + 750.0 - $realtime);
+      end
+
+      check_sent(label, p_local, p_upstream, slot_samples);
+      counts = '{0, burst, 0, 0, burst * slot_samples, -1, -1, slot_samples, -1};
+      expect_counters(label, counts);
+    end
+
+    // Partners beyond the bound
+    // The last round of Q starts 19 to 60 ns after its sample, so the
+    // timeout flushes Q by 1,523 ns after the marker, before the first
+    // upstream record arrives at 1,601 ns.
+    label = "upstream 1.6 us behind its samples";
+    line = 2 * slot_samples;
+    forget_slots();
+    q_local = new_local_slot("Q", line, slot_samples);
+    q_upstream = new_upstream_slot("Q", slot_samples);
+    drive_slot(line, slot_samples, 0, 0.0, q_upstream, slot_samples, 1600.0);
+    #(marker_time + 2200.0 - $realtime);
+    check_sent(label, q_local, q_upstream, 0);
+    counts = '{0, 0, 0, slot_samples, slot_samples, -1, -1, 0, -1};
+    expect_counters(label, counts);
+
+    // The next slot pairs again
+    label = "slot after upstream records beyond the bound";
+    line = 3 * slot_samples;
+    forget_slots();
+    r_local = new_local_slot("R", line, slot_samples);
+    r_upstream = new_upstream_slot("R", slot_samples);
+    drive_slot(line, slot_samples, 0, 0.0, r_upstream, slot_samples, 300.0);
+    #(marker_time + 1000.0 - $realtime);
+    check_sent(label, r_local, r_upstream, slot_samples);
+    counts = '{0, 0, 0, 0, 0, -1, -1, slot_samples, -1};
+    expect_counters(label, counts);
+
+    slot_samples = 32;
+    axi_write(REG_SLOT_SAMPLES, slot_samples);
+  endtask
+
   // Upstream records about 270 samples behind: local record 257 finds the
   // alignment buffer full, and no record of that slot may be paired. The
   // slot is run at three lags, each followed by a slot without samples.
@@ -2174,6 +2271,7 @@ module ucn_tb;
     marker_at = axi_write_time + real'(slot_cycles + marker_offset - 4) * core_period;
     for (int way = 0; way < 3; way++) resync_lost_slot(way);
     resync_skipped_burst();
+    resync_late_upstream();
     resync_full_buffer();
 
     slot_cycles = 1500;
