@@ -49,8 +49,9 @@ flow_steps() {
   step top_synth make --no-print-directory top-synth LANE_ABSTRACT_SOURCE=4_cts
   step top_early signoff run signoff/ucn_top.toml --early build/flow_top/results/asap7/ucn_top/base/1_2_yosys.v --out build/ci/top_early -j 4 \
     > build/ci/top_early.out 2>&1 &
+  local early_job=$!
   step top_floorplan_check make --no-print-directory top-ci LANE_ABSTRACT_SOURCE=4_cts
-  wait
+  wait "$early_job"
   cat build/ci/top_early.out
 }
 
