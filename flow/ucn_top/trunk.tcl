@@ -537,3 +537,15 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 16 \
   -repair_clock_nets -clk_nets $leaf_nets]
 puts "  $::trunk_count trunk buffers, trees on: $leaf_nets"
 set_wire_rc -clock -layer M5
+
+# The tree builder merges the lane rows and their channel blockages into
+# one obstruction, and can move a tree buffer to its far edge, 94 um from
+# the spine where its flops stand and beyond the legalizer's default reach
+# of 100 rows (27 um). The legalizer in this step therefore reaches 108 um
+# up and down, and 27 um sideways as by default.
+if {[info commands ucn_detailed_placement] eq ""} {
+  rename detailed_placement ucn_detailed_placement
+  proc detailed_placement {args} {
+    ucn_detailed_placement -max_displacement {27 108} {*}$args
+  }
+}
