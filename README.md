@@ -27,7 +27,11 @@ and the interface specification (section 4.1) bounds how late an upstream
 record may arrive. Commit ec3cbc3 gives the LEF abstract the block's own
 footprint, leaving the keep-out to the chip, and generates every run figure
 of the integration notes from the views and sign-off output of one run.
-Run `clean_9` (`runs/clean_9.rst`) is `make signoff` on ec3cbc3 from a clean
+Run `clean_9` (`runs/clean_9.rst`), `make signoff` on ec3cbc3 from a clean
+checkout with an empty build folder, stopped in the top's tree step, where
+the legalizer could not reach a clock buffer that the tree builder had put
+94 um from its flops; f3271ae widens that reach. Run `clean_10`
+(`runs/clean_10.rst`) is `make signoff` on f3271ae, again from a clean
 checkout with an empty build folder, and it has not finished. Until it
 does, the hand-off views, the chip SDC under `constraints/chip/`, the
 integration notes' tables and the targets below are those of run `clean_8`
