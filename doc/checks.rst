@@ -1128,6 +1128,17 @@ via, pin, fill or cell shape on M1 to M7 lies outside the obstructions, or
 when M8 or M9 is obstructed. The keep-out is the placement blockage in the
 database's south-east corner.
 
+``make views`` with these checks was run on the databases of run
+``clean_8`` at f3271ae's scripts, and every step passed. The LEF check gave
+the following lines.
+
+.. code-block:: text
+
+   PASS    footprint       die less the keep-out by OVERLAP, 79070.6 of the 87879.4 um2 rectangle
+   PASS    obstruction     M1 to M7 obstructed over the whole footprint
+   PASS    keepout_free    no layer obstructed in the keep-out below y = 84.105 um, half a row under its north edge
+   PASS    block_shapes    1760453 shapes on M1 to M7 under the obstructions
+
 The GDS check reads the merged GDS in KLayout. It fails when the top cell is
 not ``ucn_top`` alone, when the layout does not span the die of the
 abstract, when a lane or memory is placed another number of times than the
