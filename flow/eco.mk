@@ -41,6 +41,16 @@ ECO_PROTECT_MARGIN ?= 40
 # many ps of the lanes' register arrival by threshold swaps (clock_trim.tcl)
 ECO_CLOCK_TOLERANCE ?= 8
 
+# Detailed routing attempts of a round, in order (route.tcl): 1 routes the
+# repaired database incrementally, 2 also removes the wires of the nets
+# whose pins attempt 1 found without access point (DRT-1231), and 3 removes
+# every signal wire and routes from the round's guides. On run clean_10 the
+# first two attempts stopped on DRT-1231 in both rounds, each time on nets
+# that the round had not changed, and cost 81 minutes; attempt 3 routed both
+# rounds with 0 violations. The flow repeats exactly at a fixed thread
+# count, so the rounds go to attempt 3 at once.
+ECO_ROUTE_ATTEMPTS ?= 3
+
 # Every session is stopped, and fails, after three hours
 ECO_TIMEOUT ?= 10800
 
@@ -117,7 +127,7 @@ $(ECO_ROUNDS)/$(1)_repaired.odb: $(ECO_ROUNDS)/$(1)_input.spef $(ECO_ROUNDS)/$(1
 
 $(ECO_ROUNDS)/$(1).odb: $(ECO_ROUNDS)/$(1)_repaired.odb
 	rm -f $(ECO_ROUNDS)/$(1)_retry_pins.txt
-	for attempt in 1 2 3; do \
+	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
 	  if $$(call eco_session,route.tcl,route_$(1),ECO_MODE=$(1) ECO_INPUT=$$< ECO_OUTPUT=$$@.partial \
 	       ECO_ATTEMPT=$$$$attempt ECO_RETRY_PINS=$(ECO_ROUNDS)/$(1)_retry_pins.txt ECO_EDITS=$(ECO_ROUNDS)/$(1)_edits.txt \
 	       ECO_DRC=$(ECO_REPORTS)/route_$(1)_drc.rpt ECO_ROUTE_FIGURES=$(ECO_ROUNDS)/$(1)_route.txt); then \

@@ -5,7 +5,8 @@
 # A cell swapped from RVT to LVT is faster at every corner, so a path
 # through it loses hold margin too. This session lists every instance that
 # drives a net whose hold slack, at the fast corner in the mode given, is
-# under SWAP_HOLD_GUARD ps. The swap session leaves those instances alone.
+# under SWAP_HOLD_GUARD ps, and every dont_touch instance. The swap sessions
+# leave those instances alone.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -63,6 +64,13 @@ foreach net [$block getNets] {
     lappend guarded [$driver getName]
   }
 }
+set untouched 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend guarded [$inst getName]
+    incr untouched
+  }
+}
 if {!$timed} {
   error "guard: no net has a hold slack in [file tail $::env(SWAP_SDC)]"
 }
@@ -70,5 +78,5 @@ set channel [open $::env(SWAP_GUARD).partial w]
 puts $channel [join [lsort -unique $guarded] \n]
 close $channel
 file rename -force $::env(SWAP_GUARD).partial $::env(SWAP_GUARD)
-puts [format "SWAP guard: %d of %d timed drivers under %.1f ps of hold slack in %s at %s" \
-  [llength $guarded] $timed $guard [file rootname [file tail $::env(SWAP_SDC)]] $::env(CORNERS)]
+puts [format "SWAP guard: %d of %d timed drivers under %.1f ps of hold slack in %s at %s, and %d dont_touch instances" \
+  [expr {[llength $guarded] - $untouched}] $timed $guard [file rootname [file tail $::env(SWAP_SDC)]] $::env(CORNERS) $untouched]

@@ -9,14 +9,16 @@
 # SWAP_SETUP_MARGIN ps of setup slack to their LVT twins. A twin has the same
 # footprint and pins, so no cell moves and no wire changes. Each pass takes,
 # on each such path, the RVT cell with the largest delay that is not on a
-# hold-critical path at the fast corner (guard.tcl, both modes). Sequential
-# cells, clock gates and buffers of the clock network are never swapped.
-# The session fails when the margin is not reached and setup is still
-# negative.
+# hold-critical path at the fast corner (guard.tcl and flat_swap.tcl, both
+# modes). Sequential cells, clock gates and buffers of the clock network are
+# never swapped. Before its own passes the session makes the swaps that the
+# flat session chose (flat_swap.tcl, SWAP_FLAT_EDITS), so that the paths
+# across a lane boundary also meet the flat timing check. The session fails
+# when the margin is not reached and setup is still negative.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-foreach name {SWAP_DB SWAP_SPEF SWAP_SDC SWAP_GUARDS} {
+foreach name {SWAP_DB SWAP_SPEF SWAP_SDC SWAP_GUARDS SWAP_FLAT_EDITS} {
   foreach file $::env($name) {
     if {![file exists $file]} {
       error "$name $file does not exist"
@@ -47,12 +49,12 @@ foreach file $::env(SWAP_GUARDS) {
   set channel [open $file]
   foreach name [split [string trim [read $channel]] \n] {
     if {$name ne ""} {
-      dict set guarded $name 1
+      dict set guarded [string map {\\ {}} $name] 1
     }
   }
   close $channel
 }
-puts "SWAP [dict size $guarded] instances guarded for hold"
+puts "SWAP [dict size $guarded] instances guarded"
 
 # The LVT twin of a combinational RVT cell, or ""
 proc swap_twin {inst} {
@@ -75,6 +77,34 @@ proc swap_report {when} {
 
 swap_report before
 set swaps {}
+
+# The flat session's swaps, by name with escapes removed
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+set channel [open $::env(SWAP_FLAT_EDITS)]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  if {[llength $line] != 3} {
+    error "unparsed line in $::env(SWAP_FLAT_EDITS): $line"
+  }
+  lassign $line name old new
+  if {![dict exists $instances $name]} {
+    error "flat swap: no instance $name in the database"
+  }
+  set inst [dict get $instances $name]
+  if {[[$inst getMaster] getName] ne $old || [swap_twin $inst] eq ""
+      || [[swap_twin $inst] getName] ne $new || [$inst isDoNotTouch]} {
+    error "flat swap: $name is [[$inst getMaster] getName], not a free $old with twin $new"
+  }
+  $inst swapMaster [swap_twin $inst]
+  lappend swaps "[$inst getName] $old $new"
+}
+close $channel
+swap_report "[llength $swaps] swaps of the flat session"
 for {set pass 1} {$pass <= 20 && [worst_slack -max] < $margin} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
   set chosen [dict create]
@@ -89,7 +119,8 @@ for {set pass 1} {$pass <= 20 && [worst_slack -max] < $margin} {incr pass} {
       if {$previous ne "" && [get_property $pin direction] eq "output" && [$pin instance] ne "NULL"} {
         set inst [sta::sta_to_db_inst [$pin instance]]
       }
-      if {$inst ne "NULL" && ![dict exists $guarded [$inst getName]] && ![dict exists $chosen [$inst getName]]} {
+      if {$inst ne "NULL" && ![dict exists $guarded [string map {\\ {}} [$inst getName]]]
+          && ![dict exists $chosen [$inst getName]]} {
         if {![$inst isDoNotTouch] && [swap_twin $inst] ne ""} {
           set delay [expr {$arrival - $previous}]
           if {$delay > $best_delay} {
