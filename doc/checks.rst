@@ -488,7 +488,10 @@ have a typical view only, which the mode SDC derates by 10%, so figures that
 involve a macro are estimates.
 
 The script takes its inputs from the environment, as listed in the
-following table.
+following table. Its loading part, from the inputs to the constraints, is
+``scripts/flat_load.tcl``, which the threshold-swap stage's flat sessions
+(``flow/swap/flat_swap.tcl``) also source, so that the stage judges its
+swaps on the same flat design as this check.
 
 .. list-table::
    :header-rows: 1
@@ -1128,16 +1131,16 @@ via, pin, fill or cell shape on M1 to M7 lies outside the obstructions, or
 when M8 or M9 is obstructed. The keep-out is the placement blockage in the
 database's south-east corner.
 
-``make views`` with these checks was run on the databases of run
-``clean_8`` at f3271ae's scripts, and every step passed. The LEF check gave
-the following lines.
+``make views`` with these checks was run by hand on the final databases of
+run ``clean_10`` (f3271ae) while its top's sign-off ran, and its LEF and
+GDS checks passed. The LEF check gave the following lines.
 
 .. code-block:: text
 
    PASS    footprint       die less the keep-out by OVERLAP, 79070.6 of the 87879.4 um2 rectangle
    PASS    obstruction     M1 to M7 obstructed over the whole footprint
    PASS    keepout_free    no layer obstructed in the keep-out below y = 84.105 um, half a row under its north edge
-   PASS    block_shapes    1760453 shapes on M1 to M7 under the obstructions
+   PASS    block_shapes    1821858 shapes on M1 to M7 under the obstructions
 
 The GDS check reads the merged GDS in KLayout. It fails when the top cell is
 not ``ucn_top`` alone, when the layout does not span the die of the
@@ -1305,13 +1308,14 @@ tolerance, the worst a clock-to-output arc 98.2 ps short at
 
 ``make views-self-test`` passed every case of section 5.6.
 
-In run ``clean_8`` (95e5465), on the threshold-swap stage's top, the
-comparison passed at each corner with 2,394 arcs, the worst differences
-+0.504 ps at SS (clock-to-output of ``axi_rdata[2]``), -0.240 ps at FF and
--0.313 ps at TT (both ``scan_out[74]``), and the chip SDC checks passed at
-SS and FF in both modes and on the netlists in shift. The step then failed
-on the committed chip SDC alone, which was renewed from that run's views
-(``runs/clean_8.rst``, section 5).
+In ``make views`` run by hand on the final databases of run ``clean_10``
+(f3271ae), on the threshold-swap stage's top, the comparison passed at each corner with 2,394 arcs, the worst differences
++0.553 ps at SS (clock-to-output of ``axi_rdata[20]``), +0.221 ps at FF
+(``axi_rvalid``) and +0.369 ps at TT (``axi_arready``), and the chip SDC
+checks passed at SS and FF in both modes and on the netlists in shift. The
+step then failed on the committed chip SDC alone, which was renewed from
+those views (``runs/clean_10.rst``, section 8). The views step of that
+run's ``make signoff`` was stopped from outside.
 
 5.9 Tables of the integration notes
 -----------------------------------
@@ -1662,8 +1666,8 @@ Chains                 16 chains, 6,186 flops, longest 452 (chain 77,
 =====================  ======================================================
 
 On the top that is handed off, the threshold-swap stage's database of run
-``clean_8`` (95e5465), ``make signoff`` ran both checks in 16 s, and both
-passed: 0 cells and 0 of 1,033,231 shapes on 55,372 routed nets in the
+``clean_10`` (f3271ae), ``make signoff`` ran both checks in 15 s, and both
+passed: 0 cells and 0 of 1,069,764 shapes on 55,071 routed nets in the
 keep-out, the obstructions as above, 714 of 714 pins, lowest east pin 1.10
 um above the keep-out, 14 macros as planned, and 16 chains with 6,187
 flops, the longest 452 (chain 77, adc_clk).

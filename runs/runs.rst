@@ -65,7 +65,9 @@ clean_8         lane   stamp, sign-off PASS   +104.5     0             +8.5     
 clean_8         top    ECO, sign-off FAIL     -0.9       -2.1          +5.0         0         n/a    3 endpoints, run stopped    0491d15
 clean_8         top    swap, sign-off PASS    +6.2       0             +5.0         0         0      10 swaps, 29 pass           95e5465
 clean_9         both   top tree step          n/a        n/a           n/a          n/a       n/a    DPL-0036, 2 cells, stopped  ec3cbc3
-clean_10        both   make signoff started   n/a        n/a           n/a          n/a       n/a    empty build, in progress    f3271ae
+clean_10        lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      27 pass, same figures       f3271ae
+clean_10        top    swap, sign-off PASS    +5.0       0             +0.8         0         0      29 pass, flat fails -1.8    f3271ae
+clean_11        both   make signoff started   n/a        n/a           n/a          n/a       n/a    empty build, in progress    fb1ca9b
 ==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
 
 The top's figures from ``top_place_3`` on are read in the func mode with
@@ -88,7 +90,11 @@ first ``make signoff`` of the mended RTL, stopped in the ECO, and
 ``clean_8.rst`` its continuation to sign-off with the threshold-swap stage,
 ``clean_9.rst`` the ``make signoff`` of the RTL with the partner timeout
 from a clean checkout with an empty build folder, stopped in the top's tree
-step, and ``clean_10.rst`` the same after the tree step's fix.
+step, and ``clean_10.rst`` the same after the tree step's fix, with a
+second pass in the same build folder, SIGNOFF PASS at both levels and a
+failing flat timing check, its last steps stopped from outside, and
+``clean_11.rst`` the ``make signoff`` of the flat session in the
+threshold-swap stage from an empty build folder.
 Runs marked trial were made on the working tree ahead of its commit. From
 ``top_route_1`` on, the top's slack is sign-off's, at SS for setup and the
 worst corner for hold, and its DRC column counts routing violations. For ``trim_1``, which had no

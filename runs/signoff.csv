@@ -18,17 +18,17 @@ ucn_lane,wire_length_um,87630.6
 ucn_top,bench_gram_cycles,5
 ucn_top,bench_passthrough_ns,23.36
 ucn_top,bench_round_cycles,8
-ucn_top,cell_area_um2,7027.91
+ucn_top,cell_area_um2,7054.75
 ucn_top,core_area_um2,85265.7
 ucn_top,die_area_um2,87879.4
 ucn_top,excepted_endpoints,630
 ucn_top,exceptions,30
-ucn_top,hold_slack_ns,0.004974
+ucn_top,hold_slack_ns,0.000802
 ucn_top,max_delays_ns,3.5
 ucn_top,multicycles,3
 ucn_top,period_ns,1
-ucn_top,power_mw,54.5458
-ucn_top,setup_slack_ns,0.006163
-ucn_top,synth_cells,45503
+ucn_top,power_mw,55.3332
+ucn_top,setup_slack_ns,0.005033
+ucn_top,synth_cells,45318
 ucn_top,timed_endpoints,28212
-ucn_top,wire_length_um,422577
+ucn_top,wire_length_um,485505

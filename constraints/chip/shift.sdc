@@ -39,9 +39,9 @@ set_case_analysis 1 [get_ports scan_en]
 # added to every input delay and taken from every output delay. The chip
 # sets ucn_top_corner to the corner of the view that it times.
 set ucn_top_arrivals {
-  SS { core_clk 352.0 cfg_clk 373.8 adc_clk 209.8 chain_rx_clk 122.6 chain_tx_clk 91.3 }
-  FF { core_clk 229.6 cfg_clk 222.8 adc_clk 142.1 chain_rx_clk 83.3 chain_tx_clk 60.0 }
-  TT { core_clk 274.1 cfg_clk 276.8 adc_clk 166.9 chain_rx_clk 97.0 chain_tx_clk 71.1 }
+  SS { core_clk 358.0 cfg_clk 406.4 adc_clk 215.4 chain_rx_clk 132.1 chain_tx_clk 100.4 }
+  FF { core_clk 235.6 cfg_clk 243.7 adc_clk 145.8 chain_rx_clk 91.5 chain_tx_clk 70.5 }
+  TT { core_clk 280.4 cfg_clk 302.4 adc_clk 171.4 chain_rx_clk 105.6 chain_tx_clk 80.7 }
 }
 if {![info exists ucn_top_corner]} {
   set ucn_top_corner SS

@@ -12,33 +12,35 @@ times in the top `ucn_top`, beside six SRAM macros.
 
 ![Routed top](runs/top_route.png)
 
-The picture shows the routed top of run `clean_8`, drawn from the GDS of
+The picture shows the routed top of run `clean_10`, drawn from the GDS of
 its threshold-swap stage (metals M1 to M7): the eight lanes in two rows about the
 spine, the east strip with the memories, and the empty keep-out at the
 south-east corner. The routed lane of the same run is in
 `runs/lane_route.png`.
 
-**Status: not signed off at the present RTL.** Commit cc7d2ef changes the
-RTL for fault F10 of the design review, section 6: after a slot whose
-upstream records were lost, a slot skipped by the marker rule could pair
-its first upstream records with the waiting local records. The alignment
-buffer is now flushed 1,023 core_clk cycles after the last filter round,
-and the interface specification (section 4.1) bounds how late an upstream
-record may arrive. Commit ec3cbc3 gives the LEF abstract the block's own
-footprint, leaving the keep-out to the chip, and generates every run figure
-of the integration notes from the views and sign-off output of one run.
-Run `clean_9` (`runs/clean_9.rst`), `make signoff` on ec3cbc3 from a clean
-checkout with an empty build folder, stopped in the top's tree step, where
-the legalizer could not reach a clock buffer that the tree builder had put
-94 um from its flops; f3271ae widens that reach. Run `clean_10`
-(`runs/clean_10.rst`) is `make signoff` on f3271ae, again from a clean
-checkout with an empty build folder, and it has not finished. Until it
-does, the hand-off views, the chip SDC under `constraints/chip/`, the
-integration notes' tables and the targets below are those of run `clean_8`
-(commit 95e5465), which signed off the RTL before cc7d2ef: SIGNOFF PASS
-ucn_lane (27 checks passed) and SIGNOFF PASS ucn_top (29 checks passed,
-setup +6.2 ps at SS, hold +5.0 ps at FF in both modes), with every project
-check passing. Open items stand in `signoff/pending`.
+**Status: not signed off.** Run `clean_10` (`runs/clean_10.rst`) is `make
+signoff` on f3271ae in a clean checkout with `build` linked to an empty
+folder, continued in the same build folder from its last finished stage
+after its first pass was stopped in the ECO. Commit f3271ae holds the
+partner timeout of the alignment buffer (cc7d2ef, design review F10) and
+the LEF abstract with the block's own footprint (ec3cbc3). The run gives
+SIGNOFF PASS ucn_lane (27 checks passed) and SIGNOFF PASS ucn_top (29
+checks passed, setup +5.0 ps at SS and hold +0.8 ps at FF, in func and
+shift), and its scan, reset, clock, design and floorplan checks pass. Its
+flat timing check fails: setup across the lane boundary reads -1.8 ps at
+SS in func (3 endpoints), on a path from a lane's `sample_ready` register
+to the schedule's round count, which the top's sign-off against the lanes'
+Liberty views reads at +5.0 ps or more. The run's last steps (the views,
+the last flat session, and the flat and views self-tests) were stopped
+from outside, and its build folder was lost. The hand-off views' figures,
+the chip SDC under `constraints/chip/`, the integration notes' tables and
+the targets below come from this run, its views from `make views` run by
+hand on its final databases. The first attempt at the flat miss, a flat
+session in the threshold-swap stage, is in fb1ca9b, and run `clean_11`
+(`runs/clean_11.rst`) is `make signoff` on it from an empty build folder (`signoff/pending`, row
+make_signoff). The top's hold margin at FF is thin: the ECO's full
+reroutes took it from +5.1 ps to +0.8 ps. Open items stand in
+`signoff/pending`.
 
 ## Release
 
@@ -53,7 +55,8 @@ the lane gives SIGNOFF PASS (28 checks passed).
 
 No later release is made. On the databases of run `clean_8` at commit
 95e5465, `signoff run --release` gives SIGNOFF PASS ucn_lane (28 checks
-passed) and SIGNOFF PASS ucn_top (30 checks passed).
+passed) and SIGNOFF PASS ucn_top (30 checks passed). It has not been run
+on the databases of run `clean_10`.
 
 ## Targets and results
 
@@ -62,30 +65,31 @@ measured figures, each with the run and commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 20,790 | `clean_8`, 95e5465 |
-| Top cells of its own | 44,000 planned at RTL freeze (the requirements' 16,000-cell estimate corrected to the measured Gram engine, chain path and lane-sum chain), 88,000 ceiling | 45,503 at synthesis (42,456 without buffers and ties, as the sign-off command counts them), 53,191 placed | `clean_8`, 95e5465 |
+| Lane cells (synthesis) | 24,000 estimate, 48,000 ceiling | 20,790 | `clean_10`, f3271ae |
+| Top cells of its own | 44,000 planned at RTL freeze (the requirements' 16,000-cell estimate corrected to the measured Gram engine, chain path and lane-sum chain), 88,000 ceiling | 45,318 at synthesis (42,296 without buffers and ties, as the sign-off command counts them), 53,015 placed | `clean_10`, f3271ae |
 | Lane utilization at start | 58% | 57.8% at the floorplan (CI floorplan check) | `lane_route_4`, 9368de8 |
-| Die area | lane 5,400 um2, top 94,000 um2 | lane 5,175 um2, top 87,879 um2 | `clean_8`, 95e5465 |
-| Lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, setup +104.5 ps at SS, hold +8.5 ps at FF, 0 DRC | `clean_8`, 95e5465 |
-| Top sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, setup +6.2 ps at SS, hold +5.0 ps at FF, in func and shift; recorded in `runs/signoff.csv` | `clean_8`, 95e5465 |
-| IR drop of the top | 2.0% a rail | 1.80% on VDD, 1.51% on VSS | `clean_8`, 95e5465 |
-| core_clk insertion at SS | 595 ps | top's registers 372.9 to 419.9 ps (435.6 ps in flat timing), lane pins 213.9 to 222.4 ps | `clean_8`, 95e5465 |
-| Trunk arrival spread at lane pins | 30 ps | 27.2 ps at SS, 23.2 ps at FF (42.3 ps at SS with the shared path) | `clean_8`, 95e5465 |
-| Skew in a partition, across the block | 80 ps, 100 ps | lane 21.7 ps; top 47.0 ps at SS, 69.4 ps at FF; block 62.6 ps at SS, 69.4 ps at FF | `clean_8`, 95e5465 |
-| Clock pin slew at TT | 60 ps | 36.2 ps | `clean_8`, 95e5465 |
-| Gate enable setup against the gate's own clock | positive | all ten pass, worst 447.6 ps at SS (gate 2) | `clean_8`, 95e5465 |
-| core_clk flops behind a regional gate | 90% | 98.3% | `clean_8`, 95e5465 |
-| SLVT share of cells | 32% | 0% | `clean_8`, 95e5465 |
-| Keep-out of the top | 10% of the outline at the south-east corner, no cells, no routing on M1 to M7 | 104.57 x 84.24 um, 10.02%; 0 cells, 0 of 1,033,231 shapes on M1 to M7 up to 0.135 um below its north edge, where the obstructions end (`make top-check`) | `clean_8`, 95e5465 |
-| Pin edges and macro orientation of the top | planned edge, four rows clear of the keep-out; planned orientation | 714 of 714 pins on their planned edge, east pins 1.10 um above the keep-out; 14 macros in their planned orientation | `clean_8`, 95e5465 |
-| Channels between partitions | 12 um, no logic | 11.976 um and 12.000 um, no cell | `clean_8`, 95e5465 |
-| Scan chains | 500 flops, one domain each | 80 chains, 29,291 flops, longest 452, all shifted in simulation of the final netlists | `clean_8`, 95e5465 |
-| Scan chains of the top, held by `make top-check` | 500 flops | 16 chains, 6,187 flops, longest 452 (adc_clk) | `clean_8`, 95e5465 |
-| Four-state reset simulation, final netlists | no control output unknown | pass: together 3 of 3, each reset alone from an unknown state 4 of 4, from a known state 4 of 4 | `clean_8`, 95e5465 |
-| Round interval | 8 cycles | 8 (longest interval, measured at the ports) | bench `+test=lanes`, `clean_8` |
-| Gram beat interval | 5 cycles | 5 | bench `+test=workload`, `clean_8` |
-| Chain pass-through | 40 ns | 23.4 ns | bench `+test=workload`, `clean_8` |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20 in control (survivors 103 and 109 listed in `signoff/pending`), `clean_8`; lane 29 of 30 and 17 of 20 with the lane's own bench, survivors argued in `runs/lane_mutants.rst`, `lane_mutants_2` | signoff mutants, 95e5465 and f9e470a |
+| Die area | lane 5,400 um2, top 94,000 um2 | lane 5,175 um2, top 87,879 um2 | `clean_10`, f3271ae |
+| Lane sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, setup +104.5 ps at SS, hold +8.5 ps at FF, 0 DRC | `clean_10`, f3271ae |
+| Top sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, setup +5.0 ps at SS, hold +0.8 ps at FF, in func and shift; recorded in `runs/signoff.csv` | `clean_10`, f3271ae |
+| IR drop of the top | 2.0% a rail | 1.80% on VDD, 1.51% on VSS | `clean_10`, f3271ae |
+| core_clk insertion at SS | 595 ps | top's registers 368.3 to 421.5 ps (448.4 ps in flat timing), lane pins 224.6 to 233.4 ps | `clean_10`, f3271ae |
+| Trunk arrival spread at lane pins | 30 ps | 27.1 ps at SS, 18.8 ps at FF (42.6 ps at SS with the shared path) | `clean_10`, f3271ae |
+| Skew in a partition, across the block | 80 ps, 100 ps | lane 21.7 ps; top 53.2 ps at SS, 66.2 ps at FF; block 80.1 ps at SS, 66.2 ps at FF | `clean_10`, f3271ae |
+| Clock pin slew at TT | 60 ps | 40.6 ps | `clean_10`, f3271ae |
+| Gate enable setup against the gate's own clock | positive | all ten pass, worst 416.1 ps at SS (gate 2) | `clean_10`, f3271ae |
+| core_clk flops behind a regional gate | 90% | 98.3% | `clean_10`, f3271ae |
+| SLVT share of cells | 32% | 0% | `clean_10`, f3271ae |
+| Keep-out of the top | 10% of the outline at the south-east corner, no cells, no routing on M1 to M7 | 104.57 x 84.24 um, 10.02%; 0 cells, 0 of 1,069,764 shapes on M1 to M7 up to 0.135 um below its north edge, where the obstructions end (`make top-check`) | `clean_10`, f3271ae |
+| Pin edges and macro orientation of the top | planned edge, four rows clear of the keep-out; planned orientation | 714 of 714 pins on their planned edge, east pins 1.10 um above the keep-out; 14 macros in their planned orientation | `clean_10`, f3271ae |
+| Channels between partitions | 12 um, no logic | 11.976 um and 12.000 um, no cell | `clean_10`, f3271ae |
+| Scan chains | 500 flops, one domain each | 80 chains, 29,291 flops, longest 452, all shifted in simulation of the final netlists | `clean_10`, f3271ae |
+| Scan chains of the top, held by `make top-check` | 500 flops | 16 chains, 6,187 flops, longest 452 (adc_clk) | `clean_10`, f3271ae |
+| Flat timing across the hierarchy (`make flat-timing`) | setup and hold slack not negative in every class | fails: lane boundary setup -1.8 ps at SS in func (3 endpoints); boundary hold +2.2 ps and top hold +0.8 ps at FF; the shift session at FF was stopped from outside | `clean_10`, f3271ae |
+| Four-state reset simulation, final netlists | no control output unknown | pass: together 3 of 3, each reset alone from an unknown state 4 of 4, from a known state 4 of 4 | `clean_10`, f3271ae |
+| Round interval | 8 cycles | 8 (longest interval, measured at the ports) | bench `+test=lanes`, `clean_10` |
+| Gram beat interval | 5 cycles | 5 | bench `+test=workload`, `clean_10` |
+| Chain pass-through | 40 ns | 23.4 ns | bench `+test=workload`, `clean_10` |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20 in control (survivors 103 and 108 listed in `signoff/pending`), `clean_10`; lane 29 of 30 and 17 of 20 with the lane's own bench (survivors 0, 91, 92 and 108, argued in `runs/lane_mutants.rst`), `clean_10` | signoff mutants, f3271ae |
 
 The top's sign-off checks and the project's own checks that stand in for
 what the command does not measure are described in the document
@@ -125,8 +129,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make lane-views` | The lane's LEF and its slow, fast and typical Liberty views, each corner in a session of its own |
 | `make top-place`, `make top-cts`, `make top-final` | Top through global placement, the planned trunk and trees, or to its routed database and GDS |
 | `make top-image` | Placement picture of the top |
-| `make top-eco` | ECO stage on the routed top: the core_clk taps and lane branches trimmed at SS and FF on extracted parasitics (threshold swaps, padding buffers removed), then hold, slew and setup repair in each mode with its own constraints (hold repair leaves alone the nets of the other mode's critical setup paths), legalization of new cells only, incremental routing, GDS; writes `build/flow_top_eco`, which the threshold-swap stage reads |
-| `make top-swap` | Threshold-swap stage on the ECO's routed top: RVT combinational cells on functional paths under 5 ps of setup slack at SS swapped to their LVT twins (same footprint and pins, so nothing moves and no wire changes), leaving alone every cell that drives a net under 20 ps of hold slack at FF in either mode; writes `build/flow_top_swap`, which sign-off, the views and the project's checks read |
+| `make top-eco` | ECO stage on the routed top: the core_clk taps and lane branches trimmed at SS and FF on extracted parasitics (threshold swaps, padding buffers removed), then hold, slew and setup repair in each mode with its own constraints (hold repair leaves alone the nets of the other mode's critical setup paths), legalization of new cells only, detailed routing of every signal net from the round's guides (the incremental attempts stay selectable by `ECO_ROUTE_ATTEMPTS`), GDS; writes `build/flow_top_eco`, which the threshold-swap stage reads |
+| `make top-swap` | Threshold-swap stage on the ECO's routed top: RVT combinational cells on functional paths under 5 ps of setup slack at SS swapped to their LVT twins (same footprint and pins, so nothing moves and no wire changes), first on the paths of the flat top with every lane as the flat timing check loads it, then on the top against the lanes' Liberty views, leaving alone every cell that drives a net under 20 ps of hold slack at FF in either mode, timed either way, and every dont_touch cell; writes `build/flow_top_swap`, which sign-off, the views and the project's checks read |
 | `make views` | Hand-off views from the routed block: GDS, LEF, Liberty at SS, FF and TT compared with flat timing, netlists, SPEF, chip SDC and the clock tables. It reads the routed databases and the sign-off extraction of both levels, so in a fresh clone `make signoff` comes first (it runs `make views` as one of its steps). It fails while the committed chip SDC under `constraints/chip/` differs from the one it wrote |
 | `make views-constraints VIEWS=folder`, `make views-committed` | Copy `func.sdc` and `shift.sdc` of a finished views folder into `constraints/chip/` for commit, or compare the committed files with a views folder |
 | `make views-notes VIEWS_RUN_NAME=run` | Writes the run tables of the integration notes (sections 5, 6 and 8.2 to 8.4, in `doc/integration_views.rst`) from `build/views` and the sign-off output in `build/signoff` (`VIEWS_SIGNOFF`), whose databases must be those of the views |
