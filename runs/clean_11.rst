@@ -23,8 +23,27 @@ included. Against run ``clean_10``'s f3271ae it changes only the flow:
 
 The RTL, constraints and the flows' settings are those of ``clean_10``.
 
-1. Status
-=========
+1. Steps so far
+===============
 
-The run was started and has not ended; no step's result is recorded here
-yet.
+The run started on 15 cores with the build folder empty. The following
+steps had ended when this record was written; the ECO was running.
+
+==========================  ======  ========  ==================================================
+Step                        Result  Time, s   Note
+==========================  ======  ========  ==================================================
+lane_gds                    pass    1211      lane from synthesis to GDS, 8 threads
+lane_signoff                pass    1611      SIGNOFF PASS ucn_lane, 27 checks passed
+scan_shift_lane             pass    27
+reset_four_state_rtl        pass    184
+writer_sim                  pass    1
+checks_self_test            pass    62
+top_gds                     pass    4848      top to GDS, 12 threads
+==========================  ======  ========  ==================================================
+
+The lane's sign-off read the figures of ``clean_10``: setup +104.5 ps at SS,
+hold +8.5 ps at FF, IR drop 0.20%. The top's flow repeated ``clean_10``'s
+exactly as far as its figures show: 575,685 um of global routing with no
+overflow, and a worst setup slack of -19.70 ps and a total of -68.08 ps at
+SS in the flow's final report. Both flows ran faster than in ``clean_10``
+(1211 s against 2016 s, 4848 s against 7224 s) with the same thread counts.
