@@ -1131,9 +1131,8 @@ via, pin, fill or cell shape on M1 to M7 lies outside the obstructions, or
 when M8 or M9 is obstructed. The keep-out is the placement blockage in the
 database's south-east corner.
 
-``make views`` with these checks was run by hand on the final databases of
-run ``clean_10`` (f3271ae) while its top's sign-off ran, and its LEF and
-GDS checks passed. The LEF check gave the following lines.
+``make views`` with these checks ran in run ``clean_11`` (fb1ca9b), and
+its LEF and GDS checks passed. The LEF check gave the following lines.
 
 .. code-block:: text
 
@@ -1308,14 +1307,14 @@ tolerance, the worst a clock-to-output arc 98.2 ps short at
 
 ``make views-self-test`` passed every case of section 5.6.
 
-In ``make views`` run by hand on the final databases of run ``clean_10``
-(f3271ae), on the threshold-swap stage's top, the comparison passed at each corner with 2,394 arcs, the worst differences
+In run ``clean_11`` (fb1ca9b), on the threshold-swap stage's top, the
+comparison passed at each corner with 2,394 arcs, the worst differences
 +0.553 ps at SS (clock-to-output of ``axi_rdata[20]``), +0.221 ps at FF
 (``axi_rvalid``) and +0.369 ps at TT (``axi_arready``), and the chip SDC
 checks passed at SS and FF in both modes and on the netlists in shift. The
-step then failed on the committed chip SDC alone, which was renewed from
-those views (``runs/clean_10.rst``, section 8). The views step of that
-run's ``make signoff`` was stopped from outside.
+step then failed on the committed chip SDC alone, which fb1ca9b carried
+from run ``clean_8``; the files committed after it from ``clean_10``'s
+views are byte-identical to the run's (``runs/clean_11.rst``, section 8).
 
 5.9 Tables of the integration notes
 -----------------------------------
@@ -1666,7 +1665,7 @@ Chains                 16 chains, 6,186 flops, longest 452 (chain 77,
 =====================  ======================================================
 
 On the top that is handed off, the threshold-swap stage's database of run
-``clean_10`` (f3271ae), ``make signoff`` ran both checks in 15 s, and both
+``clean_11`` (fb1ca9b), ``make signoff`` ran both checks in 15 s, and both
 passed: 0 cells and 0 of 1,069,764 shapes on 55,071 routed nets in the
 keep-out, the obstructions as above, 714 of 714 pins, lowest east pin 1.10
 um above the keep-out, 14 macros as planned, and 16 chains with 6,187

@@ -281,7 +281,7 @@ listed in the following table, with the fix and the run that covers it.
      - No check holds the top's floorplan rules (obstruction end, pin clearance, channel blockages, strip fill, macro orientation)
      - moderate
      - A floorplan check of the top judges the keep-out (corner, 10% of the die, M1 to M7 obstructions ending half a row below its north edge, no cell and no M1 to M7 shape below that edge), the pin edges with four rows of clearance from the keep-out, and the macro orientations. The design report judges the channel widths and cells. Channel blockages and the strip fill are not judged
-     - ``make top-check`` in ``make signoff``, ``make top-ci`` in CI, ``make top-check-self-test``; runs ``clean_6`` before its ECO and ``clean_10`` on the top handed off
+     - ``make top-check`` in ``make signoff``, ``make top-ci`` in CI, ``make top-check-self-test``; runs ``clean_6`` before its ECO and ``clean_11`` on the top handed off
 
 6. Faults found at the ports
 ============================

@@ -367,31 +367,27 @@ tables give the early and late arrival of the core_clk rising edge at the
 eight lane clock pins and at the CLK pins of the ten regional gates, the
 spread of each group, and the setup slack of each gate enable against the
 gate's own clock. A figure over its limit is shown as it is, with ``over``
-or ``fails`` beside it. The tables of run ``clean_10`` (commit f3271ae) are
-kept in ``runs/clean_10_clocks.txt`` and given below.
+or ``fails`` beside it. The tables of run ``clean_11`` (commit fb1ca9b) are
+kept in ``runs/clean_11_clocks.txt`` and given below.
 
-.. include:: ../runs/clean_10_clocks.txt
+.. include:: ../runs/clean_11_clocks.txt
    :literal:
 
 10. Open items
 ==============
 
-The block is not signed off. Run ``clean_10`` (commit f3271ae) is one
-``make signoff`` in a clean checkout with an empty build folder, continued
-in the same folder from its last finished stage after its first pass was
-stopped in the ECO (``runs/clean_10.rst``). It gives SIGNOFF PASS at both
-levels (the top with IR drop within its 2.0% share per rail), and the
-project's scan, reset, clock, design and floorplan checks pass, the reset
-simulation of the final netlists among them. Its flat timing check fails
-across the lane boundary by 1.8 ps of setup at SS in func, and its last
-steps were stopped from outside. The top's worst hold slack is +0.8 ps at
-FF, on a scan path. The items that stay open are given in the following
-table, each also in the repository's pending list.
+The block is signed off on run ``clean_11`` (commit fb1ca9b), one
+``make signoff`` in a clean checkout with an empty build folder, in one
+pass (``runs/clean_11.rst``): SIGNOFF PASS at both levels (the top with IR
+drop within its 2.0% share per rail) and every project check passing, the
+flat timing across the hierarchy and the reset simulation of the final
+netlists among them. The top's worst hold slack is +0.8 ps at FF, on a
+scan path. The items that stay open are given in the following table, each
+also in the repository's pending list.
 
 =====================================  =============================================================
-Item                                   Figure on ``clean_10``
+Item                                   Figure on ``clean_11``
 =====================================  =============================================================
-Sign-off run                           flat setup across the lane boundary -1.8 ps at SS in func (3 endpoints, from a lane's ``sample_ready`` to the schedule's round count); the views step and the last flat session did not finish; a new run with a flat session in the threshold-swap stage is the first attempt
 Top mutants                            two control mutants of the slot length capture survive the top bench (103 and 108), argued unobservable in legal operation, with no proof or test
 Gram gap mark                          the Gram engine does not take the receive buffer's gap mark, so a lost Gram word is found at the next word out of place (interface specification, section 6.3)
 Lane mutants                           three or four survive the lane's benches (run ``lane_mutants_2``), none shown by legal stimulus

@@ -649,15 +649,15 @@ clock tree is named.
 =============================================  ===============  ==============  ==============================
 Item                                           Planned          Limit           Measured (run)
 =============================================  ===============  ==============  ==============================
-Lane cells (synthesis)                         24,000           48,000 ceiling  20,790 (clean_10)
-Top cells of its own                           44,000           88,000 ceiling  45,318 synthesis, 53,015 placed (clean_10)
-core_clk insertion at SS                       420 to 530 ps    595 ps          421.5 ps at top registers (clean_10)
-Trunk arrival spread at lane pins              under 30 ps      30 ps           27.1 ps (clean_10)
-Skew in a partition                            under 80 ps      80 ps           lane 21.7 ps, top 53.2 ps (clean_10)
-Flops behind a regional gate                   about 98%        90%             98.3% (clean_10)
-Chain pass-through, two words in each buffer   36.5 ns          40 ns           23.4 ns (RTL bench, clean_10)
-SLVT share of cells                            repair only      32%             0% (clean_10)
-Scan chain length                              about 450        500 flops       452 (clean_10)
+Lane cells (synthesis)                         24,000           48,000 ceiling  20,790 (clean_11)
+Top cells of its own                           44,000           88,000 ceiling  45,318 synthesis, 53,015 placed (clean_11)
+core_clk insertion at SS                       420 to 530 ps    595 ps          421.5 ps at top registers (clean_11)
+Trunk arrival spread at lane pins              under 30 ps      30 ps           27.1 ps (clean_11)
+Skew in a partition                            under 80 ps      80 ps           lane 21.7 ps, top 53.2 ps (clean_11)
+Flops behind a regional gate                   about 98%        90%             98.3% (clean_11)
+Chain pass-through, two words in each buffer   36.5 ns          40 ns           23.4 ns (RTL bench, clean_11)
+SLVT share of cells                            repair only      32%             0% (clean_11)
+Scan chain length                              about 450        500 flops       452 (clean_11)
 =============================================  ===============  ==============  ==============================
 
 The top's own logic is planned at 44,000 cells, with a ceiling of twice

@@ -256,8 +256,10 @@ and 66.2 ps at FF, flat insertion 448.4 ps at SS, and reset order
 468.9 ps at SS and 273.2 ps at FF. The shift session at SS had ended, but
 its lines were not read before the build folder was lost; the one at FF
 was stopped from outside. The full path was not printed before the
-build folder was lost, so the parts of the 6.8 ps that lie inside the lane
-and at its port were not measured.
+build folder was lost. Run ``clean_11`` rebuilt the same ECO top (its
+figures repeat this run's) and printed the path both ways: the gap on it is
+19.6 ps, 17.1 ps in the lane view's clock-to-output arc and 2.3 ps in the
+port wire (``runs/clean_11.rst``, section 4).
 
 The first attempt at this miss is in the threshold-swap stage (``flow/swap.mk``):
 a flat session of the ECO's top with every lane, loaded as the flat check
@@ -267,4 +269,5 @@ hold-critical nets at FF guarded in both modes as timed flat and against
 the views; the swap session makes those swaps first and then its own. The
 same commit sends the ECO's detailed routing to its third attempt at once
 (section 4). Run ``clean_11`` is ``make signoff`` on that commit from an
-empty build folder.
+empty build folder; its flat check passes, with the lane boundary at
++7.6 ps of setup at SS in func (``runs/clean_11.rst``).

@@ -23,12 +23,12 @@ included. Against run ``clean_10``'s f3271ae it changes only the flow:
 
 The RTL, constraints and the flows' settings are those of ``clean_10``.
 
-1. Steps so far
-===============
+1. Steps
+========
 
-The run started on 15 cores with the build folder empty. The following
-steps had ended when this record was written; the top's sign-off was
-running.
+The run started on 15 cores with the build folder empty and ran in one
+pass, with no stop and no change to the clone. It ended with the line
+``signoff: 19 passed, 1 failed (views)``. The steps and their times are given in the following table.
 
 ==========================  ======  ========  ==================================================
 Step                        Result  Time, s   Note
@@ -42,6 +42,17 @@ checks_self_test            pass    62
 top_gds                     pass    4848      top to GDS, 12 threads
 top_eco                     pass    5214      both rounds routed at the first attempt (section 2)
 top_swap                    pass    724       14 swaps chosen on the flat top (section 3)
+top_signoff                 pass    2339      SIGNOFF PASS ucn_top, 29 checks passed (section 5)
+scan_shift_top              pass    269       80 chains, 29,291 flops
+reset_four_state_final      pass    1358      together 3 of 3, isolated 4 of 4, known state 4 of 4
+clock_reports               pass    202
+design_reports              pass    20
+top_check                   pass    15
+reports_self_test           pass    150
+flat_timing                 pass    1487      four sessions (section 6)
+flat_self_test              pass    478
+views                       fail    2165      all but the last rule passed (section 8)
+views_self_test             pass    147
 ==========================  ======  ========  ==================================================
 
 The lane's sign-off read the figures of ``clean_10``: setup +104.5 ps at SS,
@@ -82,10 +93,11 @@ and +0.8 ps at FF in both modes, the same hold figures as before.
 4. Where the flat and the view timing part
 ==========================================
 
-A diagnostic session on the ECO's top (before the swaps) printed the path
-of ``clean_10``'s flat miss both ways: flat, with the lanes' netlists and
-parasitics, and against the lanes' slow Liberty view with the same top
-extraction and constraints. The two reports agree cell by cell in the top,
+Two diagnostic sessions, run by hand on the ECO's top (before the swaps),
+printed the path of ``clean_10``'s flat miss both ways: flat, with the
+lanes' netlists and parasitics, and against the lanes' slow Liberty view
+with the same top extraction and constraints
+(``runs/clean_11_boundary_path.txt`` holds both reports). The two reports agree cell by cell in the top,
 and part in two places:
 
 =================================================  ==========  ============
@@ -109,3 +121,95 @@ lane-sum chain, read -15.5 ps flat and is among the 14 swapped paths. This
 is a property of the lane views and of the hierarchical timing that the
 flow, the ECO and the sign-off command read; the flat check is the one that
 sees it, and the swap stage now closes to it.
+
+5. Sign-off
+===========
+
+The lane's sign-off run read ``clean_10``'s figures: setup +104.5 ps at SS,
+hold +8.5 ps at FF, IR drop 0.20%, 0 DRC, mutants 29 of 30 and 17 of 20 in
+control (survivors 0, 91, 92 and 108). The top's sign-off run on the
+threshold-swap stage's database read the following setup and hold slacks,
+in ps.
+
+======  ======  ======  ======
+Mode    Corner  Setup   Hold
+======  ======  ======  ======
+func    SS      +5.0    +24.2
+func    FF      +335.3  +0.8
+func    TT      +264.5  +9.1
+shift   SS      +400.4  +24.2
+shift   FF      +446.6  +0.8
+shift   TT      +430.1  +9.1
+======  ======  ======  ======
+
+The worst setup path at SS is ``u_registers/slot_cycles[11]`` to
+``u_schedule/window``, and the worst hold path at FF the scan path from
+``u_gram_engine/gram_tx_sof`` to the SI pin of
+``u_chain_path/u_align/first_flag[212]``, as in ``clean_10``. IR drop
+1.80% on VDD and 1.51% on VSS; power 55.33 mW on the workload at SS; 0 DRC;
+bench 12 runs and gate-level simulation 24 items pass; mutants 30 of 30 and
+18 of 20 in control (survivors 103 and 108, ``signoff/pending``).
+``runs/signoff.csv`` holds the command's records of both levels.
+
+6. Flat timing
+==============
+
+The four sessions passed. The slack of each class, in ps:
+
+=====  ======  =============  ==============  =============
+Mode   Corner  Lane           Boundary        Top
+=====  ======  =============  ==============  =============
+func   SS      +104.5, +43.1  +7.6, +58.7     +5.0, +24.2
+func   FF      +485.7, +9.7   +391.5, +2.2    +339.0, +0.8
+shift  SS      +659.9, +43.1  +5328.5, +58.7  +400.4, +24.2
+shift  FF      +836.9, +9.7   +5489.3, +2.2   +446.6, +0.8
+=====  ======  =============  ==============  =============
+
+Each cell gives setup, then hold. The boundary's worst setup path at SS
+is now ``u_lane0/u_fifo/ready`` to ``u_schedule/round_count[9]``, +7.6 ps
+against ``clean_10``'s -1.8 ps. Lane skew 21.7 ps, top skew 53.2 ps at SS
+and 66.2 ps at FF, block skew 80.1 ps at SS and 66.2 ps at FF, insertion
+at most 448.4 ps at SS, reset order 468.9 ps at SS and 273.2 ps at FF
+(limit 900 ps): the clock figures of ``clean_10``, since the swaps touched
+no clock cell.
+
+7. Other figures
+================
+
+The clock and design reports and the floorplan check read ``clean_10``'s
+figures: trunk spread 27.1 ps at SS and 18.8 ps at FF (42.6 ps at SS with
+the shared path), lane pins 224.6 to 233.4 ps late at SS, top insertion
+368.3 to 421.5 ps at SS, gate enables all positive (worst 416.1 ps, gate
+2), 98.3% of core_clk flops gated, 0% SLVT, core utilization 70.0%,
+channels 11.976 and 12.000 um with no cell; keep-out 104.57 x 84.24 um
+with 0 cells and 0 of 1,069,764 shapes on 55,071 routed nets, 714 of 714
+pins on their edge, 14 macros in their orientation, 16 top chains with at
+most 452 flops. Top cells: 45,318 at synthesis (42,296 without buffers and
+ties) and 53,015 placed.
+
+8. Views and chip SDC
+=====================
+
+Every step of the views passed: the LEF check (footprint of 79,070.6 of
+the 87,879.4 um2 rectangle, 1,821,858 block shapes under the obstructions,
+a free keep-out), the GDS check, the Liberty views at SS, FF and TT (each
+written in a session of its own), their comparison with flat timing
+(2,394 arcs a corner; worst differences +0.553 ps at SS, clock-to-output of
+``axi_rdata[20]``, +0.221 ps at FF, ``axi_rvalid``, and +0.369 ps at TT,
+``axi_arready``), the chip SDC checks and the clock tables. The step then
+failed on its last rule, which compares the committed chip SDC with the
+one it wrote, because fb1ca9b carries run ``clean_8``'s chip SDC; the
+files renewed from ``clean_10``'s views were committed after fb1ca9b, in
+a60bae8. The files this run wrote are byte-identical to those of a60bae8:
+the swaps changed no clock cell, so the arrivals that the chip SDC carries
+(358.0 ps mean core_clk arrival at SS, 235.6 ps at FF, 280.4 ps at TT) are
+``clean_10``'s. ``make views-committed VIEWS=build/views`` on this run's
+views passes at the commit that records this run.
+
+After the run, ``make views-notes VIEWS_RUN_NAME=clean_11`` wrote the
+integration notes' tables from this run's views and sign-off output (the
+same figures as ``clean_10``'s, with the new Liberty checksums),
+``runs/clean_11_clocks.txt`` took the views' clock tables, ``make
+pictures`` drew ``runs/top_route.png`` and ``runs/lane_route.png``, and
+``runs/signoff.csv`` is the command's ``--record`` of both levels from this
+run. ``signoff run --release`` was not run on this run's databases.

@@ -67,7 +67,8 @@ clean_8         top    swap, sign-off PASS    +6.2       0             +5.0     
 clean_9         both   top tree step          n/a        n/a           n/a          n/a       n/a    DPL-0036, 2 cells, stopped  ec3cbc3
 clean_10        lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      27 pass, same figures       f3271ae
 clean_10        top    swap, sign-off PASS    +5.0       0             +0.8         0         0      29 pass, flat fails -1.8    f3271ae
-clean_11        both   make signoff started   n/a        n/a           n/a          n/a       n/a    empty build, in progress    fb1ca9b
+clean_11        lane   GDS, sign-off PASS     +104.5     0             +8.5         0         0      27 pass, same figures       fb1ca9b
+clean_11        top    swap, sign-off PASS    +5.0       0             +0.8         0         0      29 pass, flat passes        fb1ca9b
 ==============  =====  =====================  =========  ============  ===========  ========  =====  ==========================  =======
 
 The top's figures from ``top_place_3`` on are read in the func mode with
@@ -94,7 +95,8 @@ step, and ``clean_10.rst`` the same after the tree step's fix, with a
 second pass in the same build folder, SIGNOFF PASS at both levels and a
 failing flat timing check, its last steps stopped from outside, and
 ``clean_11.rst`` the ``make signoff`` of the flat session in the
-threshold-swap stage from an empty build folder.
+threshold-swap stage from an empty build folder, in one pass, the
+signed-off run.
 Runs marked trial were made on the working tree ahead of its commit. From
 ``top_route_1`` on, the top's slack is sign-off's, at SS for setup and the
 worst corner for hold, and its DRC column counts routing violations. For ``trim_1``, which had no

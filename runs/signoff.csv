@@ -27,7 +27,7 @@ ucn_top,hold_slack_ns,0.000802
 ucn_top,max_delays_ns,3.5
 ucn_top,multicycles,3
 ucn_top,period_ns,1
-ucn_top,power_mw,55.3332
+ucn_top,power_mw,55.3333
 ucn_top,setup_slack_ns,0.005033
 ucn_top,synth_cells,45318
 ucn_top,timed_endpoints,28212
