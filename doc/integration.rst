@@ -381,8 +381,11 @@ The block is signed off on run ``clean_11`` (commit fb1ca9b), one
 pass (``runs/clean_11.rst``): SIGNOFF PASS at both levels (the top with IR
 drop within its 2.0% share per rail) and every project check passing, the
 flat timing across the hierarchy and the reset simulation of the final
-netlists among them. The top's worst hold slack is +0.8 ps at FF, on a
-scan path. The items that stay open are given in the following table, each
+netlists among them. Its views step failed on its last rule only, because
+the run's commit carried an older chip SDC; the chip SDC under
+``constraints/chip/`` is byte-identical to the one the run wrote. The
+top's worst hold slack is +0.8 ps at FF, on a scan path. The items that
+stay open are given in the following table, each
 also in the repository's pending list.
 
 =====================================  =============================================================
